@@ -132,7 +132,7 @@ The signals are listed in the next table.
    ``wo_last``          1      out   second beat of the line
    ``wo_addr``          46     out   line address, on both beats
    ``wo_data``          256    out   ciphertext beat
-   ``s_axi_*``                       AXI4-Lite slave (Section 2.5)
+   ``s_axi_*``                       AXI4-Lite slave (Section 2.6)
    ``scan_en``          1      in    scan shift enable, 0 in functional mode
    ``scan_in``          8      in    scan chain inputs
    ``scan_out``         8      out   scan chain outputs
@@ -434,8 +434,10 @@ CONTROL.ENABLE, write COMMAND.KEY_LOAD and set CONTROL.ENABLE again.
 -----------------------------
 
 During the window the AXI4-Lite port is idle: the ready and valid outputs are
-low and a transaction in progress is abandoned. The registers return to their
-reset values, which disables the engine. A pending command that the core
+low and a transaction in progress is abandoned. CONTROL, KEY0 to KEY3 and the
+W1C bits of STATUS return to their reset values, which disables the engine.
+KEY_VALID, IDLE, CORE_RESET, ERROR_COUNT, SLOTS_USED and CREDITS show the
+core logic and keep their values. A pending command that the core
 logic has not yet accepted is dropped, and a key expansion that was accepted
 completes. The core logic is not reset: the key stays loaded and KEY_VALID
 stays set, reads and writes in flight complete, and returns keep being
