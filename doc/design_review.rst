@@ -1,0 +1,108 @@
+..
+   ===========================================================================
+   design_review.rst            Review findings, fixes and covers
+   ===========================================================================
+
+===========================
+Dunedin-IME Design Review
+===========================
+
+1. Review of the Plan
+=====================
+
+The plan was reviewed against the requirements before design work started.
+Each finding was worked through the plan as a failing case, and the plan was
+fixed. Severity is high where a requirement fails, data is silently wrong or
+the block hangs. A cover is marked planned while its run does not exist yet.
+The findings are listed in the next table.
+
+.. table:: Findings of the plan review
+
+   ===  ==================================================  ========  ================================================  ==============================  =======
+   No.  Failing case                                        Severity  Fix, or reason for none                           Cover                           Status
+   ===  ==================================================  ========  ================================================  ==============================  =======
+   1    Dispatch sends a line's four blocks on four         high      Each block goes to any free unit, one block a     ``test=workload`` line          planned
+        consecutive cycles. A unit stays busy for 10                  cycle, tagged with its slot or staging entry and  interval at 4 units, and the
+        cycles, so with 3 units no line ever starts and               its chunk.                                        workload at 3 and 5 units
+        the block hangs, and with 5 units lines start 9
+        cycles apart (45 > 40).
+   2    When idle, a key load gets no clock edge, a core    high      The enable of each root gate ORs the group's      ``test=key`` (load from idle),  planned
+        reset never reaches the gated key store, and a                busy state, waiting upstream work and the         ``test=core_reset`` (old key
+        single read opens the round-unit gate for one edge            registered reset, and for request-side groups     gone), ``test=reads`` (single
+        and loses its block.                                          the port valid.                                   read after idle)
+   3    After a core reset alone the credit counter and     high      ``core_rst_n`` is the channel reset, shared with  ``test=core_reset``             planned
+        the DIMM side disagree, so the buffer stalls or               the scheduler and the DIMM side. Reads in flight
+        overruns, and reads in flight return into slots               are abandoned, and the credit counter restarts
+        granted again, with wrong data and no error.                  at zero while the DIMM side grants its full
+                                                                      count.
+   4    Beat 0 arrives before its keystream and leaves as   high      Every beat to an allocated slot is recorded,      ``test=errors``                 planned
+        an error, so beat 1 is the only good beat and the             early ones included. Software can release a slot
+        slot is never freed. After 128 such reads                     whose beat was lost.
+        ``ri_ready`` stays low.
+   5    Software clears ENABLE and writes KEY_LOAD back to  medium    The load is accepted only when the core logic     ``test=key``                    planned
+        back. A read accepted in the last ready cycle is              sees the engine disabled, both readys low, no
+        still queued when the load is accepted, and its               queued read, no undispatched write block and no
+        keystream mixes two keys with no error.                       busy round unit. Dispatch is held during
+                                                                      expansion.
+   6    A write of line A waits in the buffer for credits   high      ``wq_done`` pulses as each line leaves on         ``test=ordering``               planned
+        while a read of A is issued. The DIMM still holds             ``wo_``, in acceptance order, so the scheduler
+        the old line, and the scheduler cannot tell when              can hold the read back. Its stated outcome was
+        the write has left.                                           corrected later (Section 2, case 3).
+   7    The second beat frees slot S at the bank read, and  high      A slot is freed no earlier than the cycle in      ``test=reads``                  planned
+        S is granted again two cycles later while the old             which its last beat leaves on ``pt_`` from R3.
+        beat still leaves on ``pt_`` as slot S.
+   8    The load XOR needs round key 0 in the cycle in      medium    Round key 0 reaches the load XOR from its own     ``test=workload`` line          planned
+        which round 10 needs round key 10. With one 11:1              flops, and the select covers round keys 1 to 10.  interval
+        select a block takes 11 cycles, and 44 > 40.
+   9    A root gate sees its edge about 270 ps before the   high      R0 and a ``cr_return`` register run on the free   placed timing of the gate       planned
+        registers. ``cr_return`` from about 130 um away               clock and enable the groups behind them one       enables in the trial-netlist
+        then misses the gate's setup after its 470 ps                 cycle later. Only ``ri_valid`` and ``wq_valid``   run record
+        budget, and ``rr_valid`` keeps less than the 5%               reach root gates.
+        placed margin.
+   10   The throughput goal passed two units at a 20-cycle  medium    The limits bound the unit count to 3 to 5, the    the bench's FIGURE lines and    planned
+        interval, the latency came from the workload run              worst latency to 5 and the late keystream lines   the goals check
+        alone, and the 64-cycle target had no figure.                 to 0. The cell ceiling was kept at twice the
+                                                                      estimate, since the unit count is set from the
+                                                                      measured count.
+   11   With both buffer SRAMs facing west and the drain    medium    The west SRAM is mirrored, so both face one       global-route congestion map of  planned
+        to the east, about 1,030 nets cross the macros on             channel that holds the write registers and the    the first routed run
+        M6, against about 450 usable tracks.                          drain multiplexer, fed from the north.
+   12   At about 1.6 W/mm2, feeding the mesh at single      medium    The M9 straps are the block's supply pins, and    ir check of the first full      planned
+        points on thin M9 straps gives a drop of about                the analysis feeds the grid over them. The mesh   pass
+        2.7%, over the 2% target.                                     is sized for 14 mV.
+   13   The flops of the plan, as scan flops, take about    medium    The outline comes from a trial synthesis that     trial-synthesis run record      planned
+        3,200 um2, which leaves too little for the logic              counts scan flops and macro hold buffers, and
+        in a cell estimate of 5,500 um2.                              the crossings, pin spacing and grid are derived
+                                                                      again from it.
+   ===  ==================================================  ========  ================================================  ==============================  =======
+
+2. Later Review
+===============
+
+A later review of the plan found the cases in the next table.
+
+.. table:: Findings of the later review
+
+   ===  ==================================================  ========  ================================================  ==============================  =======
+   No.  Failing case                                        Severity  Fix, or reason for none                           Cover                           Status
+   ===  ==================================================  ========  ================================================  ==============================  =======
+   1    Both beats of a line return early, and the slot is  high      A slot is freed only when both beats are          ``test=errors``                 planned
+        freed while its blocks are pending. A late                    recorded and all four chunks are written.
+        keystream write then marks a chunk of the reused
+        slot complete, and the new read's beat leaves with
+        wrong plaintext and no error.
+   2    A software release frees a slot whose line is       high      A release is accepted only while the engine is    ``test=errors``                 planned
+        still in flight. Its beats then land in a slot                disabled and idle (Dunedin-IME Interface,
+        that was granted to another read.                             Section 4.3).
+   3    The plan said that a read of a buffered line        medium    Keeping the order of requests to one line is the  ``test=ordering``               planned
+        returns the DIMM's previous contents, but that                scheduler's duty, and the plaintext is undefined
+        line is decrypted with the read's version, which              otherwise (Dunedin-IME Interface, Section 3.3).
+        does not match. A write accepted while a read of
+        its line is outstanding fails the same way.
+   4    Writes that arrive after a read is accepted are     high      ``ri_ready`` reserves one write line ahead of     ``test=deadline``               planned
+        served in turn ahead of its blocks and push its               each waiting read line and ahead of the new one.
+        keystream past 64 cycles.
+   5    No maximum credit count was agreed with the DIMM    high      CREDIT_MAX is 64 and the counter holds 0 to 64.   ``test=writes``                 planned
+        side, so the counter can overflow and lose                    A credit above that is dropped and sets
+        credits.                                                      STATUS.CREDIT_OVERFLOW.
+   ===  ==================================================  ========  ================================================  ==============================  =======

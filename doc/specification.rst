@@ -1,0 +1,520 @@
+..
+   ===========================================================================
+   specification.rst            Dunedin-IME block specification and plan
+   ===========================================================================
+
+===========================
+Dunedin-IME Specification
+===========================
+
+1. Design
+=========
+
+Dunedin-IME is the AES-128 counter-mode inline encryption engine of one
+persistent-memory channel. Reads get a keystream slot at issue, and their
+keystream is made while the DIMM fetches the line. Each returning beat is
+XORed with it in a fixed four-cycle pipeline on its way to the host. Writes
+are encrypted on arrival into a 64-line buffer that drains to the DIMM side
+against line credits. The ports, registers and visible behaviour are given
+in the Dunedin-IME Interface, and this document does not repeat them.
+
+The block is signed off flat in ASAP7 as one level, ``dunedin_ime``, whose
+top module has the same name. It holds about 50,000 placed cells and ten
+SRAM macros. ``core_clk`` runs at 943 ps (1.06 GHz). ``cfg_clk`` runs at
+1886 ps, is divided from ``core_clk`` upstream, and is timed with it as one
+domain. There are two modes. In ``func`` the scan enable is held at 0. In
+``shift`` it is held at 1 and both clock pins run at 100 MHz in phase.
+
+The round-unit count ``ROUND_UNITS`` (3 to 5, 4 in this build) sets most of
+the area and the throughput.
+
+2. Targets
+==========
+
+The targets of the block are listed in the next table. They stand as the
+specification's limits, which sign-off checks (Section 12).
+
+.. table:: Targets
+
+   =====================  ==========================================================
+   Item                   Target
+   =====================  ==========================================================
+   Corner                 SS, 0.63 V, 100 C, 5% OCV, hold also at FF
+   ``core_clk``           943 ps, setup uncertainty 28 ps, hold uncertainty 8 ps
+   ``cfg_clk``            1886 ps, setup uncertainty 57 ps, hold uncertainty 8 ps
+   Shift mode             both clocks 10 ns, every port 2 ns each way
+   ``ri_``, ``wq_``       380 ps outside the block, each way
+   ``pt_``                420 ps outside the block
+   ``rr_``, ``cr_``,      470 ps outside the block, each way
+   ``wo_``
+   ``s_axi_``             1000 ps outside the block, each way
+   Clocks, resets, scan   50% of the clock in ``func``
+   Vt mix                 SLVT at most 28% of cells, LVT unrestricted
+   Outline                rectangle of about 1.5:1, long sides west and east,
+                          54% starting utilization, fixed at RTL freeze
+   Layers                 signals M1 to M7, power M8 and M9
+   Static IR drop         at most 2% on each rail, with 1.2 mW for each
+                          ``fakeregfile_128x64`` and 1.5 mW for each
+                          ``fakeram7_64x256`` at full rate
+   Idle power             standard-cell power with the key loaded and no traffic
+                          at most 15% of that in the sustained workload
+   Return latency         at most 5 cycles from ``rr_`` to ``pt_``
+   Keystream deadline     complete within 64 cycles of issue
+   Throughput             one line, read or write, every 40 / ``ROUND_UNITS``
+                          cycles (10 cycles at 4 units)
+   =====================  ==========================================================
+
+3. Units and Pipeline
+=====================
+
+3.1 Modules
+-----------
+
+The RTL has one module in each file. The modules are listed in the next
+table, the hardest first.
+
+.. table:: Modules
+
+   ========================  ================================================================
+   Module                    Function
+   ========================  ================================================================
+   ``ime_slot_alloc``        128-entry free vector, grant and release in one cycle,
+                             registered ``ri_ready`` and ``ri_slot``
+   ``ime_round_unit``        one AES round a cycle, a new block every 10 cycles
+   ``ime_sbox``              AES S-box, used in the round units and the key expansion
+   ``ime_dispatch``          arbiter between read and write lines, one block a cycle
+   ``ime_key_store``         round keys 0 to 10, 1408 flops
+   ``ime_key_expand``        AES-128 key schedule, one round key a cycle
+   ``ime_issue_queue``       read lines waiting for dispatch (slot, address, version)
+   ``ime_slot_table``        state of each slot: allocated, chunks written, beats recorded
+   ``ime_return_path``       stages R0 to R3 from ``rr_`` to ``pt_``
+   ``ime_write_ingress``     write beats, staging entries, buffer line allocation
+   ``ime_write_buffer``      64-line ring, address array, drain and credit counter
+   ``ime_csr``               AXI4-Lite slave and registers on ``cfg_clk``
+   ``ime_sram_1r1w_128x64``  wrapper of one keystream bank
+   ``ime_sram_1rw_64x256``   wrapper of one write-buffer SRAM
+   ``ime_clock_gate``        wrapper of the kit's integrated clock gate
+   ``dunedin_ime``           top
+   ========================  ================================================================
+
+3.2 Read path
+-------------
+
+A read is granted in the cycle in which ``ri_valid`` meets the registered
+``ri_ready``. The allocator keeps the next two free slots precomputed from
+its registers, so the late handshake only selects between them. The read's
+line enters the issue queue, and its four blocks go one at a time to
+whichever round units are free. A finished block writes its 128 bits into the
+two banks of its chunk (banks 2c and 2c+1 for chunk c) at the slot's address,
+and the slot table marks the chunk written.
+
+A slot is freed once both of its beats have been recorded and all four of
+its chunks have been written (Dunedin-IME Interface, Section 2.3). The free
+vector takes the release in the same cycle as a grant, and the slot can be
+granted again two cycles later.
+
+``ri_ready`` is held low when the keystream of a read accepted now might not
+be complete in time for a return 64 cycles after issue. A chunk counts as
+complete for a beat two cycles after it is written, so every chunk must be
+written by cycle 62 after issue. The hold assumes that one write line is
+served ahead of each waiting read line and ahead of the new one, whether or
+not a write waits, because writes can arrive after the read is accepted.
+
+With Q read lines waiting and U round units, the new line's last block is
+behind 8(Q+1) blocks in all, its own included. The units are all busy in the
+worst case, so the first frees within 10 cycles, and after that U blocks
+start every 10 cycles. The last block therefore finishes by
+10 * ceil(8(Q+1) / U) + 10 cycles, and about 4 more cycles cover the queue
+entry, the dispatch register and the bank write. A line is accepted when the
+sum is at most 62. The results are given in the next table.
+
+.. table:: Keystream completion of a new read line
+
+   =====  =====  ======  ==============================  =========
+   Units  Q      Blocks  Last chunk written (cycle)      Accepted
+   =====  =====  ======  ==============================  =========
+   3      0      8       44                              yes
+   3      1      16      74                              no
+   4      0      8       34                              yes
+   4      1      16      54                              yes
+   4      2      24      74                              no
+   5      0      8       34                              yes
+   5      1      16      54                              yes
+   5      2      24      64                              no
+   =====  =====  ======  ==============================  =========
+
+A read is therefore accepted while no earlier read line waits at 3 units,
+and while at most one waits at 4 and 5 units. At most two read lines wait,
+so the issue queue has two entries.
+
+3.3 Return path
+---------------
+
+The return path has four register stages, and a beat on ``rr_`` in cycle t
+leaves on ``pt_`` in cycle t+4. Its stages are listed in the next table.
+
+.. table:: Return stages
+
+   =====  ===================  =====================================================
+   Stage  Place                Work in the cycle that ends with the stage's register
+   =====  ===================  =====================================================
+   R0     east edge            port register of ``rr_``
+   R1     bank pin channels    slot table check, bank read address, data moves west
+   R2     bank pin channels    bank output XORed with the data
+   R3     west edge            crossing of about 100 um, output register of ``pt_``
+   =====  ===================  =====================================================
+
+The stage count follows from the port budgets and the bank. An input
+budget of 470 ps leaves 445 ps inside the block after uncertainty, and an
+output budget of 420 ps leaves 495 ps, so both ends need a register at the
+edge. The bank's clock-to-output is 218 ps, or 240 ps with the derate of
+Section 4, which leaves room for the XOR but not for the crossing, so the
+crossing from the bank channels to the west edge gets its own cycle. Four
+stages meet the 5-cycle latency target, and the fifth cycle is kept in
+reserve for one repeater stage should the crossing not close.
+
+A beat to a free slot, a beat whose keystream is incomplete, and a repeated
+beat leave with ``pt_error`` high and zero data. Every beat to an allocated
+slot that is not a repeat is recorded, early ones included, so the second
+beat can free the slot whatever its error state.
+
+3.4 Write path
+--------------
+
+A write line is accepted into a free staging entry and a free buffer line.
+Its address goes into the buffer's address array, and its four blocks are
+queued for dispatch once beat 0 is in. A staging entry accumulates the
+plaintext and the keystream by XOR, so either may come first. When both
+chunks of a beat are complete and the beat is in, the 256-bit ciphertext word
+is written into that beat's SRAM (SRAM b holds beat b of every line).
+
+The oldest complete line drains when a credit is held. Both SRAMs are read
+in one cycle, beat 1 waits in a register, and the line leaves as two ``wo_``
+beats on consecutive cycles. A buffer write takes an SRAM ahead of a drain
+read, and the drain waits for a cycle in which both are free.
+
+An entry is held from beat 0 until both words are written. At the full write
+rate that is about 10 * ceil(4 / U) + 14 cycles (34 cycles at 3 units, 24 at
+4 and 5), which spans 2.6, 2.4 and 3.0 line intervals. Four staging entries
+cover it with one to spare for a beat 1 that arrives late.
+
+The buffer holds 64 lines, which is also the line credit count agreed with
+the DIMM side (CREDIT_MAX). The credit counter must hold 0 to 64, which is
+65 values, so it has 7 bits. A credit is taken into the ``cr_return``
+register, then the counter, and can start a drain in the next cycle, which is
+within the 3 cycles allowed by the Dunedin-IME Interface, Section 2.5.
+
+3.5 Round units and dispatch
+----------------------------
+
+A round unit loads the counter block XORed with round key 0, runs rounds 1
+to 10, and captures round 10 into its output register in the cycle in which
+it loads the next block. Round key 0 reaches the load XOR from its own flops,
+because the unit's select is supplying round key 10 in that cycle. The round
+key of each round comes from a 10:1 select over round keys 1 to 10, driven by
+the unit's round counter, beside the S-box path and not after it.
+
+Dispatch sends each block to any free unit, tagged with its slot or staging
+entry and its chunk. It issues at most one block a cycle, so at most one
+block finishes each cycle, and the writeback to the banks or to the staging
+entries takes one block a cycle. When read and write lines both wait, they
+are served line by line in turn.
+
+3.6 Key path
+------------
+
+Software writes the key into KEY0 to KEY3 and sets COMMAND.KEY_LOAD. The
+load is accepted only under the conditions of the Dunedin-IME Interface,
+Section 3.4. Dispatch is held while the expansion writes round keys 1 to 10,
+one a cycle. The key store keeps its
+contents through a ``cfg_clk`` reset and is cleared by a ``core_clk`` reset.
+
+4. Memories
+===========
+
+The memories are the kit's abstract macros behind the two wrappers. They are
+listed in the next table.
+
+.. table:: Macros
+
+   ======================  =====  ==============  ===========================================
+   Macro                   Count  Size (um)       Use
+   ======================  =====  ==============  ===========================================
+   ``fakeregfile_128x64``  8      8.36 x 33.60    keystream banks, 1R1W with write mask,
+                                                  bank k holds 64-bit slice k of every slot
+   ``fakeram7_64x256``     2      33.25 x 46.80   write buffer, single port, one SRAM a beat
+   ======================  =====  ==============  ===========================================
+
+The macros take 8 x 8.36 x 33.60 = 2,247 um2 and 2 x 33.25 x 46.80 =
+3,112 um2, which is 5,359 um2 together. Both have every pin on the left edge
+on M4. ``fakeregfile_128x64`` is the only 128x64 memory of the kit with
+separate read and write ports. Its read and write clocks are both tied to
+``core_clk``.
+
+Neither macro ships a usable simulation model, so the project writes its
+own. In the bank model a read of the address written in the same cycle
+returns the old contents. The design never uses such data, because a chunk
+counts as complete only two cycles after its write. In the buffer model a
+write leaves the read output unchanged.
+
+The Liberty of both macros is typical-only. Timing through them is derated
+by 10%, and every timing and power figure that rests on them is an estimate.
+
+5. Clocking
+===========
+
+``cfg_clk`` is divided by two upstream, and its rising edges coincide with
+every second rising edge of ``core_clk``. Every path between the two clocks
+is a normal single-cycle path of 943 ps in either direction, with no
+synchronizer and no exception. A signal that ``core_clk`` logic raises for
+``cfg_clk`` logic is a level or is held for two ``core_clk`` cycles. The
+``cfg_clk`` tree is balanced to the ``core_clk`` tree at the registers, so
+the paths between them need no hold buffering.
+
+Root clock gates, placed in the north strip near the clock entry, stop the
+idle groups of Section 11. A gate near the root sees its edge about 270 ps
+before the registers, so its enable is timed against a shorter cycle. Only
+``ri_valid`` and ``wq_valid`` reach these gates from ports. The east ports
+leave too little time, so R0 and a one-bit register on ``cr_return`` run on
+the free clock and enable the groups behind them one cycle later, at no cost
+in latency. Every clock gate takes ``scan_en`` on its test-enable pin.
+
+6. Resets
+=========
+
+Both resets are synchronous and active low, and each is registered once at
+its pin in its own clock. The reset window and what each reset alone does at
+the ports are given in the Dunedin-IME Interface, Section 5. The minimum
+lengths are 16 ``core_clk`` cycles and 8 ``cfg_clk`` cycles. The core reset
+must cover the pin register (1 cycle), the opening of the root gates (1) and
+a key expansion with its round (11), which is 13 cycles, and 16 leaves
+margin. The configuration reset covers the pin register, the AXI channels
+and one command handshake with the core logic.
+
+Every root clock gate is held open while the registered reset of its domain
+is asserted, so the synchronous reset reaches every flop. A core reset alone
+clears the slots, the buffer, the credit counter and the key store, and
+leaves the registers on ``cfg_clk`` as they are. A configuration reset alone
+clears the registers, which disables the engine, and leaves the core logic
+running with its key.
+
+7. Scan
+=======
+
+Every flop is replaced by a scan flop after synthesis, since no ASAP7 scan
+flop has a reset and the resets are synchronous. Eight chains are stitched
+by placement. Chain 0 holds the ``cfg_clk`` registers, and chains 1 to 7
+hold the ``core_clk`` registers. The kit's scan flop (SDFH) has only an
+inverted output, so each flop inverts the data that passes it, and the shift
+simulation expects a chain's output to be inverted once for each flop.
+
+With about 11,300 flops (Section 10.2), of which about 250 are on
+``cfg_clk``, each core chain holds about 1,580 flops. A full load at 100 MHz
+takes about 16 us, and chain 0 is much shorter.
+
+8. Timing Budgets
+=================
+
+The paths that set the clock are listed in the next table. Each is worked in
+the RTL before layout until its placed slack at the slow corner, with scan
+flops, clock gates, OCV and uncertainty, is at least 5% of the period
+(47 ps), which is kept for routing.
+
+.. table:: Clock-setting paths
+
+   ====================  ==================================================================
+   Path                  Budget
+   ====================  ==================================================================
+   slot grant loop       find-first-two over 128 bits from registers in a full cycle, then
+                         a 2:1 select by the handshake, which leaves 943 - 380 - 28 =
+                         535 ps after ``ri_valid`` arrives
+   AES round             S-box, MixColumns and AddRoundKey in one cycle, SLVT only where
+                         needed
+   round-key fan-out     1280 flops of round keys 1 to 10 to the 10:1 select of every
+                         unit, in parallel with the S-box, and round key 0 to every
+                         load XOR
+   bank read             240 ps derated clock-to-output, then XOR into R2
+   return crossing       R2 to R3, about 100 um in one cycle
+   clock-gate enables    ``ri_valid`` and ``wq_valid`` to gates that see their edge
+                         about 270 ps early, 943 - 270 - 380 - 28 = 265 ps for the wire
+                         and the gate's setup
+   cfg/core crossings    single-cycle, 943 ps both ways, trees balanced at the registers
+   ====================  ==================================================================
+
+LVT is used for the flops and the clock buffers. SLVT goes only on the paths
+above, within the 28% share.
+
+9. Floorplan
+============
+
+9.1 Regions
+-----------
+
+Data crosses the die both ways, with reads returning from east to west and
+writes going from west to east. The regions follow that flow and are listed
+in the next table.
+
+.. table:: Regions
+
+   ======================  =============================================================
+   Region                  Contents
+   ======================  =============================================================
+   west strip              ``ri_`` registers, slot allocator and issue queue in the
+                           north part, ``pt_`` output registers in the middle, ``wq_``
+                           registers and staging in the south
+   centre                  round units around the key store, dispatch beside it
+   east centre and north   the eight banks in four columns of two, pins facing west,
+                           each column with a pin channel on its west side that holds
+                           R1, R2 and the return XOR
+   south and south-east    the two buffer SRAMs side by side on the south edge, the west
+                           one mirrored so both face one channel of about 15 um that
+                           holds the ciphertext write registers and the drain
+                           multiplexer, fed from the north on vertical layers
+   east strip              ``rr_`` port registers (R0) and ``wo_`` output registers
+   north strip             AXI4-Lite and registers, key expansion, clock entry and the
+                           root clock gates
+   ======================  =============================================================
+
+9.2 Pins
+--------
+
+The pins are ordered from north to south as ``ri_``, ``pt_``, ``wq_`` on
+the west edge and ``rr_``, ``cr_``, ``wo_`` on the east edge. AXI4-Lite,
+clocks, resets and scan are on the north edge. West and east pins use M4 and
+M6, and north pins use M5 and M7.
+
+The west edge carries 755 signal pins and the east edge 570. Over about
+190 um on two layers that is one pin every 0.5 um on each layer in the west,
+about ten M4 tracks, so the edge length is not a constraint.
+
+9.3 Routing and power grid
+--------------------------
+
+Signals route on M1 to M7 and may cross the macros on M5 to M7. The power
+grid has M1 and M2 rails, M5 and M6 straps that also reach the macros' M4
+supply pins, and a mesh on M8 and M9. The M9 straps are the block's supply
+pins, and the IR analysis feeds the grid over them, as the bump grid above
+would. The mesh is sized for 14 mV, which is 2% of 0.7 V at the typical
+corner where power is measured.
+
+10. Size
+========
+
+10.1 Outline
+------------
+
+The outline is derived from the estimate below. The final outline comes from
+a trial synthesis that counts scan flops and macro hold buffers, and it is
+fixed at RTL freeze. Crossing distances, pin spacing and the grid are then
+derived again. The figures are listed in the next table.
+
+.. table:: Outline
+
+   ========================  ===========================  ===============================
+   Item                      Estimate                     Trial synthesis
+   ========================  ===========================  ===============================
+   Flops                     11,300                       measured: see run record
+   Scan flop area            4,100 um2                    measured: see run record
+   Logic area                3,500 um2                    measured: see run record
+   Macro area                5,359 um2                    5,359 um2
+   Utilization               54%                          54%
+   Core                      127 x 190 um                 measured: see run record
+   ========================  ===========================  ===============================
+
+10.2 Flop count
+---------------
+
+The flop estimate is built up in the next table.
+
+.. table:: Flop estimate
+
+   ===========================  ======================================  ======
+   Group                        Size                                    Flops
+   ===========================  ======================================  ======
+   round-key store              11 x 128                                1,408
+   round units                  4 x (128 state + 128 output + 24 tag)   1,120
+   write-buffer address array   64 x 46                                 2,944
+   staging entries              4 x (512 data + 110 address and         2,544
+                                version + 14 flags)
+   slot table and free vector   128 x 7 + 128                           1,024
+   return path                  4 x about 270                           1,080
+   issue queue                  2 x about 120                           240
+   drain and ``wo_`` registers  256 + 304                               560
+   dispatch, key expansion,     control                                 150
+   counters
+   registers (``cfg_clk``)      128 key + about 120                     250
+   total                                                                11,320
+   ===========================  ======================================  ======
+
+As scan flops (SDFHx1, 0.3645 um2) they take about 4,100 um2. The other
+38,700 cells of the 50,000 are taken at an average of 0.09 um2, between a
+NAND2xp5 (0.058 um2) and an XOR2xp5 (0.131 um2), which gives 3,500 um2. With
+5,359 um2 of macros the core needs (4,100 + 3,500 + 5,359) / 0.54 =
+24,000 um2, which at 1.5:1 is about 127 um by 190 um. The macros take 22% of
+it.
+
+11. Power and Clock Gating
+==========================
+
+Idle standard-cell power must be at most 15% of that in the sustained
+workload, so every group that only works on traffic is behind a root clock
+gate. The enable of a group is its registered busy state, ORed with any work
+waiting for it upstream, with the registered reset, and for the groups
+behind the request ports with the port's valid. The groups are listed in the
+next table.
+
+.. table:: Clock-gate groups
+
+   ========================  =================================================================
+   Group                     Enable
+   ========================  =================================================================
+   round units               a unit busy, read or write blocks undispatched, reset
+   key store and expansion   key load pending, expansion running, reset
+   issue queue               queue not empty, ``ri_valid``, reset
+   write ingress, staging    staging entry in use, ``wq_valid``, reset
+   write-buffer control      lines held, a finished staging word, ``cr_return`` register,
+                             reset
+   return stages R1 to R3    a valid beat in R0 to R2, reset
+   ========================  =================================================================
+
+R0, the ``cr_return`` register, the slot allocator, the slot table and the
+registers stay on free clocks. The SRAM chip enables are low when idle. At
+full rate the macros draw 8 x 1.2 + 2 x 1.5 = 12.6 mW, which the IR analysis
+adds to the cell power of the sustained workload.
+
+12. Sign-off
+============
+
+Sign-off checks the specification's limits in both modes at the slow and
+fast corners. The testbench prints the figures in the next table, and the
+goals bound them.
+
+.. table:: Bench figures and goals
+
+   =========================  ===================================  ================================
+   FIGURE line                Figure                               Goal
+   =========================  ===================================  ================================
+   ``line_interval_cycles``   ``bench_line_interval_cycles``       times ``bench_round_units`` at
+                                                                   most 40
+   ``round_units``            ``bench_round_units``                3 to 5
+   ``keystream_late_lines``   ``bench_keystream_late_lines``       0
+   ``return_latency_cycles``  ``bench_max_return_latency_cycles``  at most 5, worst over all runs
+   =========================  ===================================  ================================
+
+The workload run prints the first three, and every run that returns data
+prints the latency. The round-unit count is read from CAPABILITY. The line
+interval is measured in steady state between two marked completions, since
+four units leave no margin. The workload also marks a sustained window and
+an idle window, and power is measured over each.
+
+The project's own scripts measure the rest: the idle-power ratio, the SLVT
+share, utilization, skew at the port registers, a shift simulation through
+every chain, and a four-state simulation in which no control output is
+unknown after reset.
+
+13. RTL Freeze
+==============
+
+RTL freeze has not been declared. At freeze the outline from the trial
+synthesis is fixed and joins the specification's limits, ``ROUND_UNITS`` is
+settled between 3 and 5, and coverage is checked from then on.
