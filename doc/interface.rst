@@ -239,8 +239,9 @@ side holds at most 64 outstanding line credits (CREDIT_MAX), and the block's
 credit counter holds 0 to 64. A core reset sets it to zero, and the DIMM side
 then grants its full count again. A credit that would take the count past 64
 is dropped and sets STATUS.CREDIT_OVERFLOW, since it means that the DIMM side
-and the block disagree on the count. A credit can be used at the latest 3
-cycles after the cycle in which it arrived.
+and the block disagree on the count. A complete line that waits only for a
+credit starts on ``wo_`` at the latest 4 cycles after the cycle in which the
+credit arrived.
 
 2.6 AXI4-Lite
 -------------
@@ -375,7 +376,9 @@ writing 1.
 
 A write to COMMAND with bit 0 set is a key load (Section 3.4). A write with
 bit 1 set and bit 0 clear is a software release of slot SLOT. A write with
-neither bit set does nothing. A command written while CMD_BUSY is high, or
+neither bit set does nothing. The refusal rules below come first, so a
+release of a slot that is not allocated is still refused while the engine is
+enabled. A command written while CMD_BUSY is high, or
 while the core logic is in reset, is refused: the refused bit of its kind is
 set and nothing else happens.
 
@@ -383,8 +386,8 @@ A software release frees a slot whose beat was lost. It is accepted only
 while CONTROL.ENABLE is clear, ``ri_ready`` is low, STATUS.IDLE is set and no
 beat is on ``rr_``. Otherwise it is refused and RELEASE_REFUSED is set.
 Software must disable the engine and wait out the longest return time of the
-DIMM side before it releases the slots that are still allocated. Releasing a
-slot that is not allocated has no effect and is not refused.
+DIMM side before it releases the slots that are still allocated. An accepted
+release of a slot that is not allocated has no effect.
 
 5. Resets
 =========
