@@ -249,10 +249,13 @@ credit arrived.
 The slave has a 12-bit address and 32-bit data on ``cfg_clk``. It serves one
 transaction at a time on each of the write and read sides.
 
-* A write is taken in a ``cfg_clk`` cycle in which ``s_axi_awvalid`` and
-  ``s_axi_wvalid`` are both high and no write response is waiting. The slave
-  asserts ``s_axi_awready`` and ``s_axi_wready`` together in that cycle only,
-  as AXI allows. ``s_axi_bvalid`` rises in the next cycle and stays high until
+* The slave waits for both ``s_axi_awvalid`` and ``s_axi_wvalid``, as AXI
+  allows. In the ``cfg_clk`` cycle after one in which both are high, no write
+  response is waiting and the readies are low, it asserts ``s_axi_awready``
+  and ``s_axi_wready`` together for that cycle only, and the write is taken.
+  The readies come from a register, because a path from a valid to a ready
+  cannot meet the 1000 ps budgets on both sides of a 1886 ps cycle.
+  ``s_axi_bvalid`` rises in the next cycle and stays high until
   ``s_axi_bready``.
 * A read is taken in a cycle in which ``s_axi_arvalid`` and ``s_axi_arready``
   are both high. ``s_axi_arready`` is high whenever no read response is
@@ -400,7 +403,9 @@ its pin in its own clock. The logic behind a reset is in reset from the
 cycle after the pin is first sampled low until the cycle after the pin is
 first sampled high. That window is what the ports show. No port accepts a
 transfer while the logic behind it is in reset, and every port accepts
-transfers again from the first cycle after the window.
+transfers again from the first cycle after the window. An AXI write that is
+presented in that first cycle is taken in the next one, by the rule of
+Section 2.6.
 
 .. table:: Minimum reset lengths
 

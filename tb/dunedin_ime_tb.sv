@@ -429,6 +429,7 @@ module dunedin_ime_tb;
 
   // AXI protocol monitor
   bit          expect_bvalid   = 0;
+  bit          expect_awready  = 0;
   bit          expect_rvalid   = 0;
   logic [1:0]  expect_bresp    = OKAY;
   logic [1:0]  expect_rresp    = OKAY;
@@ -1104,12 +1105,13 @@ module dunedin_ime_tb;
       key_lost_known  = 1;
       expect_bvalid   = 0;
       expect_rvalid   = 0;
+      expect_awready  = 0;
     end else if (judge_cfg) begin
       if (s_axi_awready != s_axi_wready)
         fail("s_axi_awready and s_axi_wready differ");
-      if (s_axi_awready != (s_axi_awvalid && s_axi_wvalid && !s_axi_bvalid))
-        fail($sformatf("s_axi_awready=%0b with awvalid=%0b wvalid=%0b bvalid=%0b",
-                       s_axi_awready, s_axi_awvalid, s_axi_wvalid, s_axi_bvalid));
+      if (s_axi_awready != expect_awready)
+        fail($sformatf("s_axi_awready=%0b, expected %0b from the previous cfg cycle",
+                       s_axi_awready, expect_awready));
       if (s_axi_arready != !s_axi_rvalid)
         fail($sformatf("s_axi_arready=%0b with rvalid=%0b", s_axi_arready, s_axi_rvalid));
       if (s_axi_bvalid != expect_bvalid)
@@ -1145,6 +1147,9 @@ module dunedin_ime_tb;
       end
       rdata_held    = s_axi_rvalid && !s_axi_rready;
       held_rdata    = s_axi_rdata;
+      // The readies are registered: both rise one cfg cycle after both
+      // valids are seen with no response waiting, for that cycle only.
+      expect_awready = s_axi_awvalid && s_axi_wvalid && !s_axi_awready && !s_axi_bvalid;
       expect_bvalid = write_taken || (s_axi_bvalid && !s_axi_bready);
       expect_rvalid = read_taken || (s_axi_rvalid && !s_axi_rready);
     end else
@@ -2037,7 +2042,9 @@ module dunedin_ime_tb;
     responses = read_responses;
     while (last_write_cycle == taken || last_read_cycle <= cfg_window_start)
       tick();
-    if (last_write_cycle != cfg_window_end + 2 || last_read_cycle != cfg_window_end + 2)
+    // The read is taken in the first cfg cycle after the window, and the
+    // write, whose readies are registered, in the second.
+    if (last_write_cycle != cfg_window_end + 4 || last_read_cycle != cfg_window_end + 2)
       fail($sformatf("AXI requests taken at cycles %0d and %0d, window ended at %0d",
                      last_write_cycle, last_read_cycle, cfg_window_end));
     tick();
