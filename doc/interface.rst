@@ -194,6 +194,10 @@ incomplete for that beat. The writing cycle is not visible at the ports, so
 the testbench treats a beat that arrives within 2 cycles of the completion of
 its keystream, as computed by the reference model, as free to go either way.
 
+From an idle engine (STATUS.IDLE set), the keystream of beat 0 of a read
+issued in cycle t is complete for a beat on ``rr_`` in cycle t+16 or later,
+and a beat 0 in cycle t+15 or earlier is an early beat.
+
 2.3 Slot release
 ----------------
 

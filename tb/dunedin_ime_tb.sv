@@ -17,6 +17,7 @@ module dunedin_ime_tb;
   localparam int          CREDIT_MAX     = 64;
   localparam int          PT_LATENCY     = 4;
   localparam int          DEADLINE       = 64;
+  localparam int          IDLE_KEYSTREAM = 16;
   localparam int          READY_FALL     = 4;
   localparam int          CMD_LIMIT      = 24;
   localparam int          CREDIT_USE     = 4;
@@ -1813,7 +1814,7 @@ module dunedin_ime_tb;
 
   task automatic test_deadline();
     int target;
-    watchdog = 8000;
+    watchdog = 12000;
     pool_size = 1024;
     bring_up(random128());
     ticks(80);
@@ -1830,6 +1831,25 @@ module dunedin_ime_tb;
       while (reads_done < target)
         tick();
       stop_traffic(1500);
+    end
+
+    // beat 0 swept across the keystream write
+    // From an idle engine, each read's beat 0 returns one cycle later than
+    // the last, so the sweep finds the first cycle in which its keystream is
+    // complete.
+    for (int delay = 8; delay < 28; delay++) begin
+      grant_t grant;
+      int     errors_before;
+      wait_idle(200);
+      errors_before = error_count;
+      queue_read(pool_addr(2100 + delay), random64(), 1, 0, 0, 0, 1);
+      next_grant(200, grant);
+      return_beat(grant.issue + delay, 1, grant.slot, 1'b0, grant.addr);
+      return_beat(grant.issue + DEADLINE, 1, grant.slot, 1'b1, grant.addr);
+      drain(200);
+      if ((error_count - errors_before) != ((delay < IDLE_KEYSTREAM) ? 1 : 0))
+        fail($sformatf("beat 0 returned %0d cycles after issue from idle: %0d errors, keystream is complete from %0d",
+                       delay, error_count - errors_before, IDLE_KEYSTREAM));
     end
     expect_counts("after the deadline rounds");
     expect_quiet_status("after the deadline rounds");
