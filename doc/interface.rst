@@ -265,8 +265,9 @@ transaction at a time on each of the write and read sides.
   are both high. ``s_axi_arready`` is high whenever no read response is
   waiting. ``s_axi_rvalid`` rises in the next cycle with the data, and stays
   high until ``s_axi_rready``.
-* ``s_axi_wstrb`` selects the bytes written. An unmapped address gives
-  SLVERR (2'b10), and reads as zero. Every other access gives OKAY.
+* ``s_axi_wstrb`` selects the bytes written. An unmapped address, or one
+  that is not word aligned, gives SLVERR (2'b10) and reads as zero. Every
+  other access gives OKAY.
 
 3. Operation
 ============
@@ -312,7 +313,8 @@ accepts the load only when CONTROL.ENABLE is clear, ``ri_ready`` and
 ``wq_ready`` are low, and no read line or write block waits for the round
 units and no round unit is busy. Otherwise the load is refused and
 STATUS.KEY_LOAD_REFUSED is set, and the old key stays in use. When the load is
-accepted, KEY_VALID is cleared, the key is expanded in 10 cycles, and
+accepted, KEY_VALID is cleared, the key is expanded in 10 cycles (a load accepted
+while an earlier expansion runs restarts it with the new key), and
 KEY_VALID is set again. STATUS.CMD_BUSY is high from the write until the
 outcome is known, which takes at most 24 cycles. Keystream that was made
 before the load keeps the old key, so reads and writes accepted before the
@@ -439,7 +441,9 @@ before the reset. After the window KEY_VALID is clear, so ``ri_ready`` and
 
 The AXI4-Lite port keeps working. STATUS.CORE_RESET is set during the window,
 STATUS.KEY_LOST is set when the window starts, and a pending command is
-refused. CONTROL and KEY0 to KEY3 keep their values, so software must clear
+refused. KEY_LOST is set only when the configuration logic is out of reset
+at that time, so it stays clear after both resets are asserted together.
+CONTROL and KEY0 to KEY3 keep their values, so software must clear
 CONTROL.ENABLE, write COMMAND.KEY_LOAD and set CONTROL.ENABLE again.
 
 5.3 Configuration reset alone

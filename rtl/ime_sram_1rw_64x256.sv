@@ -1,0 +1,23 @@
+// ============================================================================
+// ime_sram_1rw_64x256.sv       Write buffer beat store, 64 words
+// ============================================================================
+
+module ime_sram_1rw_64x256 (
+  input  logic         clock,
+  input  logic         enable,
+  input  logic         write,
+  input  logic [5:0]   address,
+  input  logic [255:0] write_data,
+  output logic [255:0] read_data
+);
+
+  fakeram7_64x256 u_macro (
+    .clk     (clock),
+    .ce_in   (enable),
+    .we_in   (write),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule
