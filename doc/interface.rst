@@ -276,9 +276,9 @@ transaction at a time on each of the write and read sides.
 --------------
 
 The engine has ``ROUND_UNITS`` round units (CAPABILITY.ROUND_UNITS, 3 to 5,
-4 in this build). Each finishes one AES block every 10 cycles and a line needs
+3 in this build). Each finishes one AES block every 10 cycles and a line needs
 four, so the engine can finish one line, read or write, every 40 /
-``ROUND_UNITS`` cycles (10 cycles with 4 units). When read and write lines
+``ROUND_UNITS`` cycles (13.33 cycles with 3 units, 10 with 4). When read and write lines
 both wait for the round units, they are served line by line in turn.
 
 3.2 Keystream deadline
@@ -288,8 +288,9 @@ The keystream of every accepted read is complete within 64 cycles of its
 issue. ``ri_ready`` enforces this. It assumes that one write line can be
 served ahead of each read line that waits for the round units and ahead of
 the new one, whether or not any write is waiting, because writes can arrive
-after the read was accepted. With 4 round units, a read is accepted only
-while at most one earlier read line waits for the round units. A DIMM side
+after the read was accepted. With 3 round units, a read is accepted only
+while no earlier read line waits for the round units (at most one with 4
+units). A DIMM side
 that returns a read no earlier than 64 cycles after its issue never sees an
 early-beat error.
 

@@ -12,7 +12,7 @@ from model.aes128 import encrypt_block, expand_key
 # Build parameters and register map
 # -----------------------------------------------------------------------------
 
-ROUND_UNITS      = 4
+ROUND_UNITS      = 3
 SLOTS            = 128
 BUFFER_LINES     = 64
 CREDIT_MAX       = 64

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module dunedin_ime #(
-  parameter int ROUND_UNITS = 4
+  parameter int ROUND_UNITS = 3
 ) (
   input  logic          core_clk,
   input  logic          cfg_clk,

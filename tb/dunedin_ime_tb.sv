@@ -39,7 +39,7 @@ module dunedin_ime_tb;
   localparam logic [11:0] A_SLOTS_USED   = 12'h024;
   localparam logic [11:0] A_CREDITS      = 12'h028;
 
-  localparam logic [31:0] CAPABILITY_VALUE = 32'h0404_0804;
+  localparam logic [31:0] CAPABILITY_VALUE = 32'h0404_0803;
 
   localparam int          S_KEY_VALID    = 0;
   localparam int          S_CMD_BUSY     = 1;
@@ -1561,6 +1561,9 @@ module dunedin_ime_tb;
       fail($sformatf("only %0d lines completed in the sustained window", done_cycles.size()));
     first    = done_cycles.size() / 10;
     last     = done_cycles.size() - 1 - done_cycles.size() / 10;
+    // The order of completions repeats every ROUND_UNITS lines, so the
+    // window spans a whole number of those groups.
+    last     = first + (last - first) / int'(value[3:0]) * int'(value[3:0]);
     interval = real'(done_cycles[last] - done_cycles[first]) / real'(last - first);
     $display("FIGURE line_interval_cycles %0.2f", interval);
     $display("FIGURE keystream_late_lines %0d", late_lines);
