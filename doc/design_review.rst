@@ -13,7 +13,8 @@ Dunedin-IME Design Review
 The plan was reviewed against the requirements before design work started.
 Each finding was worked through the plan as a failing case, and the plan was
 fixed. Severity is high where a requirement fails, data is silently wrong or
-the block hangs. A cover is marked planned while its run does not exist yet.
+the block hangs. The status is "passes" where the named bench run passes on
+the committed design, and "planned" while the run does not exist yet.
 The findings are listed in the next table.
 
 .. table:: Findings of the plan review
@@ -21,37 +22,37 @@ The findings are listed in the next table.
    ===  ==================================================  ========  ================================================  ==============================  =======
    No.  Failing case                                        Severity  Fix, or reason for none                           Cover                           Status
    ===  ==================================================  ========  ================================================  ==============================  =======
-   1    Dispatch sends a line's four blocks on four         high      Each block goes to any free unit, one block a     ``test=workload`` line          planned
-        consecutive cycles. A unit stays busy for 10                  cycle, tagged with its slot or staging entry and  interval at 4 units, and the
-        cycles, so with 3 units no line ever starts and               its chunk.                                        workload at 3 and 5 units
+   1    Dispatch sends a line's four blocks on four         high      Each block goes to any free unit, one block a     ``test=workload`` line          passes 
+        consecutive cycles. A unit stays busy for 10                  cycle, tagged with its slot or staging entry and  interval at 3 units (the     
+        cycles, so with 3 units no line ever starts and               its chunk.                                        build); 4 and 5 not run
         the block hangs, and with 5 units lines start 9
         cycles apart (45 > 40).
-   2    When idle, a key load gets no clock edge, a core    high      The enable of each root gate ORs the group's      ``test=key`` (load from idle),  planned
+   2    When idle, a key load gets no clock edge, a core    high      The enable of each root gate ORs the group's      ``test=workload`` (first key), passes 
         reset never reaches the gated key store, and a                busy state, waiting upstream work and the         ``test=core_reset`` (old key
-        single read opens the round-unit gate for one edge            registered reset, and for request-side groups     gone), ``test=reads`` (single
+        single read opens the round-unit gate for one edge            registered reset, and for request-side groups     gone), ``test=deadline`` (single
         and loses its block.                                          the port valid.                                   read after idle)
-   3    After a core reset alone the credit counter and     high      ``core_rst_n`` is the channel reset, shared with  ``test=core_reset``             planned
+   3    After a core reset alone the credit counter and     high      ``core_rst_n`` is the channel reset, shared with  ``test=core_reset``             passes 
         the DIMM side disagree, so the buffer stalls or               the scheduler and the DIMM side. Reads in flight
         overruns, and reads in flight return into slots               are abandoned, and the credit counter restarts
         granted again, with wrong data and no error.                  at zero while the DIMM side grants its full
                                                                       count.
-   4    Beat 0 arrives before its keystream and leaves as   high      Every beat to an allocated slot is recorded,      ``test=errors``                 planned
+   4    Beat 0 arrives before its keystream and leaves as   high      Every beat to an allocated slot is recorded,      ``test=errors``                 passes 
         an error, so beat 1 is the only good beat and the             early ones included. Software can release a slot
         slot is never freed. After 128 such reads                     whose beat was lost.
         ``ri_ready`` stays low.
-   5    Software clears ENABLE and writes KEY_LOAD back to  medium    The load is accepted only when the core logic     ``test=key``                    planned
+   5    Software clears ENABLE and writes KEY_LOAD back to  medium    The load is accepted only when the core logic     ``test=registers``              passes 
         back. A read accepted in the last ready cycle is              sees the engine disabled, both readys low, no
         still queued when the load is accepted, and its               queued read, no undispatched write block and no
         keystream mixes two keys with no error.                       busy round unit. Dispatch is held during
                                                                       expansion.
-   6    A write of line A waits in the buffer for credits   high      ``wq_done`` pulses as each line leaves on         ``test=ordering``               planned
+   6    A write of line A waits in the buffer for credits   high      ``wq_done`` pulses as each line leaves on         ``test=buffered_read``          passes 
         while a read of A is issued. The DIMM still holds             ``wo_``, in acceptance order, so the scheduler
         the old line, and the scheduler cannot tell when              can hold the read back. Its stated outcome was
         the write has left.                                           corrected later (Section 2, case 3).
-   7    The second beat frees slot S at the bank read, and  high      A slot is freed no earlier than the cycle in      ``test=reads``                  planned
+   7    The second beat frees slot S at the bank read, and  high      A slot is freed no earlier than the cycle in      ``test=reads``                  passes 
         S is granted again two cycles later while the old             which its last beat leaves on ``pt_`` from R3.
         beat still leaves on ``pt_`` as slot S.
-   8    The load XOR needs round key 0 in the cycle in      medium    Round key 0 reaches the load XOR from its own     ``test=workload`` line          planned
+   8    The load XOR needs round key 0 in the cycle in      medium    Round key 0 reaches the load XOR from its own     ``test=workload`` line          passes 
         which round 10 needs round key 10. With one 11:1              flops, and the select covers round keys 1 to 10.  interval
         select a block takes 11 cycles, and 44 > 40.
    9    A root gate sees its edge about 270 ps before the   high      R0 and a ``cr_return`` register run on the free   placed timing of the gate       planned
@@ -59,7 +60,7 @@ The findings are listed in the next table.
         then misses the gate's setup after its 470 ps                 cycle later. Only ``ri_valid`` and ``wq_valid``   run record
         budget, and ``rr_valid`` keeps less than the 5%               reach root gates.
         placed margin.
-   10   The throughput goal passed two units at a 20-cycle  medium    The limits bound the unit count to 3 to 5, the    the bench's FIGURE lines and    planned
+   10   The throughput goal passed two units at a 20-cycle  medium    The limits bound the unit count to 3 to 5, the    the bench's FIGURE lines and    passes 
         interval, the latency came from the workload run              worst latency to 5 and the late keystream lines   the goals check
         alone, and the 64-cycle target had no figure.                 to 0. The cell ceiling was kept at twice the
                                                                       estimate, since the unit count is set from the
@@ -86,23 +87,23 @@ A later review of the plan found the cases in the next table.
    ===  ==================================================  ========  ================================================  ==============================  =======
    No.  Failing case                                        Severity  Fix, or reason for none                           Cover                           Status
    ===  ==================================================  ========  ================================================  ==============================  =======
-   1    Both beats of a line return early, and the slot is  high      A slot is freed only when both beats are          ``test=errors``                 planned
+   1    Both beats of a line return early, and the slot is  high      A slot is freed only when both beats are          ``test=errors``                 passes 
         freed while its blocks are pending. A late                    recorded and all four chunks are written.
         keystream write then marks a chunk of the reused
         slot complete, and the new read's beat leaves with
         wrong plaintext and no error.
-   2    A software release frees a slot whose line is       high      A release is accepted only while the engine is    ``test=errors``                 planned
+   2    A software release frees a slot whose line is       high      A release is accepted only while the engine is    ``test=errors``                 passes 
         still in flight. Its beats then land in a slot                disabled and idle (Dunedin-IME Interface,
         that was granted to another read.                             Section 4.3).
-   3    The plan said that a read of a buffered line        medium    Keeping the order of requests to one line is the  ``test=ordering``               planned
+   3    The plan said that a read of a buffered line        medium    Keeping the order of requests to one line is the  ``test=buffered_read``          passes 
         returns the DIMM's previous contents, but that                scheduler's duty, and the plaintext is undefined
         line is decrypted with the read's version, which              otherwise (Dunedin-IME Interface, Section 3.3).
         does not match. A write accepted while a read of
         its line is outstanding fails the same way.
-   4    Writes that arrive after a read is accepted are     high      ``ri_ready`` reserves one write line ahead of     ``test=deadline``               planned
+   4    Writes that arrive after a read is accepted are     high      ``ri_ready`` reserves one write line ahead of     ``test=deadline``               passes 
         served in turn ahead of its blocks and push its               each waiting read line and ahead of the new one.
         keystream past 64 cycles.
-   5    No maximum credit count was agreed with the DIMM    high      CREDIT_MAX is 64 and the counter holds 0 to 64.   ``test=writes``                 planned
+   5    No maximum credit count was agreed with the DIMM    high      CREDIT_MAX is 64 and the counter holds 0 to 64.   ``test=writes``                 passes 
         side, so the counter can overflow and lose                    A credit above that is dropped and sets
         credits.                                                      STATUS.CREDIT_OVERFLOW.
    ===  ==================================================  ========  ================================================  ==============================  =======

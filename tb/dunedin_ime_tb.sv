@@ -1817,7 +1817,7 @@ module dunedin_ime_tb;
 
   task automatic test_deadline();
     int target;
-    watchdog = 12000;
+    watchdog = 40000;
     pool_size = 1024;
     bring_up(random128());
     ticks(80);
@@ -1853,6 +1853,38 @@ module dunedin_ime_tb;
       if ((error_count - errors_before) != ((delay < IDLE_KEYSTREAM) ? 1 : 0))
         fail($sformatf("beat 0 returned %0d cycles after issue from idle: %0d errors, keystream is complete from %0d",
                        delay, error_count - errors_before, IDLE_KEYSTREAM));
+    end
+
+    // early beats on every slot under load
+    // One beat of each read returns early while the other is held until all
+    // 128 slots are taken, so every slot sees its own early beat while other
+    // slots' keystream is being written. Beat 0 returns before any of its
+    // chunks can be complete. Beat 1 is swept from 8 to 63 cycles after
+    // issue in steps of 7, so each slot meets the span between the writes of
+    // its chunks 2 and 3 in one of the passes.
+    for (int pass = 0; pass < 9; pass++) begin
+      grant_t held [$];
+      grant_t grant;
+      int     errors_before;
+      bit     late_beat;
+      wait_idle(200);
+      errors_before = error_count;
+      late_beat     = (pass > 0);
+      for (int i = 0; i < 128; i++)
+        queue_read(pool_addr(2200 + 128 * pass + i), random64(), 1, 0, 0, 0, 1);
+      for (int i = 0; i < 128; i++) begin
+        next_grant(400, grant);
+        if (late_beat)
+          return_beat(grant.issue + 8 + (i + 7 * pass) % 56, 0, grant.slot, 1'b1, grant.addr);
+        else
+          return_beat(grant.issue + IDLE_KEYSTREAM - 4, 1, grant.slot, 1'b0, grant.addr);
+        held.push_back(grant);
+      end
+      foreach (held[i])
+        return_beat(cur + 2 * IDLE_KEYSTREAM + i, 1, held[i].slot, !late_beat, held[i].addr);
+      drain(800);
+      if (!late_beat && (error_count - errors_before) != 128)
+        fail($sformatf("%0d of 128 early beats left with pt_error", error_count - errors_before));
     end
     expect_counts("after the deadline rounds");
     expect_quiet_status("after the deadline rounds");
