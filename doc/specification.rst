@@ -25,7 +25,7 @@ SRAM macros. ``core_clk`` runs at 943 ps (1.06 GHz). ``cfg_clk`` runs at
 domain. There are two modes. In ``func`` the scan enable is held at 0. In
 ``shift`` it is held at 1 and both clock pins run at 100 MHz in phase.
 
-The round-unit count ``ROUND_UNITS`` (3 to 5, 4 in this build) sets most of
+The round-unit count ``ROUND_UNITS`` (3 to 5, 3 in this build, set from the trial synthesis) sets most of
 the area and the throughput.
 
 2. Targets
@@ -61,7 +61,7 @@ specification's limits, which sign-off checks (Section 12).
    Return latency         at most 5 cycles from ``rr_`` to ``pt_``
    Keystream deadline     complete within 64 cycles of issue
    Throughput             one line, read or write, every 40 / ``ROUND_UNITS``
-                          cycles (10 cycles at 4 units)
+                          cycles (13.33 cycles at 3 units, 10 at 4)
    =====================  ==========================================================
 
 3. Units and Pipeline

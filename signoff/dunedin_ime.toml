@@ -13,7 +13,7 @@ related_clocks = [["core_clk", "cfg_clk"]]
 # -----------------------------------------------------------------------------
 
 [files]
-synth = "build/flow/results/asap7/dunedin_ime/base/1_synth.v"
+synth = "build/flow/results/asap7/dunedin_ime/base/1_2_yosys.v"
 odb   = "build/flow/results/asap7/dunedin_ime/base/6_final.odb"
 gds   = "build/flow/results/asap7/dunedin_ime/base/6_final.gds"
 

@@ -1,0 +1,159 @@
+# ==============================================================================
+# scan_stitch.tcl  Eight scan chains stitched by placement
+# ==============================================================================
+
+# Chain 0 holds the cfg_clk flops and chains 1 to 7 share the core_clk flops,
+# so no chain crosses a clock and none needs a lockup latch. SDFH has only
+# QN, so every chain inverts from flop to flop.
+
+set block [ord::get_db_block]
+set band  [expr {10 * [$block getDbUnitsPerMicron]}]
+
+# ------------------------------------------------------------------------------
+# Flops by clock
+# ------------------------------------------------------------------------------
+# Each clock net is followed through clock gates, buffers and inverters.
+
+proc clock_sinks {net} {
+    set flops {}
+    set nets [list $net]
+    set seen [dict create]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst   [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set pin    [[$iterm getMTerm] getName]
+            if {[string match SDF* $master] && $pin eq "CLK"} {
+                lappend flops $inst
+            } elseif {[string match ICG* $master] && $pin eq "CLK"} {
+                lappend nets [[$inst findITerm GCLK] getNet]
+            } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    return $flops
+}
+
+# A chain runs down the west half of its strip and back up the east half, in
+# 10 um bands walked alternately east and west, so that both of its ends lie
+# at the north edge beside the scan pins.
+proc loop_order {flops band} {
+    set xs {}
+    foreach flop $flops {
+        lappend xs [lindex [$flop getLocation] 0]
+    }
+    set middle [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
+    set down {}
+    set up {}
+    foreach flop $flops {
+        lassign [$flop getLocation] x y
+        set row [expr {$y / $band}]
+        if {$x < $middle} {
+            lappend down [list [expr {-$row}] [expr {$row % 2 ? $x : -$x}] $flop]
+        } else {
+            lappend up [list $row [expr {$row % 2 ? -$x : $x}] $flop]
+        }
+    }
+    set ordered {}
+    foreach half [list $down $up] {
+        foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $half]] {
+            lappend ordered [lindex $entry 2]
+        }
+    }
+    return $ordered
+}
+
+# Flops sorted west to east and cut into equal strips.
+proc strips {flops count} {
+    set keyed {}
+    foreach flop $flops {
+        lappend keyed [list [lindex [$flop getLocation] 0] $flop]
+    }
+    set sorted {}
+    foreach entry [lsort -integer -index 0 $keyed] {
+        lappend sorted [lindex $entry 1]
+    }
+    set total [llength $sorted]
+    set result {}
+    for {set k 0} {$k < $count} {incr k} {
+        lappend result [lrange $sorted [expr {$k * $total / $count}] [expr {($k + 1) * $total / $count - 1}]]
+    }
+    return $result
+}
+
+set core_flops [clock_sinks [[$block findBTerm core_clk] getNet]]
+set cfg_flops  [clock_sinks [[$block findBTerm cfg_clk] getNet]]
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+        incr scan_flops
+    }
+}
+if {[llength $core_flops] + [llength $cfg_flops] != $scan_flops} {
+    error "scan_stitch: traced [llength $core_flops] core_clk and [llength $cfg_flops] cfg_clk flops of $scan_flops"
+}
+
+# ------------------------------------------------------------------------------
+# Chains
+# ------------------------------------------------------------------------------
+
+set chains [list [loop_order $cfg_flops $band]]
+foreach strip [strips $core_flops 7] {
+    lappend chains [loop_order $strip $band]
+}
+
+proc output_net {block inst} {
+    set qn [$inst findITerm QN]
+    set net [$qn getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "[$inst getName]_scan_qn"]
+        $qn connect $net
+    }
+    return $net
+}
+
+for {set k 0} {$k < 8} {incr k} {
+    set chain [lindex $chains $k]
+    if {![llength $chain]} {
+        error "scan_stitch: chain $k is empty"
+    }
+    set previous [[$block findBTerm "scan_in\[$k\]"] getNet]
+    foreach flop $chain {
+        set si [$flop findITerm SI]
+        if {[$si getNet] ne "NULL"} {
+            $si disconnect
+        }
+        $si connect $previous
+        set previous [output_net $block $flop]
+    }
+
+    # The RTL ties scan_out low until now. The tie goes with its net.
+    set port [$block findBTerm "scan_out\[$k\]"]
+    set tied [$port getNet]
+    $port disconnect
+    if {$tied ne "NULL"} {
+        foreach iterm [$tied getITerms] {
+            set driver [$iterm getInst]
+            if {[string match TIE* [[$driver getMaster] getName]] && [llength [$tied getITerms]] == 1} {
+                odb::dbInst_destroy $driver
+                odb::dbNet_destroy $tied
+                break
+            }
+        }
+    }
+    $port connect $previous
+    puts [format "scan_stitch: chain %d  %5d flops" $k [llength $chain]]
+}
+
+# Port buffers from global placement arrive without supplies.
+global_connect

@@ -1,0 +1,8 @@
+# ==============================================================================
+# supply_rc.tcl  Resistance of the M8 and M9 supply mesh
+# ==============================================================================
+
+# The kit's database gives M8 and M9 no resistance, which stops the drop
+# analysis (PSM-0021). The values are those of the extraction rules.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

@@ -1,0 +1,126 @@
+# Dunedin-IME implementation flow
+
+Dunedin-IME is implemented as one flat block in ASAP7, from the RTL in `rtl/` to a placed database, with OpenROAD-flow-scripts (ORFS) underneath and the project's own scripts at each step that decides the floorplan. Every run writes under `build/flow/`, and nothing it produces is kept in the repository.
+
+## Running the flow
+
+| target | runs | result |
+|---|---|---|
+| `make synth` | Yosys synthesis at the slow corner | `1_synth.odb`, netlist `1_2_yosys.v` |
+| `make size` | cell counts and area of the synthesized netlist | the `cell_area` to enter in the floorplan settings |
+| `make floorplan` | die, pins, scan swap, macros, taps, root clock gates, power grid | `2_floorplan.odb` |
+| `make place` | global placement, scan stitching, repair, detailed placement | `3_place.odb` |
+| `make report-place` | placed timing at the slow corner, functional mode | `place_key_paths.rpt` |
+| `make ci-place` | the flow through global placement, then the gates below | `3_3_place_gp.odb` |
+| `make check-floorplan` | floorplan check on `CHECK_ODB` (default `3_place.odb`) | pass or a list of failures |
+| `make test-check-floorplan` | the floorplan check against a deliberately wrong settings file, which must fail with four messages | `check_floorplan_bad.log` |
+| `make ci` | `ci-place` and `test-check-floorplan` | |
+| `make early` | `signoff run signoff/dunedin_ime.toml --early` on `3_place.odb` | `build/signoff/` |
+
+Results are in `build/flow/results/asap7/dunedin_ime/base/`, with logs and reports in the matching `logs/` and `reports/` folders. A stage starts clean when one of its scripts or the constraints change, because ORFS does not track its hook scripts, and every stage after synthesis follows a change in `rtl/`. Reports, checks and `make early` take the databases as they stand and build them only when they are missing. `NUM_CORES` (default 4) sets the thread count, and `RTL_FILES` and `WORK` can point the flow at another top for script tests.
+
+## Floorplan
+
+### Core size
+
+The core holds the standard cells and the ten macros at a starting utilization of 54%, and is 1.5 times as tall as it is wide:
+
+    core_area   = (cell_area + macro_area) / 0.54
+    core_width  = sqrt(core_area / 1.5)
+    core_height = 1.5 * core_width
+
+`cell_area` is the synthesized standard-cell area with each flop counted at the area of its SDFH scan twin, because the swap comes after synthesis. The macro area is 8 x 8.36 x 33.60 um2 for the keystream banks and 2 x 33.25 x 46.80 um2 for the write buffers, 5,359.4 um2 in all. The width is rounded to the 0.054 um site and the height to the 0.270 um row, and the die adds a 1.08 um margin on every side for the pins. All of this is computed in `floorplan_settings.tcl`, which ORFS, the floorplan scripts and the check read alike.
+
+| netlist | cell area, scan flops (um2) | core (um) | die (um) |
+|---|---|---|---|
+| first estimate | 7,500.0 | 125.982 x 189.000 | 128.142 x 191.160 |
+| RTL, four round units | 13,445.6 | 152.388 x 228.690 | 154.548 x 230.850 |
+| RTL, three round units | 11,806.3 | 145.584 x 218.430 | 147.744 x 220.590 |
+
+`make size` prints the utilization that a new netlist would start at in the current core. The value in the settings must be updated when that is outside 54% +/- 3 points, or the floorplan check fails.
+
+### Regions
+
+The west strip holds the host side: slot allocation and the issue queue to the north, the plaintext output registers in the middle and write ingress to the south. The round units and the key store take the centre, with dispatch beside them. The keystream banks stand in the east centre and north as four columns of two, pins facing west, each column with a 10 um channel on its west side for the return XOR. The two write buffers sit side by side on the south edge, the west one mirrored, so that both face one 15 um channel that holds the ciphertext write registers and the drain mux. The east strip (12 um) holds the read-return and write-out port registers, and the north strip (18 um) holds the AXI4-Lite slave, the CSRs, key expansion and the clock entry. Only the macros and the root clock gates are fixed. The other logic is pulled into these regions by its pins and macros during timing-driven placement.
+
+| macro | master | orientation | place |
+|---|---|---|---|
+| keystream bank k | `fakeregfile_128x64` | R0 | column k/2 from the west, even bank on top, under the north strip |
+| write buffer 0 | `fakeram7_64x256` | MY | south edge, west of the channel |
+| write buffer 1 | `fakeram7_64x256` | R0 | south edge, east of the channel, against the east strip |
+
+Macros are found by master name, and each index is the last number in the instance name. Each macro has a 2 um halo, and the cell rows are cut 2 um around it. Taps follow the kit's script (every 25 um, end caps on every row).
+
+### Pins
+
+Each edge spreads its groups evenly over the stated span of the core edge, in the order below and with buses from the most significant bit down. Consecutive pins alternate between the two layers of the edge.
+
+| edge | layers | order (first end to last) |
+|---|---|---|
+| west | M4, M6 | north to south: `ri_*` (1% to 15%), `pt_*` (16.5% to 50%), `wq_*` (51.5% to 99%) |
+| east | M4, M6 | north to south: `rr_*` (1% to 45%), `cr_return` (47%), `wo_*` (49% to 99%) |
+| north | M5, M7 | west to east: `s_axi_*` (3% to 46%), `core_clk` and `cfg_clk` (50% to 52%), resets (56% to 60%), `scan_en`, `scan_in`, `scan_out` (64% to 97%) |
+
+The clocks enter at the middle of the north edge. Every clock gate whose clock pin sits on a clock port's net is a root gate, and is fixed on the nearest free legal site, at most 12 um from its clock pin.
+
+### Power grid
+
+| layer | use | width (um) | pitch (um) |
+|---|---|---|---|
+| M1, M2 | cell rails | 0.018 | 0.54 |
+| M5 | vertical straps, also over the macros' M4 supply bars | 0.120 | 5.4 |
+| M6 | horizontal straps | 0.288 | 5.4 |
+| M7 | vertical mesh | 0.544 | 10.8 |
+| M8 | horizontal mesh | 1.600 | 21.6 |
+| M9 | vertical mesh, the block's supply pins | 1.600 | 21.6 |
+
+The M6-M7 vias are laid at a cut pitch of 0.34 x 0.08 um and the M8-M9 vias at 0.114 um, because the default arrays break the via spacing and GDS wire rules. The mesh is sized for a drop of 14 mV (2% of 0.7 V) at 1.2 mW for each bank and 1.5 mW for each write buffer. M8 and M9 have no resistance in the kit's database, so `supply_rc.tcl` gives both the extraction rules' values ahead of the final report, where the drop analysis runs.
+
+## Settings by stage
+
+| stage | setting | value |
+|---|---|---|
+| all | `SDC_FILE` | `implementation.sdc`, which is `func.sdc` with `scan_en` left free |
+| all | libraries | LVT, RVT and SLVT, LVT first (flops and clock buffers) |
+| all | `CORNERS` | slow (SS) and fast (FF), macros' typical view in both |
+| synthesis | `CORNER` | WC |
+| synthesis | `SYNTH_HDL_FRONTEND` | slang |
+| synthesis | `SYNTH_ARGS` | `-noabc`, so that only the delay-driven ABC run maps |
+| synthesis | `ABC_AREA` | 1 (its script maps for delay) |
+| synthesis | `ADDER_MAP_FILE` | empty, so adders are mapped by ABC |
+| synthesis | `ABC_CLOCK_PERIOD_IN_PS` | 943 |
+| synthesis | `DONT_USE_CELLS` | the platform's list and `DFFHQx4`, on ORFS's command line |
+| floorplan | `DIE_AREA`, `CORE_AREA` | from `floorplan_settings.tcl` |
+| floorplan | `FOOTPRINT_TCL` | `pins.tcl` |
+| floorplan | `POST_FLOORPLAN_TCL` | `scan_swap.tcl` |
+| floorplan | `MACRO_PLACEMENT_TCL` | `macros.tcl` |
+| floorplan | `MACRO_ROWS_HALO_X`, `_Y` | 2 um |
+| floorplan | `POST_TAPCELL_TCL` | `clock_entry.tcl` |
+| floorplan | `PDN_TCL` | `pdn.tcl` |
+| placement | `PLACE_DENSITY` | 0.60 |
+| placement | `GPL_TIMING_DRIVEN`, `GPL_ROUTABILITY_DRIVEN` | 1 |
+| placement | `POST_GLOBAL_PLACE_TCL` | `scan_stitch.tcl` |
+| placement | `POST_RESIZE_TCL`, `POST_DETAIL_PLACE_TCL` | `supplies.tcl` |
+| routing | signal layers | M2 to M7 (clocks from M4), the last entry of `signal_layers` in the settings |
+| final report | `PRE_FINAL_REPORT_TCL` | `supply_rc.tcl` |
+
+### Constraints
+
+Sign-off reads `constraints/func.sdc` and `constraints/shift.sdc`, one for each mode. The flow reads `implementation.sdc`, which sources `func.sdc` and then releases the case analysis on `scan_en`. Held at 0, `scan_en` would be a constant net that repair never buffers, although it reaches every SE pin, and the shift paths would get no hold repair after the clock tree is built. Both mode files are read unchanged by the CI checks, by `make report-place` and by `signoff run --early`.
+
+### Scan
+
+ORFS's `scan_replace` fails on this kit, so `scan_swap.tcl` replaces every `DFFHQNxN` by `SDFHxN` of the same flavour and ties SE to `scan_en`. After global placement `scan_stitch.tcl` builds eight chains: chain 0 holds the `cfg_clk` flops, and chains 1 to 7 take equal west-to-east strips of the `core_clk` flops, so no chain crosses a clock. Each chain runs down the west half of its strip and back up the east half in 10 um bands, so that both of its ends lie at the north edge beside the scan pins, where the functional-mode budget of `scan_in` and `scan_out` is met. The ties that hold `scan_out` low in the RTL are removed as each chain reaches its port. SDFH has only QN, so data inverts at each flop of a chain.
+
+## Checks
+
+`make ci-place` fails on any of the following, in both modes:
+
+- an object query in the SDC that matches nothing (OpenSTA only warns),
+- any finding of `check_setup`: unconstrained endpoints, unclocked registers, ports without a delay, loops,
+- a macro that is not fixed, lies outside the core, is off the manufacturing grid, overlaps another macro, a row or a fixed cell,
+- an unconnected supply pin, or a finding of `check_power_grid` on VDD or VSS (fixed instances only before detailed placement).
+
+In shift mode OpenSTA passes no clock edge through a gate whose SE is held at 1, so the registers behind the gates would look unclocked. The CI check opens those gates by ENA instead, and leaves shift timing to sign-off.
+
+`check_floorplan.tcl` then compares the floorplan and the placed database with the settings: utilization, core size, macro orientations, halos and cut rows, pin edges, layers and order, signal layers against the limits file, supply pins on M9, scan ports and scan flops, and root clock gates at the clock entry. `tests/cases/bad_floorplan_settings.tcl` departs from the plan in four ways, and `make test-check-floorplan` passes only when the check refuses it.
