@@ -158,6 +158,7 @@ module dunedin_ime #(
   logic [6:0] buffer_lines;
   logic [6:0] credits;
   logic       credit_return;
+  logic       key_reset;
   logic       credit_overflow;
   logic       buffer_busy;
 
@@ -167,6 +168,13 @@ module dunedin_ime #(
 
   always_ff @(posedge core_clk) begin
     core_reset <= ~core_rst_n;
+  end
+
+  // The key store and expansion take the reset one cycle later from a copy
+  // of their own, to keep the wide reset tree off the S-box paths. No port
+  // sees them until a key load, which cannot start that early.
+  always_ff @(posedge core_clk) begin
+    key_reset <= core_reset;
   end
 
   always_ff @(posedge cfg_clk) begin
@@ -189,7 +197,7 @@ module dunedin_ime #(
 
   ime_clock_gate u_key_gate (
     .clock       (core_clk),
-    .enable      (load_start | expanding | core_reset),
+    .enable      (load_start | expanding | core_reset | key_reset),
     .scan_enable (scan_en),
     .gated_clock (key_clock)
   );
@@ -303,7 +311,7 @@ module dunedin_ime #(
 
   ime_key_expand u_key_expand (
     .clock     (key_clock),
-    .reset     (core_reset),
+    .reset     (key_reset),
     .start     (load_start),
     .key       (key),
     .last_key  (round_keys[10]),
@@ -314,7 +322,7 @@ module dunedin_ime #(
 
   ime_key_store u_key_store (
     .clock          (key_clock),
-    .reset          (core_reset),
+    .reset          (key_reset),
     .next_key       (next_key),
     .round_key_zero (round_key_zero),
     .round_keys     (round_keys)

@@ -30,8 +30,8 @@ module ime_slot_table (
 
   logic [127:0] allocated_q;
 
-  // Written and returned flags are cleared at grant and never read while the
-  // slot is free, so they need no reset.
+  // Written and returned flags are cleared after the grant and never read
+  // while the slot is free, so they need no reset.
   logic [127:0][3:0] written_q;
   logic [127:0][1:0] returned_q;
 
@@ -58,6 +58,9 @@ module ime_slot_table (
   logic       chunk_release;
 
   logic [127:0] granted;
+  logic [127:0] cleared;
+  logic         grant_q;
+  logic [6:0]   grant_slot_q;
   logic [127:0] released;
   logic [127:0] chunk_hit;
   logic [127:0] record_hit;
@@ -138,9 +141,28 @@ module ime_slot_table (
     end
   end
 
+  // Flags are cleared one cycle after the grant, which keeps ri_valid off
+  // the 768 flag registers. Nothing reads or sets a slot's flags in that
+  // cycle, since its first beat can reach the table two cycles after issue
+  // at the earliest.
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      grant_q <= 1'b0;
+    end
+    else begin
+      grant_q <= grant;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    grant_slot_q <= grant_slot;
+  end
+
+  assign cleared = {127'b0, grant_q} << grant_slot_q;
+
   always_ff @(posedge clock) begin
     for (int i = 0; i < 128; i++) begin
-      if (granted[i]) begin
+      if (cleared[i]) begin
         written_q[i]  <= 4'b0000;
         returned_q[i] <= 2'b00;
       end

@@ -53,6 +53,9 @@ module ime_write_ingress (
   logic [ENTRIES-1:0][511:0] data_q;
   logic [ENTRIES-1:0][1:0]   plain_q;
   logic [ENTRIES-1:0][3:0]   key_q;
+  logic [ENTRIES-1:0]        allocate_here_q;
+  logic [ENTRIES-1:0]        second_here_q;
+  logic [255:0]              plain_in_q;
   logic [ENTRIES-1:0][1:0]   sent_q;
 
   logic [1:0] allocate_q;
@@ -91,6 +94,13 @@ module ime_write_ingress (
     assign keystream_bus[8*j +: 8] = keystream_block[127-8*j -: 8];
   end
 
+  // Plaintext lands in its entry one cycle after the beat is taken. The
+  // beat is held in a port register first, because the late wq_valid and
+  // wq_last cannot also select 512 bits in each entry within the cycle.
+  always_ff @(posedge stage_clock) begin
+    plain_in_q <= wq_data;
+  end
+
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     logic allocate_here;
     logic second_here;
@@ -98,16 +108,27 @@ module ime_write_ingress (
     assign allocate_here = first_beat & (allocate_q == 2'(e));
     assign second_here   = second_beat & (current_q == 2'(e));
 
+    always_ff @(posedge stage_clock) begin
+      if (reset) begin
+        allocate_here_q[e] <= 1'b0;
+        second_here_q[e]   <= 1'b0;
+      end
+      else begin
+        allocate_here_q[e] <= allocate_here;
+        second_here_q[e]   <= second_here;
+      end
+    end
+
     for (genvar q = 0; q < 4; q++) begin : g_quarter
       logic         keep;
       logic         plain_here;
       logic         key_here;
       logic [127:0] plain_part;
 
-      assign keep       = valid_q[e] & (plain_q[e][q/2] | key_q[e][q]);
-      assign plain_here = (q < 2) ? allocate_here : second_here;
+      assign keep       = valid_q[e] & ~allocate_here_q[e] & (plain_q[e][q/2] | key_q[e][q]);
+      assign plain_here = (q < 2) ? allocate_here_q[e] : second_here_q[e];
       assign key_here   = keystream_valid & (keystream_entry == 2'(e)) & (keystream_chunk == 2'(q));
-      assign plain_part = wq_data[128*(q%2) +: 128];
+      assign plain_part = plain_in_q[128*(q%2) +: 128];
 
       always_ff @(posedge stage_clock) begin
         data_q[e][128*q +: 128] <= ({128{keep}} & data_q[e][128*q +: 128])
@@ -146,7 +167,7 @@ module ime_write_ingress (
         sent_q[e]    <= 2'b00;
       end
       else begin
-        plain_q[e] <= plain_q[e] | {second_here, 1'b0};
+        plain_q[e] <= plain_q[e] | {second_here_q[e], 1'b0};
         sent_q[e]  <= sent_q[e] | ({2{pick[e]}} & word_ready[e]);
       end
     end
