@@ -26,7 +26,8 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 OPENROAD_RUN = $(ORFS) run RUN_LOG_NAME_STEM=$(1) RUN_SCRIPT=$(CURDIR)/flow/$(2)
 
-.PHONY: synth size floorplan place report-place ci ci-place check-floorplan test-check-floorplan early clean
+.PHONY: synth size floorplan place report-place ci ci-place check-floorplan test-check-floorplan early clean \
+        model-tests signoff-function early-place
 
 # ------------------------------------------------------------------------------
 # Stages
@@ -72,7 +73,18 @@ report-place:
 
 CHECK_ODB ?= $(RESULTS)/3_place.odb
 
-ci: ci-place test-check-floorplan
+ci: model-tests signoff-function ci-place test-check-floorplan early-place
+
+model-tests:
+	python3 -m unittest discover -s tests -t .
+
+signoff-function:
+	signoff run signoff/dunedin_ime.toml --only lock,design,bench,mutants,coverage \
+	    --out $(CURDIR)/build/signoff/function
+
+# CI stops at global placement, so the early check reads that database.
+early-place: $(RESULTS)/3_3_place_gp.odb
+	signoff run signoff/dunedin_ime.toml --early $(RESULTS)/3_3_place_gp.odb
 
 ci-place: $(RESULTS)/3_3_place_gp.odb
 	CHECK_MODE=func  $(call OPENROAD_RUN,ci_place_func,ci_checks.tcl)

@@ -33,34 +33,29 @@ module ime_issue_queue #(
   localparam int COUNT_WIDTH = $clog2(DEPTH + 1);
   localparam int ENTRY_WIDTH = 7 + 46 + 64;
 
+  localparam int POINTER_WIDTH = (DEPTH > 1) ? $clog2(DEPTH) : 1;
+
   logic [DEPTH-1:0][ENTRY_WIDTH-1:0] entries_q;
   logic [COUNT_WIDTH-1:0]            count_q;
   logic [COUNT_WIDTH-1:0]            remaining;
+  logic [POINTER_WIDTH-1:0]          write_q;
+  logic [POINTER_WIDTH-1:0]          read_q;
   logic [ENTRY_WIDTH-1:0]            new_entry;
 
   assign new_entry = {push_slot, push_address, push_version};
   assign remaining = count_q - COUNT_WIDTH'(pop);
 
   // --------------------------------------------------------------------------
-  // Entries, head first
+  // Entries as a ring
   // --------------------------------------------------------------------------
 
+  // A push writes at its own pointer, so the late dispatch decision that
+  // pops the head never selects the data of an entry. A push into a full
+  // ring only comes with a pop, and then overwrites the head as it leaves.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic [ENTRY_WIDTH-1:0] behind;
-
-    if (i + 1 < DEPTH) begin : g_inner
-      assign behind = entries_q[i+1];
-    end
-    else begin : g_last
-      assign behind = entries_q[i];
-    end
-
     always_ff @(posedge clock) begin
-      if (push && remaining == COUNT_WIDTH'(i)) begin
+      if (push && write_q == POINTER_WIDTH'(i)) begin
         entries_q[i] <= new_entry;
-      end
-      else if (pop) begin
-        entries_q[i] <= behind;
       end
     end
   end
@@ -68,14 +63,22 @@ module ime_issue_queue #(
   always_ff @(posedge clock) begin
     if (reset) begin
       count_q <= '0;
+      write_q <= '0;
+      read_q  <= '0;
     end
     else begin
       count_q <= remaining + COUNT_WIDTH'(push);
+      if (push) begin
+        write_q <= (write_q == POINTER_WIDTH'(DEPTH - 1)) ? '0 : write_q + 1'b1;
+      end
+      if (pop) begin
+        read_q <= (read_q == POINTER_WIDTH'(DEPTH - 1)) ? '0 : read_q + 1'b1;
+      end
     end
   end
 
   assign waiting                 = count_q != '0;
-  assign {head_slot, head_address, head_version} = entries_q[0];
+  assign {head_slot, head_address, head_version} = entries_q[read_q];
   assign deadline_ok             = remaining <= COUNT_WIDTH'(WAIT_LIMIT);
   assign deadline_ok_after_grant = ({1'b0, remaining} + 1'b1) <= (COUNT_WIDTH+1)'(WAIT_LIMIT);
 
