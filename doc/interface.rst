@@ -314,9 +314,9 @@ accepts the load only when CONTROL.ENABLE is clear, ``ri_ready`` and
 ``wq_ready`` are low, and no read line or write block waits for the round
 units and no round unit is busy. Otherwise the load is refused and
 STATUS.KEY_LOAD_REFUSED is set, and the old key stays in use. When the load is
-accepted, KEY_VALID is cleared, the key is expanded in 10 cycles (a load accepted
-while an earlier expansion runs restarts it with the new key), and
-KEY_VALID is set again. STATUS.CMD_BUSY is high from the write until the
+accepted, KEY_VALID is cleared, the key is expanded in 10 cycles starting
+one cycle after the acceptance (a load accepted while an earlier expansion
+runs restarts it with the new key), and KEY_VALID is set again. STATUS.CMD_BUSY is high from the write until the
 outcome is known, which takes at most 24 cycles. Keystream that was made
 before the load keeps the old key, so reads and writes accepted before the
 load complete with the old key.

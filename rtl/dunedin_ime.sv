@@ -159,6 +159,7 @@ module dunedin_ime #(
   logic [6:0] credits;
   logic       credit_return;
   logic       key_reset;
+  logic       key_start;
   logic       credit_overflow;
   logic       buffer_busy;
 
@@ -175,6 +176,18 @@ module dunedin_ime #(
   // sees them until a key load, which cannot start that early.
   always_ff @(posedge core_clk) begin
     key_reset <= core_reset;
+  end
+
+  // Expansion starts a cycle after the load is accepted. Synthesis folds the
+  // top key register into the S-box tables, so the start select sits ahead of
+  // the S-boxes and must come straight from a register.
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      key_start <= 1'b0;
+    end
+    else begin
+      key_start <= load_start;
+    end
   end
 
   always_ff @(posedge cfg_clk) begin
@@ -197,7 +210,7 @@ module dunedin_ime #(
 
   ime_clock_gate u_key_gate (
     .clock       (core_clk),
-    .enable      (load_start | expanding | core_reset | key_reset),
+    .enable      (key_start | expanding | core_reset | key_reset),
     .scan_enable (scan_en),
     .gated_clock (key_clock)
   );
@@ -312,7 +325,7 @@ module dunedin_ime #(
   ime_key_expand u_key_expand (
     .clock     (key_clock),
     .reset     (key_reset),
-    .start     (load_start),
+    .start     (key_start),
     .key       (key),
     .last_key  (round_keys[10]),
     .next_key  (next_key),
