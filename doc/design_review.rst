@@ -14,7 +14,10 @@ The plan was reviewed against the requirements before design work started.
 Each finding was worked through the plan as a failing case, and the plan was
 fixed. Severity is high where a requirement fails, data is silently wrong or
 the block hangs. The status is "passes" where the named bench run passes on
-the committed design, and "planned" while the run does not exist yet.
+the committed design, "partial" where the run covers the case only in part
+(finding 9 is timed with ideal clocks in the placement record, before the
+tree moves the gates' edges), and "planned" while the run does not exist
+yet.
 The findings are listed in the next table.
 
 .. table:: Findings of the plan review
@@ -27,9 +30,9 @@ The findings are listed in the next table.
         cycles, so with 3 units no line ever starts and               its chunk.                                        build); 4 and 5 not run
         the block hangs, and with 5 units lines start 9
         cycles apart (45 > 40).
-   2    When idle, a key load gets no clock edge, a core    high      The enable of each root gate ORs the group's      ``test=workload`` (first key), passes 
+   2    When idle, a key load gets no clock edge, a core    high      The enable of each root gate ORs the group's      ``test=workload`` (first key)   passes
         reset never reaches the gated key store, and a                busy state, waiting upstream work and the         ``test=core_reset`` (old key
-        single read opens the round-unit gate for one edge            registered reset, and for request-side groups     gone), ``test=deadline`` (single
+        single read opens the round-unit gate for one edge            registered reset, and for request-side groups     gone), ``test=deadline``      
         and loses its block.                                          the port valid.                                   read after idle)
    3    After a core reset alone the credit counter and     high      ``core_rst_n`` is the channel reset, shared with  ``test=core_reset``             passes 
         the DIMM side disagree, so the buffer stalls or               the scheduler and the DIMM side. Reads in flight
@@ -55,7 +58,7 @@ The findings are listed in the next table.
    8    The load XOR needs round key 0 in the cycle in      medium    Round key 0 reaches the load XOR from its own     ``test=workload`` line          passes 
         which round 10 needs round key 10. With one 11:1              flops, and the select covers round keys 1 to 10.  interval
         select a block takes 11 cycles, and 44 > 40.
-   9    A root gate sees its edge about 270 ps before the   high      R0 and a ``cr_return`` register run on the free   placed timing of the gate       planned
+   9    A root gate sees its edge about 270 ps before the   high      R0 and a ``cr_return`` register run on the free   placed timing of the gate       partial
         registers. ``cr_return`` from about 130 um away               clock and enable the groups behind them one       enables in the trial-netlist
         then misses the gate's setup after its 470 ps                 cycle later. Only ``ri_valid`` and ``wq_valid``   run record
         budget, and ``rr_valid`` keeps less than the 5%               reach root gates.
@@ -71,7 +74,7 @@ The findings are listed in the next table.
    12   At about 1.6 W/mm2, feeding the mesh at single      medium    The M9 straps are the block's supply pins, and    ir check of the first full      planned
         points on thin M9 straps gives a drop of about                the analysis feeds the grid over them. The mesh   pass
         2.7%, over the 2% target.                                     is sized for 14 mV.
-   13   The flops of the plan, as scan flops, take about    medium    The outline comes from a trial synthesis that     trial-synthesis run record      planned
+   13   The flops of the plan, as scan flops, take about    medium    The outline comes from a trial synthesis that     trial-synthesis run record      passes
         3,200 um2, which leaves too little for the logic              counts scan flops and macro hold buffers, and
         in a cell estimate of 5,500 um2.                              the crossings, pin spacing and grid are derived
                                                                       again from it.

@@ -413,12 +413,12 @@ derived again. The figures are listed in the next table.
    ========================  ===========================  ===============================
    Item                      Estimate                     Trial synthesis
    ========================  ===========================  ===============================
-   Flops                     11,300                       measured: see run record
-   Scan flop area            4,100 um2                    measured: see run record
-   Logic area                3,500 um2                    measured: see run record
+   Flops                     11,300                       12,087 (synth-u3)
+   Scan flop area            4,100 um2                    in 11,806 um2 of cells
+   Logic area                3,500 um2                    7,399 um2 (79,149 cells)
    Macro area                5,359 um2                    5,359 um2
    Utilization               54%                          54%
-   Core                      127 x 190 um                 measured: see run record
+   Core                      127 x 190 um                 145.584 x 218.430 um
    ========================  ===========================  ===============================
 
 10.2 Flop count

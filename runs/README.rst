@@ -1,0 +1,31 @@
+..
+   ===========================================================================
+   README.rst                   Table of implementation runs
+   ===========================================================================
+
+==================
+Dunedin-IME Runs
+==================
+
+Every run of the flow that decided something is listed in the next table.
+Timing is the functional mode at the slow corner (SS, 0.63 V, 100 C) with the
+constraints' 5% derates and 28 ps uncertainty. Placement runs use ideal clocks
+and placement parasitics, so hold is shown before any repair. Overflow and
+DRC are given only where global or detailed routing was run. Area is the
+standard-cell area without macros.
+
+.. table:: Runs
+
+   ==========  =======  ===========  =========  ==========  =========  ========  ===  ==========  =====================
+   Run         Commit   Stage        WNS (ps)   TNS (ps)    Hold (ps)  Overflow  DRC  Area (um2)  Record
+   ==========  =======  ===========  =========  ==========  =========  ========  ===  ==========  =====================
+   synth-u4    415809c  synthesis    n/a        n/a         n/a        n/a       n/a  12,157      trial_synthesis.rst
+   synth-u3    71bd42a  synthesis    n/a        n/a         n/a        n/a       n/a  10,925      trial_synthesis.rst
+   place-1     71bd42a  placement    -57.5      -3,633      -1.8       n/a       n/a  11,841      placement.rst
+   place-2     68c3cb0  placement    -61.2      -3,773      -1.0       n/a       n/a  11,725      placement.rst
+   place-3     dea65bb  placement    -75.0      -1,382      -0.0       n/a       n/a  11,786      placement.rst
+   place-4     137938d  placement    0.0        0.0         -2.2       n/a       n/a  11,685      placement.rst
+   ==========  =======  ===========  =========  ==========  =========  ========  ===  ==========  =====================
+
+The function run (bench, coverage and mutants through sign-off) is recorded in
+function.rst.

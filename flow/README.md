@@ -14,7 +14,7 @@ Dunedin-IME is implemented as one flat block in ASAP7, from the RTL in `rtl/` to
 | `make ci-place` | the flow through global placement, then the gates below | `3_3_place_gp.odb` |
 | `make check-floorplan` | floorplan check on `CHECK_ODB` (default `3_place.odb`) | pass or a list of failures |
 | `make test-check-floorplan` | the floorplan check against a deliberately wrong settings file, which must fail with four messages | `check_floorplan_bad.log` |
-| `make ci` | `ci-place` and `test-check-floorplan` | |
+| `make ci` | model tests, sign-off function checks, `ci-place`, `test-check-floorplan` and the early check on `3_3_place_gp.odb` | |
 | `make early` | `signoff run signoff/dunedin_ime.toml --early` on `3_place.odb` | `build/signoff/` |
 
 Results are in `build/flow/results/asap7/dunedin_ime/base/`, with logs and reports in the matching `logs/` and `reports/` folders. A stage starts clean when one of its scripts or the constraints change, because ORFS does not track its hook scripts, and every stage after synthesis follows a change in `rtl/`. Reports, checks and `make early` take the databases as they stand and build them only when they are missing. `NUM_CORES` (default 4) sets the thread count, and `RTL_FILES` and `WORK` can point the flow at another top for script tests.
