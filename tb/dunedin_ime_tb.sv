@@ -1817,7 +1817,7 @@ module dunedin_ime_tb;
 
   task automatic test_deadline();
     int target;
-    watchdog = 40000;
+    watchdog = 60000;
     pool_size = 1024;
     bring_up(random128());
     ticks(80);
@@ -1886,8 +1886,73 @@ module dunedin_ime_tb;
       if (!late_beat && (error_count - errors_before) != 128)
         fail($sformatf("%0d of 128 early beats left with pt_error", error_count - errors_before));
     end
+
+    chunk_window_sweep();
     expect_counts("after the deadline rounds");
     expect_quiet_status("after the deadline rounds");
+  endtask
+
+  // Returns both beats of a held read, one cycle apart, once it is old
+  // enough to decrypt.
+  task automatic release_held(input grant_t grant, input longint earliest, input bit exact);
+    longint due = grant.issue + DEADLINE > earliest ? grant.issue + DEADLINE : earliest;
+    return_beat(due,     exact, grant.slot, 1'b0, grant.addr);
+    return_beat(due + 1, exact, grant.slot, 1'b1, grant.addr);
+  endtask
+
+  // Beat 1 inside the chunk 2 to chunk 3 gap, on every slot
+  // Every slot holds a read, so each new read is given the one slot that the
+  // bench has just freed. A lead read from idle writes chunks 0 to 2 on
+  // consecutive cycles and chunk 3 one unit period later, at issue + 23. The
+  // target read is offered 19 cycles after the lead, when the units are free
+  // again, so its chunks follow the same timing and the lead's chunk 3 lands
+  // in its fourth cycle. Beat 1 of the target at issue + 18, or + 20 in the
+  // second pass, then finds chunk 2 complete and chunk 3 not yet written.
+  // The interface does not fix that write, so the beat is judged as any
+  // early beat and its data is checked if it decrypts.
+  localparam int TARGET_DELAY = 19;
+  localparam int WINDOW_BEAT  = 18;
+
+  task automatic chunk_window_sweep();
+    grant_t held [SLOTS];
+    grant_t grant;
+    grant_t lead;
+    int     spare;
+    wait_idle(200);
+    fill_slots(SLOTS, 3000);
+    while (grants.size() > 0) begin
+      grant = grants.pop_front();
+      held[grant.slot] = grant;
+    end
+
+    spare = SLOTS - 1;
+    release_held(held[spare], cur + 1, 1);
+    for (int pass = 0; pass < 2; pass++)
+      for (int target = 0; target < SLOTS; target++) begin
+        // lead read into the spare slot
+        queue_read(pool_addr(3400 + SLOTS * pass + target), random64(), 1, 0, 0, 0, 1);
+        next_grant(400, lead);
+        if (lead.slot != spare)
+          fail($sformatf("slot %0d granted, the only free slot is %0d", lead.slot, spare));
+        held[spare] = lead;
+
+        // target read into the freed slot
+        release_held(held[target], cur + 1, 1);
+        while (cur < lead.issue + TARGET_DELAY)
+          tick();
+        queue_read(pool_addr(3700 + SLOTS * pass + target), random64(), 1, 0, 0, 0, 1);
+        next_grant(400, grant);
+        if (grant.slot != target)
+          fail($sformatf("slot %0d granted, the only free slot is %0d", grant.slot, target));
+        return_beat(grant.issue + WINDOW_BEAT + 2 * pass,     1, grant.slot, 1'b1, grant.addr);
+        return_beat(grant.issue + WINDOW_BEAT + 2 * pass + 1, 1, grant.slot, 1'b0, grant.addr);
+        spare = target;
+      end
+
+    for (int s = 0; s < SLOTS; s++)
+      if (s != spare)
+        release_held(held[s], cur + 1 + 2 * s, 0);
+    drain(1500);
   endtask
 
   // --------------------------------------------------------------------------
