@@ -12,6 +12,8 @@ RESULTS          := $(WORK)/results/asap7/dunedin_ime/base
 FLOORPLAN_INPUTS := $(addprefix $(CURDIR)/flow/,config.mk floorplan_settings.tcl plan.tcl pins.tcl \
                       macros.tcl clock_entry.tcl pdn.tcl scan_swap.tcl)
 PLACE_INPUTS     := $(addprefix $(CURDIR)/flow/,scan_stitch.tcl supplies.tcl)
+CTS_INPUTS       := $(addprefix $(CURDIR)/flow/,pre_cts.tcl post_cts.tcl post_cts.sdc) $(CURDIR)/constraints/func.sdc
+ROUTE_INPUTS     := $(addprefix $(CURDIR)/flow/,supply_rc.tcl)
 
 # DFFHQx4 has no scan twin, so it is kept out of synthesis. The platform
 # assigns DONT_USE_CELLS outright, so the whole list goes on ORFS's command line.
@@ -26,7 +28,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 OPENROAD_RUN = $(ORFS) run RUN_LOG_NAME_STEM=$(1) RUN_SCRIPT=$(CURDIR)/flow/$(2)
 
-.PHONY: synth size floorplan place report-place ci ci-place check-floorplan test-check-floorplan early clean \
+.PHONY: synth size floorplan place cts grt route final report-place ci ci-place check-floorplan test-check-floorplan early clean \
         model-tests signoff-function early-place
 
 # ------------------------------------------------------------------------------
@@ -37,23 +39,74 @@ synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
 
-# ORFS tracks its own inputs but not its hook scripts, so a stage starts clean
-# whenever one of its scripts or the constraints change.
+# A stage is redone when the content of its inputs changes, not their dates:
+# each stage has a stamp that holds a digest of its inputs and is rewritten
+# only when the digest differs. ORFS tracks dates, and not the hook scripts,
+# so each stage is run by its do- targets, which build without looking back,
+# and a stage whose stamp changed starts clean.
 
-$(RESULTS)/1_synth.odb: $(RTL_FILES) $(CURDIR)/constraints/func.sdc $(CURDIR)/flow/implementation.sdc $(CURDIR)/flow/config.mk
+STAMPS := $(WORK)/stamps
+SYNTH_INPUTS     := $(RTL_FILES) $(CURDIR)/constraints/func.sdc $(CURDIR)/flow/implementation.sdc $(CURDIR)/flow/config.mk
+BACKEND_INPUTS   := $(CURDIR)/flow/backend.mk
+
+digest = cat $(1) | sha256sum | cut -d' ' -f1
+define stamp
+	@mkdir -p $(STAMPS)
+	@new=$$($(call digest,$(2))); \
+	 if [ "$$(cat $(1) 2>/dev/null)" != "$$new" ]; then echo "$$new" > $(1); echo "$(notdir $(1)): inputs changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+$(STAMPS)/synth.sha: FORCE
+	$(call stamp,$@,$(SYNTH_INPUTS))
+$(STAMPS)/floorplan.sha: FORCE
+	$(call stamp,$@,$(FLOORPLAN_INPUTS))
+$(STAMPS)/place.sha: FORCE
+	$(call stamp,$@,$(PLACE_INPUTS))
+$(STAMPS)/cts.sha: FORCE
+	$(call stamp,$@,$(CTS_INPUTS) $(BACKEND_INPUTS))
+$(STAMPS)/route.sha: FORCE
+	$(call stamp,$@,$(BACKEND_INPUTS))
+$(STAMPS)/final.sha: FORCE
+	$(call stamp,$@,$(ROUTE_INPUTS) $(BACKEND_INPUTS))
+
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth.sha
 	$(ORFS) clean_synth
 	$(ORFS) synth
 
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN_INPUTS)
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.sha
 	$(ORFS) clean_floorplan
-	$(ORFS) floorplan
+	$(ORFS) do-floorplan
 
-$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(PLACE_INPUTS)
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sha
 	$(ORFS) clean_place
-	$(ORFS) 3_3_place_gp
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
-	$(ORFS) place
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+cts: $(RESULTS)/4_cts.odb
+grt: $(RESULTS)/5_1_grt.odb
+route: $(RESULTS)/5_route.odb
+final: $(RESULTS)/6_final.gds
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sha
+	$(ORFS) clean_cts
+	$(ORFS) do-cts
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sha
+	$(ORFS) clean_route
+	$(ORFS) do-grt
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final.sha
+	$(ORFS) clean_finish
+	$(ORFS) do-finish
+	$(ORFS) do-gds
 
 # Reports and checks take the databases as they stand, so that a change in
 # rtl/ does not rebuild the flow underneath them.
@@ -116,3 +169,88 @@ early:
 
 clean:
 	rm -rf $(WORK)
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+# make signoff builds to GDS, runs the sign-off command on the block and then
+# the project's own checks. Every check runs whatever the others gave, and the
+# summary fails unless the command says SIGNOFF PASS and every own check
+# passed. A check whose status file is missing counts as failed.
+
+SIGNOFF_OUT  := $(CURDIR)/build/signoff
+CHECKS       := $(CURDIR)/build/checks
+FINAL_ODB    := $(RESULTS)/6_final.odb
+FINAL_V      := $(RESULTS)/6_final.v
+FINAL_SPEF   := $(RESULTS)/6_final.spef
+MODES        := func shift
+CORNERS      := slow typical fast
+CLOCK_CHECKS := $(foreach m,$(MODES),$(foreach c,$(CORNERS),clock_arrival_$(m)_$(c)))
+OWN_CHECKS   := scan_shift scan_shift_self_test reset_four_state reset_four_state_self_test \
+                slvt_share floorplan_utilization idle_power $(CLOCK_CHECKS)
+
+define own_check
+	@mkdir -p $(CHECKS)
+	@rm -f $(CHECKS)/$(1).status
+	@( $(2) ) > $(CHECKS)/$(1).log 2>&1; status=$$?; echo $$status > $(CHECKS)/$(1).status; \
+	 tail -n 1 $(CHECKS)/$(1).log; exit $$status
+endef
+
+.PHONY: signoff signoff-run own-checks signoff-summary $(addprefix check-,$(OWN_CHECKS))
+
+signoff: final
+	-$(MAKE) --no-print-directory signoff-run
+	-$(MAKE) --no-print-directory -k own-checks
+	$(MAKE) --no-print-directory signoff-summary
+
+signoff-run:
+	@mkdir -p $(CHECKS)
+	signoff run signoff/dunedin_ime.toml --out $(SIGNOFF_OUT)/dunedin_ime 2>&1 | tee $(CHECKS)/signoff.log
+
+own-checks: $(addprefix check-,$(OWN_CHECKS))
+
+check-scan_shift:
+	$(call own_check,scan_shift,checks/scan/run.sh $(FINAL_V) $(CHECKS)/scan)
+
+check-scan_shift_self_test:
+	$(call own_check,scan_shift_self_test,checks/scan/run.sh --self-test $(FINAL_V) $(CHECKS)/scan_self_test)
+
+check-reset_four_state:
+	$(call own_check,reset_four_state,checks/reset/run.sh $(CHECKS)/reset && \
+	    checks/reset/run.sh --netlist $(FINAL_V) $(CHECKS)/reset_netlist)
+
+check-reset_four_state_self_test:
+	$(call own_check,reset_four_state_self_test,checks/reset/run.sh --self-test $(CHECKS)/reset_self_test)
+
+check-slvt_share:
+	$(call own_check,slvt_share,CHECK_ODB=$(FINAL_ODB) openroad -no_splash -exit -threads 1 checks/layout/cells.tcl)
+
+check-floorplan_utilization:
+	$(call own_check,floorplan_utilization,$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(RESULTS)/2_floorplan.odb)
+
+# The idle window is the workload's last stretch, with the key loaded and no
+# traffic. Its power comes from the command's power check on a configuration
+# that differs only in the window.
+check-idle_power:
+	$(call own_check,idle_power,signoff run signoff/dunedin_ime_idle.toml --only power --out $(SIGNOFF_OUT)/idle && \
+	    python3 checks/power/idle_ratio.py $(SIGNOFF_OUT)/dunedin_ime/report.json $(SIGNOFF_OUT)/idle/report.json)
+
+$(addprefix check-,$(CLOCK_CHECKS)): check-clock_arrival_%:
+	$(call own_check,clock_arrival_$*,CHECK_MODE=$(word 1,$(subst _, ,$*)) CHECK_CORNER=$(word 2,$(subst _, ,$*)) \
+	    CHECK_ODB=$(FINAL_ODB) CHECK_SPEF=$(FINAL_SPEF) \
+	    $(ORFS) run RUN_LOG_NAME_STEM=clock_arrival_$* RUN_SCRIPT=$(CURDIR)/checks/layout/clock_arrival.tcl)
+
+signoff-summary:
+	@verdict=$$(python3 -c "import json; print(json.load(open('$(SIGNOFF_OUT)/dunedin_ime/report.json'))['verdict'])" 2>/dev/null); \
+	 failed=0; \
+	 printf '%-32s %s\n' check result; \
+	 printf '%-32s %s\n' "signoff run" "$${verdict:-not run}"; \
+	 [ "$$verdict" = "PASS" ] || failed=1; \
+	 for name in $(OWN_CHECKS); do \
+	     status=$$(cat $(CHECKS)/$$name.status 2>/dev/null); \
+	     if [ "$$status" = "0" ]; then result=PASS; \
+	     elif [ -n "$$status" ]; then result="FAIL (exit $$status)"; failed=1; \
+	     else result="FAIL (not run)"; failed=1; fi; \
+	     printf '%-32s %s\n' $$name "$$result"; \
+	 done; \
+	 exit $$failed

@@ -82,7 +82,9 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER    := $(call setting,[lindex $$signal_layers end])
 
 # ------------------------------------------------------------------------------
-# Final report
+# Clock tree, routing and finishing
 # ------------------------------------------------------------------------------
+# Kept in their own file, so that a change there restarts the flow at the clock
+# tree and not at synthesis.
 
-export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/supply_rc.tcl
+include $(FLOW_DIR)/backend.mk

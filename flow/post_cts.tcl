@@ -1,0 +1,258 @@
+# ==============================================================================
+# post_cts.tcl  After the tree: macro clock pins, cfg_clk balance, port
+#               budgets from the built tree, timing repair
+# ==============================================================================
+
+# ORFS sources this file inside a procedure, and the balance procedures
+# below share these variables.
+global block dbu bx by port_net balance_master added
+
+set block [ord::get_db_block]
+write_db $::env(RESULTS_DIR)/4_0_tree.odb
+
+proc ime_is_register {inst} {
+    return [regexp {^(DFF|SDF|ASYNC_DFF)} [[$inst getMaster] getName]]
+}
+
+proc ime_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+# The clock port that a tree net hangs from through buffers only, or "" where
+# a clock gate or anything else stands between.
+proc ime_tree_port {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set driver [ime_driver $net]
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} { return "" }
+        set next ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set next [$iterm getNet] }
+        }
+        if {$next eq ""} { return "" }
+        set net $next
+    }
+    return ""
+}
+
+set ::clock_tree_built 1
+source /opt/signoff/sdc.tcl
+
+# ------------------------------------------------------------------------------
+# Macro clock pins onto the register tree
+# ------------------------------------------------------------------------------
+# Leaf nets are tree nets that reach register clock pins and hang from the
+# port without a gate between. A macro pin joins the nearest leaf net. Where
+# that leaf is far off, which is the case for the write buffers because most
+# flops near them sit behind clock gates, the pin gets a buffer of its own
+# beside it, of the leaves' size and fed from the net that feeds the leaves,
+# so that it sees the leaves' insertion delay without their long wire.
+
+set leaves {}
+set leaf_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} continue
+    set driver [ime_driver $net]
+    if {$driver eq ""} continue
+    set sinks 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [ime_is_register [$iterm getInst]]} { incr sinks }
+    }
+    if {!$sinks} continue
+    set port [ime_tree_port $net]
+    if {$port eq ""} continue
+    lassign [[$driver getInst] getLocation] x y
+    dict lappend leaves $port [list $net $x $y]
+    dict set leaf_nets [$net getName] $port
+}
+foreach port [dict keys $leaves] {
+    puts "post_cts: $port has [llength [dict get $leaves $port]] ungated leaf nets"
+}
+
+# Nets that feed leaf buffers, with the place of each leaf buffer
+set feeders {}
+foreach port [dict keys $leaves] {
+    foreach leaf [dict get $leaves $port] {
+        lassign $leaf net x y
+        set buffer [[ime_driver $net] getInst]
+        foreach iterm [$buffer getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                dict lappend feeders $port [list [$iterm getNet] $x $y [[$buffer getMaster] getName]]
+            }
+        }
+    }
+}
+
+set dbu        [$block getDbUnitsPerMicron]
+set leaf_reach [expr {20 * $dbu}]
+set own_buffer 0
+set own_buffers {}
+foreach entry $::ime_macro_clock_pins {
+    lassign $entry inst_name pin_name port
+    set inst  [$block findInst $inst_name]
+    set iterm [$inst findITerm $pin_name]
+    set box   [$iterm getBBox]
+    set px [expr {([$box xMin] + [$box xMax]) / 2}]
+    set py [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {![dict exists $leaves $port]} { error "post_cts: no ungated leaf net of $port for $inst_name/$pin_name" }
+
+    set best ""
+    foreach leaf [dict get $leaves $port] {
+        lassign $leaf net x y
+        set d [expr {abs($x - $px) + abs($y - $py)}]
+        if {$best eq "" || $d < $best_d} { set best $net; set best_d $d }
+    }
+    if {$best_d <= $leaf_reach} {
+        $iterm connect $best
+        puts [format "post_cts: %s/%s on %s, %.1f um from its buffer" $inst_name $pin_name [$best getName] \
+                  [expr {$best_d / double($dbu)}]]
+        continue
+    }
+
+    set best ""
+    foreach feeder [dict get $feeders $port] {
+        lassign $feeder net x y master
+        set d [expr {abs($x - $px) + abs($y - $py)}]
+        if {$best eq "" || $d < $best_d} { set best $net; set best_d $d; set best_master $master }
+    }
+    set name   "clkbuf_macro_$own_buffer"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $best_master] $name]
+    set leaf   [odb::dbNet_create $block "clknet_macro_$own_buffer"]
+    $leaf setSigType CLOCK
+    set mbox [$inst getBBox]
+    set side [expr {$px < ([$mbox xMin] + [$mbox xMax]) / 2 ? -3 : 3}]
+    $buffer setLocation [expr {$px + $side * $dbu}] $py
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm Y] connect $leaf
+    $iterm connect $leaf
+    incr own_buffer
+    lappend own_buffers $name
+    puts [format "post_cts: %s/%s on its own %s fed from %s, whose nearest leaf buffer is %.1f um off" \
+              $inst_name $pin_name $best_master [$best getName] [expr {$best_d / double($dbu)}]]
+}
+
+# The long wire to an own buffer makes it late. Its input moves up the tree a
+# level at a time, about 40 ps each, until it arrives ahead of the registers'
+# mean at the slow corner, and then stays on the level that came nearest.
+# The first arrival query after the edits reads the tree as it stood before
+# them, so it is made once and not used.
+mean_clock_arrival core_clk slow
+foreach name $own_buffers {
+    set buffer [$block findInst $name]
+    set tried {}
+    for {set level 0} {$level < 5} {incr level} {
+        estimate_parasitics -placement
+        set target  [mean_clock_arrival core_clk slow]
+        set arrival [get_property [get_pins $name/Y] arrival_max_rise]
+        set feeder  [[$buffer findITerm A] getNet]
+        puts [format "post_cts: %s from %s arrives at %.1f ps, register mean %.1f ps" $name [$feeder getName] $arrival $target]
+        lappend tried [list [expr {abs($arrival - $target)}] $feeder]
+        if {$arrival <= $target} break
+        set driver [ime_driver $feeder]
+        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+        set upper ""
+        foreach iterm [[$driver getInst] getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set upper [$iterm getNet] }
+        }
+        if {$upper eq "" || [llength [$upper getBTerms]]} break
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $upper
+    }
+    set best [lindex [lsort -real -index 0 $tried] 0 1]
+    if {[[$buffer findITerm A] getNet] ne $best} {
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $best
+    }
+    puts "post_cts: $name stays on [$best getName]"
+}
+
+# ------------------------------------------------------------------------------
+# cfg_clk balanced to core_clk
+# ------------------------------------------------------------------------------
+# Paths between the two clocks are single-cycle, so their registers must be
+# clocked together. The cfg_clk tree is much the smaller, and buffers at its
+# port bring its mean register arrival up to core_clk's at the slow corner.
+# The first buffer can shorten the tree, since it drives the root's wire
+# harder than the port's BUFx2, so the step is judged from the third.
+
+set cfg_port  [$block findBTerm cfg_clk]
+set pbox [lindex [[lindex [$cfg_port getBPins] 0] getBoxes] 0]
+set bx [expr {([$pbox xMin] + [$pbox xMax]) / 2.0 / $dbu}]
+set by [expr {[$pbox yMin] / double($dbu) - 3.0}]
+
+set balance_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set port_net [$cfg_port getNet]
+set added 0
+
+proc ime_add_balance_buffer {} {
+    global block port_net balance_master added bx by dbu
+    set loads [$port_net getITerms]
+    set buffer [odb::dbInst_create $block $balance_master cfg_clk_balance_$added]
+    set net    [odb::dbNet_create $block cfg_clk_balance_$added]
+    $net setSigType CLOCK
+    $buffer setLocation [expr {round($bx * $dbu)}] [expr {round($by * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    foreach iterm $loads { $iterm connect $net }
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $net
+    incr added
+}
+
+proc ime_clock_gap {} {
+    global added
+    estimate_parasitics -placement
+    set core_mean [mean_clock_arrival core_clk slow]
+    set cfg_mean  [mean_clock_arrival cfg_clk slow]
+    puts [format "post_cts: mean arrival at SS, core_clk %.1f ps, cfg_clk %.1f ps after %d buffers" \
+              $core_mean $cfg_mean $added]
+    return [expr {$core_mean - $cfg_mean}]
+}
+
+# Two buffers give the step, the rest go in at once and the last one or two
+# are trimmed by measuring again.
+set gap [ime_clock_gap]
+if {$gap > 0} {
+    ime_add_balance_buffer
+    ime_add_balance_buffer
+    set before [ime_clock_gap]
+    ime_add_balance_buffer
+    set gap [ime_clock_gap]
+    set step [expr {$before - $gap}]
+    if {$step <= 0} { error "post_cts: a balance buffer on cfg_clk did not delay it" }
+    set more [expr {int(round($gap / $step))}]
+    for {set i 0} {$i < $more && $added < 40} {incr i} { ime_add_balance_buffer }
+    set gap [ime_clock_gap]
+    while {$gap > $step / 2.0 && $added < 40} {
+        ime_add_balance_buffer
+        set gap [ime_clock_gap]
+    }
+}
+if {abs($gap) > $step} {
+    error "post_cts: cfg_clk mean arrival is [format %.1f $gap] ps off core_clk's after $added buffers"
+}
+
+# ------------------------------------------------------------------------------
+# Port budgets from the built tree, then repair
+# ------------------------------------------------------------------------------
+# SDC_FILE is unset in this stage, so the configuration passes the flow's SDC
+# as IME_SDC. Sourced after clock_tree_built, the port delays count from the
+# register nearest the mean arrival of the built tree.
+
+source $::env(IME_SDC)
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns

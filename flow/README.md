@@ -11,13 +11,18 @@ Dunedin-IME is implemented as one flat block in ASAP7, from the RTL in `rtl/` to
 | `make floorplan` | die, pins, scan swap, macros, taps, root clock gates, power grid | `2_floorplan.odb` |
 | `make place` | global placement, scan stitching, repair, detailed placement | `3_place.odb` |
 | `make report-place` | placed timing at the slow corner, functional mode | `place_key_paths.rpt` |
+| `make cts` | clock trees, macro clock pins, cfg_clk balance, port budgets from the tree, timing repair | `4_cts.odb` |
+| `make grt` | global routing with repair | `5_1_grt.odb` |
+| `make route` | detailed routing and fill cells | `5_route.odb` |
+| `make final` | density fill, final report with extraction, netlist, GDS | `6_final.odb`, `6_final.gds` |
+| `make signoff` | `make final`, then the sign-off command and the project's own checks | `build/signoff/`, `build/checks/` |
 | `make ci-place` | the flow through global placement, then the gates below | `3_3_place_gp.odb` |
 | `make check-floorplan` | floorplan check on `CHECK_ODB` (default `3_place.odb`) | pass or a list of failures |
 | `make test-check-floorplan` | the floorplan check against a deliberately wrong settings file, which must fail with four messages | `check_floorplan_bad.log` |
 | `make ci` | model tests, sign-off function checks, `ci-place`, `test-check-floorplan` and the early check on `3_3_place_gp.odb` | |
 | `make early` | `signoff run signoff/dunedin_ime.toml --early` on `3_place.odb` | `build/signoff/` |
 
-Results are in `build/flow/results/asap7/dunedin_ime/base/`, with logs and reports in the matching `logs/` and `reports/` folders. A stage starts clean when one of its scripts or the constraints change, because ORFS does not track its hook scripts, and every stage after synthesis follows a change in `rtl/`. Reports, checks and `make early` take the databases as they stand and build them only when they are missing. `NUM_CORES` (default 4) sets the thread count, and `RTL_FILES` and `WORK` can point the flow at another top for script tests.
+Results are in `build/flow/results/asap7/dunedin_ime/base/`, with logs and reports in the matching `logs/` and `reports/` folders. A stage is redone when the content of its inputs changes, not their dates. Each stage keeps a digest of its inputs in `build/flow/stamps/`, and a stage whose digest changed starts clean and is run by ORFS's `do-` targets, which do not look back at earlier stages. The clock tree and later stages take their settings from `backend.mk`, so a change there restarts the flow at the clock tree. Reports, checks and `make early` take the databases as they stand and build them only when they are missing. `NUM_CORES` (default 4) sets the thread count, and `RTL_FILES` and `WORK` can point the flow at another top for script tests.
 
 ## Floorplan
 
@@ -102,6 +107,12 @@ The M6-M7 vias are laid at a cut pitch of 0.34 x 0.08 um and the M8-M9 vias at 0
 | placement | `POST_GLOBAL_PLACE_TCL` | `scan_stitch.tcl` |
 | placement | `POST_RESIZE_TCL`, `POST_DETAIL_PLACE_TCL` | `supplies.tcl` |
 | routing | signal layers | M2 to M7 (clocks from M4), the last entry of `signal_layers` in the settings |
+| clock tree | `PRE_CTS_TCL` | `pre_cts.tcl` (clock wires estimated on M5, macro clock pins taken off the ports) |
+| clock tree | `CTS_BUF_LIST` | `BUFx12`, `BUFx8` and `BUFx4`, LVT |
+| clock tree | `SKIP_CTS_REPAIR_TIMING` | 1, repair runs in `post_cts.tcl` |
+| clock tree | `POST_CTS_TCL` | `post_cts.tcl` |
+| clock tree and later | `IME_SDC` | `post_cts.sdc`, which is `implementation.sdc` without setup from `scan_en` |
+| clock tree and later | `SETUP_SLACK_MARGIN`, `HOLD_SLACK_MARGIN` | 5 ps, 12 ps |
 | final report | `PRE_FINAL_REPORT_TCL` | `supply_rc.tcl` |
 
 ### Constraints
@@ -124,3 +135,29 @@ ORFS's `scan_replace` fails on this kit, so `scan_swap.tcl` replaces every `DFFH
 In shift mode OpenSTA passes no clock edge through a gate whose SE is held at 1, so the registers behind the gates would look unclocked. The CI check opens those gates by ENA instead, and leaves shift timing to sign-off.
 
 `check_floorplan.tcl` then compares the floorplan and the placed database with the settings: utilization, core size, macro orientations, halos and cut rows, pin edges, layers and order, signal layers against the limits file, supply pins on M9, scan ports and scan flops, and root clock gates at the clock entry. `tests/cases/bad_floorplan_settings.tcl` departs from the plan in four ways, and `make test-check-floorplan` passes only when the check refuses it.
+
+## Clock trees
+
+The tree builder makes one tree for each clock port, with the six root gates at its top, since they are fixed beside the clock pins. Before it runs, `pre_cts.tcl` takes the 18 macro clock pins off `core_clk`, because the builder would give them a tree of their own with an insertion delay unrelated to the registers'. After it, `post_cts.tcl` hangs each keystream bank's pins on the nearest ungated leaf net of the register tree. The write buffers have no ungated leaf nearby, because the flops beside them are gated, so each gets a buffer of the leaves' size placed beside its pin. Its input moves up the tree one level at a time until it arrives ahead of the registers' mean, and stays on the level that comes nearest.
+
+The cfg_clk tree is much smaller than the core_clk tree, while paths between the two clocks are single-cycle. `post_cts.tcl` therefore adds BUFx4 stages at the cfg_clk port until the mean register arrival of cfg_clk is within half a stage of core_clk's at the slow corner. It then sets `clock_tree_built`, sources `post_cts.sdc`, so that every port budget counts from the built tree, and repairs setup and hold at both corners before detailed placement.
+
+`post_cts.sdc` leaves out setup from `scan_en`. With the port free, `func.sdc` gives it half a period ahead of a tree to every SE pin, which became the worst setup path and took repair's effort. Its shift-mode timing is signed off with `shift.sdc`, and hold from it stays timed in the flow.
+
+## Sign-off
+
+`make signoff` runs `make final`, then `signoff run signoff/dunedin_ime.toml` and the project's own checks, whatever any of them gives, and ends with a summary that fails unless the command says SIGNOFF PASS and every own check passed. Each check writes a log and an exit status in `build/checks/`, and a missing status counts as a failure.
+
+| check | script | judges |
+|---|---|---|
+| `scan_shift` | `checks/scan/run.sh` | a pattern flushed through every chain of `6_final.v` at 100 MHz |
+| `scan_shift_self_test` | `checks/scan/run.sh --self-test` | the same check on a copy of the netlist with a broken chain, which must fail |
+| `reset_four_state` | `checks/reset/run.sh` | no unknown control output after reset, RTL and `6_final.v`, in Icarus |
+| `reset_four_state_self_test` | `checks/reset/run.sh --self-test` | the same check on RTL copies with a lost reset, which must fail |
+| `slvt_share` | `checks/layout/cells.tcl` | SLVT at most 28% of the logic cells of `6_final.odb` |
+| `floorplan_utilization` | `check_floorplan.tcl` | utilization and the floorplan rules on `2_floorplan.odb` |
+| `idle_power` | `checks/power/idle_ratio.py` | idle standard-cell power at most 15% of the sustained workload's |
+| `clock_arrival_MODE_CORNER` | `checks/layout/clock_arrival.tcl` | insertion delay, and port registers within 5% of the period or 30 ps of the clock's mean |
+
+The idle power comes from the command's own power check, run on `signoff/dunedin_ime_idle.toml`, which differs from the block's configuration only in the window of the workload that it reads. The SDC sets no limit on clock-path slew, so no slew check of the project's own is needed; the command judges the clock pins' slew itself.
+
