@@ -12,7 +12,15 @@ foreach file $::env(SLOW_LIB_FILES) {
 }
 set odb_file [expr {[info exists ::env(REPORT_ODB)] ? $::env(REPORT_ODB) : "$::env(RESULTS_DIR)/3_place.odb"}]
 read_db $odb_file
-read_sdc [file join [file dirname [info script]] .. constraints func.sdc]
+
+# After the clock tree, the stage's own SDC is read, as the flow wrote it with
+# the port budgets counted from the built tree, and clocks are propagated.
+if {[info exists ::env(REPORT_SDC)]} {
+    read_sdc $::env(REPORT_SDC)
+    set_propagated_clock [all_clocks]
+} else {
+    read_sdc [file join [file dirname [info script]] .. constraints func.sdc]
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 

@@ -51,17 +51,23 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 # Registers on port paths
 # ------------------------------------------------------------------------------
 
+# A register is on a port path when a timed path joins it to the port. Each
+# port's paths are found once, one per register.
+
 set clock_ports {core_clk cfg_clk}
 set port_registers {}
 foreach port [get_ports *] {
     set name [get_full_name $port]
     if {$name in $clock_ports} continue
     if {[get_property $port direction] eq "input"} {
-        set pins [all_fanout -from $port -endpoints_only -flat]
+        set paths [find_timing_paths -from $port -path_delay max -group_path_count 100000 -endpoint_path_count 1]
+        set side endpoint
     } else {
-        set pins [all_fanin -to $port -startpoints_only -flat]
+        set paths [find_timing_paths -to $port -path_delay max -group_path_count 100000 -endpoint_path_count 1]
+        set side startpoint
     }
-    foreach pin $pins {
+    foreach path $paths {
+        set pin [get_property $path $side]
         if {[get_property $pin is_port]} continue
         set inst [get_cells -of_objects $pin]
         if {![regexp {^(DFF|SDF)} [get_property $inst ref_name]]} continue
