@@ -142,34 +142,38 @@ foreach entry $::ime_macro_clock_pins {
 # mean at the slow corner, and then stays on the level that came nearest.
 # The first arrival query after the edits reads the tree as it stood before
 # them, so it is made once and not used.
-mean_clock_arrival core_clk slow
-foreach name $own_buffers {
-    set buffer [$block findInst $name]
+proc ime_climb {iterm probe clock} {
     set tried {}
     for {set level 0} {$level < 5} {incr level} {
         estimate_parasitics -placement
-        set target  [mean_clock_arrival core_clk slow]
-        set arrival [get_property [get_pins $name/Y] arrival_max_rise]
-        set feeder  [[$buffer findITerm A] getNet]
-        puts [format "post_cts: %s from %s arrives at %.1f ps, register mean %.1f ps" $name [$feeder getName] $arrival $target]
-        lappend tried [list [expr {abs($arrival - $target)}] $feeder]
+        set target  [mean_clock_arrival $clock slow]
+        set arrival [get_property $probe arrival_max_rise]
+        set net     [$iterm getNet]
+        puts [format "post_cts: %s on %s arrives at %.1f ps, %s mean %.1f ps" [get_full_name $probe] \
+                  [$net getName] $arrival $clock $target]
+        lappend tried [list [expr {abs($arrival - $target)}] $net]
         if {$arrival <= $target} break
-        set driver [ime_driver $feeder]
+        set driver [ime_driver $net]
         if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
         set upper ""
-        foreach iterm [[$driver getInst] getITerms] {
-            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set upper [$iterm getNet] }
+        foreach input [[$driver getInst] getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} { set upper [$input getNet] }
         }
         if {$upper eq "" || [llength [$upper getBTerms]]} break
-        [$buffer findITerm A] disconnect
-        [$buffer findITerm A] connect $upper
+        $iterm disconnect
+        $iterm connect $upper
     }
     set best [lindex [lsort -real -index 0 $tried] 0 1]
-    if {[[$buffer findITerm A] getNet] ne $best} {
-        [$buffer findITerm A] disconnect
-        [$buffer findITerm A] connect $best
+    if {[$iterm getNet] ne $best} {
+        $iterm disconnect
+        $iterm connect $best
     }
-    puts "post_cts: $name stays on [$best getName]"
+    puts "post_cts: [get_full_name $probe] stays on [$best getName]"
+}
+
+mean_clock_arrival core_clk slow
+foreach name $own_buffers {
+    ime_climb [[$block findInst $name] findITerm A] [get_pins $name/Y] core_clk
 }
 
 # ------------------------------------------------------------------------------
@@ -236,6 +240,53 @@ if {$gap > 0} {
 if {abs($gap) > $step} {
     error "post_cts: cfg_clk mean arrival is [format %.1f $gap] ps off core_clk's after $added buffers"
 }
+
+# ------------------------------------------------------------------------------
+# Late port registers
+# ------------------------------------------------------------------------------
+# A free-running register among gated groups hangs on a distant ungated leaf,
+# and the trial tree clocked two port registers (the write ingress ready and
+# the credit return) 80 ps after the mean, past the 30 ps allowed at the
+# ports. Each port register more than 20 ps late climbs the tree as the
+# macros' buffers do.
+
+set late 0
+set port_clock_pins {}
+foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {$name in {core_clk cfg_clk}} continue
+    if {[get_property $port direction] eq "input"} {
+        set paths [find_timing_paths -from $port -path_delay max -group_path_count 100000 -endpoint_path_count 1]
+        set side endpoint
+    } else {
+        set paths [find_timing_paths -to $port -path_delay max -group_path_count 100000 -endpoint_path_count 1]
+        set side startpoint
+    }
+    foreach path $paths {
+        set pin [get_property $path $side]
+        if {[get_property $pin is_port]} continue
+        set inst [get_cells -of_objects $pin]
+        if {![regexp {^(DFF|SDF)} [get_property $inst ref_name]]} continue
+        foreach inst_pin [get_pins -of_objects $inst] {
+            if {[get_property $inst_pin lib_pin_name] eq "CLK"} {
+                dict set port_clock_pins [get_full_name $inst_pin] $inst_pin
+            }
+        }
+    }
+}
+foreach clock {core_clk cfg_clk} {
+    set mean($clock) [mean_clock_arrival $clock slow]
+}
+dict for {name clock_pin} $port_clock_pins {
+    set clocks [get_property $clock_pin clocks]
+    if {[llength $clocks] != 1} continue
+    set clock [get_full_name [lindex $clocks 0]]
+    set arrival [get_property $clock_pin arrival_max_rise]
+    if {$arrival - $mean($clock) <= 20.0} continue
+    incr late
+    ime_climb [sta::sta_to_db_pin $clock_pin] $clock_pin $clock
+}
+puts "post_cts: $late port registers were more than 20 ps late"
 
 # ------------------------------------------------------------------------------
 # Port budgets from the built tree, then repair
