@@ -223,7 +223,11 @@ cycles, and two lines may follow back to back.
 ``wq_ready`` stays high until its beat 1 is accepted, unless the core logic
 is reset. Otherwise ``wq_ready`` is high only when the core logic is out of
 reset, KEY_VALID and CONTROL.ENABLE are set, and a free staging entry and a
-free buffer line exist.
+free buffer line exist. The staging clock opens one cycle after
+``wq_valid``, so ``wq_ready`` is also low in a cycle that follows a cycle in
+which ``wq_valid`` was low, once every accepted line has had its ``wq_done``
+pulse. A write to an idle engine is therefore accepted no earlier than the
+second cycle of ``wq_valid``.
 
 Each accepted line is encrypted with its own address and version and kept in
 the write buffer of 64 lines. Lines leave on ``wo_`` in the order in which

@@ -148,7 +148,7 @@ module dunedin_ime #(
   logic       return_busy;
 
   logic              staging;
-  logic              ingress_busy;
+  logic              ingress_open;
   logic [1:0]        store_valid;
   logic [5:0]        store_line;
   logic [1:0][255:0] store_data;
@@ -199,8 +199,9 @@ module dunedin_ime #(
   // --------------------------------------------------------------------------
 
   // Each gate opens for its own busy state, for work waiting upstream, and
-  // for the whole core reset window. R0 and the credit register run on the
-  // free clock and open the gates behind them a cycle later.
+  // for the whole core reset window. R0, the credit register and the write
+  // ingress's open register run on the free clock and open the gates behind
+  // them a cycle later.
   ime_clock_gate u_unit_gate (
     .clock       (core_clk),
     .enable      (units_busy | read_waiting | write_waiting | core_reset),
@@ -224,7 +225,7 @@ module dunedin_ime #(
 
   ime_clock_gate u_ingress_gate (
     .clock       (core_clk),
-    .enable      (wq_valid | ingress_busy | core_reset),
+    .enable      (ingress_open | core_reset),
     .scan_enable (scan_en),
     .gated_clock (ingress_clock)
   );
@@ -526,7 +527,7 @@ module dunedin_ime #(
     .store_done       (store_done),
     .store_address    (store_address),
     .staging          (staging),
-    .busy             (ingress_busy)
+    .stage_open       (ingress_open)
   );
 
   ime_write_buffer u_write_buffer (

@@ -41,6 +41,9 @@ module ime_write_buffer (
 
   logic              drain;
   logic              credit_taken;
+  logic [6:0]        lines_next;
+  logic [6:0]        credits_next;
+  logic              waiting_q;
   logic              second_beat;
   logic [1:0][255:0] read_data;
   logic [63:0]       stored_set;
@@ -89,21 +92,28 @@ module ime_write_buffer (
   assign stored_clear    = {63'b0, drain} << head_q;
   assign credit_overflow = credit_return & (credits == CREDIT_MAX) & ~drain;
   assign credit_taken    = credit_return & ~credit_overflow;
+  assign lines_next      = lines + 7'(store_done) - 7'(drain);
+  assign credits_next    = credits + 7'(credit_taken) - 7'(drain);
 
+  // waiting_q equals lines and credits both nonzero. It is kept as a register
+  // of its own because the root gate of this clock sees its edge about 340 ps
+  // early, and the compare of the counts did not reach its enable in time.
   always_ff @(posedge control_clock) begin
     if (reset) begin
-      stored_q <= '0;
-      head_q   <= 6'd0;
-      lines    <= 7'd0;
-      credits  <= 7'd0;
-      read_q   <= 1'b0;
+      stored_q  <= '0;
+      head_q    <= 6'd0;
+      lines     <= 7'd0;
+      credits   <= 7'd0;
+      waiting_q <= 1'b0;
+      read_q    <= 1'b0;
     end
     else begin
-      stored_q <= (stored_q & ~stored_clear) | stored_set;
-      head_q   <= head_q + 6'(drain);
-      lines    <= lines + 7'(store_done) - 7'(drain);
-      credits  <= credits + 7'(credit_taken) - 7'(drain);
-      read_q   <= drain;
+      stored_q  <= (stored_q & ~stored_clear) | stored_set;
+      head_q    <= head_q + 6'(drain);
+      lines     <= lines_next;
+      credits   <= credits_next;
+      waiting_q <= (lines_next != 7'd0) & (credits_next != 7'd0);
+      read_q    <= drain;
     end
   end
 
@@ -162,6 +172,6 @@ module ime_write_buffer (
   // Ports are masked in the first cycle of a reset window.
   assign wo_valid = wo_valid_q & ~reset;
   assign wq_done  = wq_done_q & ~reset;
-  assign busy     = ((lines != 7'd0) & (credits != 7'd0)) | read_q | wo_valid_q;
+  assign busy     = waiting_q | read_q | wo_valid_q;
 
 endmodule

@@ -34,7 +34,7 @@ module ime_write_ingress (
   output logic [45:0]         store_address,
 
   output logic                staging,
-  output logic                busy
+  output logic                stage_open
 );
 
   localparam int ENTRIES = 4;
@@ -65,6 +65,7 @@ module ime_write_ingress (
   logic [5:0] tail_q;
   logic       middle_q;
   logic       ready_q;
+  logic       open_q;
 
   logic                    accept;
   logic                    first_beat;
@@ -83,7 +84,7 @@ module ime_write_ingress (
   logic [2:0]              staged_lines;
   logic                    lines_ok;
 
-  assign wq_ready    = ready_q & ~reset;
+  assign wq_ready    = ready_q & open_q & ~reset;
   assign accept      = wq_valid & wq_ready;
   assign first_beat  = accept & ~wq_last;
   assign second_beat = accept & wq_last;
@@ -281,7 +282,25 @@ module ime_write_ingress (
     end
   end
 
-  assign staging = |valid_q;
-  assign busy    = |valid_q | |store_valid | store_done;
+  // --------------------------------------------------------------------------
+  // Stage clock enable
+  // --------------------------------------------------------------------------
+
+  // The root gate of the stage clock sees its edge about 340 ps before the
+  // registers, which leaves wq_valid too little time to reach its enable.
+  // The gate therefore opens one cycle after wq_valid or a busy staging
+  // entry, and a beat is taken only while it is open. A busy cycle always
+  // follows a busy cycle or an accepted beat, so no needed edge is lost.
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      open_q <= 1'b0;
+    end
+    else begin
+      open_q <= wq_valid | |valid_q | |store_valid | store_done;
+    end
+  end
+
+  assign staging    = |valid_q;
+  assign stage_open = open_q;
 
 endmodule

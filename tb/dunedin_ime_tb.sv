@@ -412,6 +412,10 @@ module dunedin_ime_tb;
   int          reads_done      = 0;
   int          lines_accepted  = 0;
   int          lines_out       = 0;
+  int          lines_dropped   = 0;
+  int          idle_offers     = 0;
+  bit          wq_valid_q      = 0;
+  bit          wq_waiting_q    = 0;
   bit          record_done     = 0;
   longint      done_cycles [$];
   real         done_times [$];
@@ -498,7 +502,12 @@ module dunedin_ime_tb;
     write_busy.delete();
   endfunction
 
+  function automatic int lines_waiting();
+    return lines_accepted - lines_out - lines_dropped;
+  endfunction
+
   function automatic void clear_scoreboard();
+    lines_dropped += buffered.size() + int'(wo_second);
     in_flight.delete();
     buffered.delete();
     for (int s = 0; s < SLOTS; s++) begin
@@ -590,6 +599,7 @@ module dunedin_ime_tb;
 
   task automatic drive_core();
     bit window_now;
+    bit withdrawn;
     int pick;
     window_now    = !core_pin_q;
     ready_before  = {ri_ready, ri_slot, wq_ready};
@@ -626,10 +636,12 @@ module dunedin_ime_tb;
     ri_version = read_active ? read_now.version : random64();
 
     // write request
+    withdrawn = 0;
     if (drop_write && write_active && !write_second && !wq_ready) begin
       drop_busy(write_busy, write_now.addr);
       write_active = 0;
       drop_write   = 0;
+      withdrawn    = 1;
     end
     if (core_rst_n && !window_now) begin
       if (auto_writes && write_queue.size() == 0 && !write_active)
@@ -643,6 +655,8 @@ module dunedin_ime_tb;
       end
     end
     wq_valid   = write_active && (!write_second || write_wait == 0);
+    if (judge_core && core_rst_n && wq_waiting_q && !wq_valid && !withdrawn)
+      fail("bench: write request withdrawn before it was taken");
     wq_last    = write_active && write_second;
     wq_addr    = write_active && !write_second ? write_now.addr : random64()[45:0];
     wq_version = write_active && !write_second ? write_now.version : random64();
@@ -754,6 +768,8 @@ module dunedin_ime_tb;
 
     core_window_q = core_window;
     core_pin_q    = core_rst_n;
+    wq_valid_q    = wq_valid;
+    wq_waiting_q  = wq_valid && !wq_ready;
   endtask
 
   function automatic void check_plaintext();
@@ -931,6 +947,16 @@ module dunedin_ime_tb;
         fail($sformatf("wq_ready high %0d cycles after CONTROL.ENABLE fell", cur - enable_off_since));
       if (lines_held >= BUFFER_LINES && !(wo_valid && !wo_last && !wo_second))
         full_ready_cycle = cur;
+    end
+
+    // staging clock closed after a quiet cycle
+    if (lines_waiting() != buffered.size() + int'(wo_second))
+      fail("bench: line count out of step with the write buffer model");
+    if (!wq_valid_q && !write_in_line && lines_waiting() == int'(wq_done && wo_second)) begin
+      if (wq_ready)
+        fail($sformatf("wq_ready high after a cycle with wq_valid low, every line done (%0d taken, %0d wq_done, %0d dropped by reset)",
+                       lines_accepted, lines_out, lines_dropped));
+      idle_offers += int'(wq_valid);
     end
 
     if (write_active && write_second && write_wait > 0)
@@ -1458,8 +1484,8 @@ module dunedin_ime_tb;
 
   task automatic pass();
     print_latency();
-    $display("checked %0d pt_ beats (%0d in error), %0d grants, %0d reads, %0d lines written",
-             pt_beats, pt_errors, grants_total, reads_done, lines_out);
+    $display("checked %0d pt_ beats (%0d in error), %0d grants, %0d reads, %0d lines written, %0d writes offered when idle",
+             pt_beats, pt_errors, grants_total, reads_done, lines_out, idle_offers);
     if (test_name != "workload")
       $display("FIGURE cycles %0d", cur);
     $display("BENCH PASS");
@@ -1640,6 +1666,7 @@ module dunedin_ime_tb;
 
   task automatic test_writes();
     longint sent;
+    int     offers;
     watchdog = 9000;
     write_gap_max = 3;
     bring_up(random128());
@@ -1698,6 +1725,35 @@ module dunedin_ime_tb;
       fail($sformatf("%0d lines accepted, %0d wq_done pulses", lines_accepted, lines_out));
     expect_counts("after the drain");
     expect_quiet_status("after the drain");
+
+    // single lines to an idle engine
+    // Every second line is offered 0 to 3 cycles after the wq_done of the
+    // line ahead. The others are offered 0 to 35 cycles after the line ahead
+    // was taken, so their first cycle of wq_valid also falls before and on
+    // its wq_done.
+    offers = idle_offers;
+    for (int k = 0; k < 72; k++) begin
+      int taken = lines_accepted;
+      queue_write(pool_addr(700 + k), random64(), random512(), k % 3);
+      sent = cur;
+      while (lines_accepted == taken) begin
+        tick();
+        if (cur - sent > 200)
+          fail("line offered to an idle engine not taken within 200 cycles");
+      end
+      if (k[0])
+        ticks(k / 2 % 36);
+      else begin
+        while (lines_waiting() > 0)
+          tick();
+        ticks(k / 2 % 4);
+      end
+    end
+    drain(500);
+    if (idle_offers - offers < 24)
+      fail($sformatf("bench: only %0d writes offered to an idle engine", idle_offers - offers));
+    expect_counts("after the single lines");
+    expect_quiet_status("after the single lines");
   endtask
 
   // --------------------------------------------------------------------------
