@@ -15,8 +15,8 @@ Each finding was worked through the plan as a failing case, and the plan was
 fixed. Severity is high where a requirement fails, data is silently wrong or
 the block hangs. The status is "passes" where the named bench run passes on
 the committed design, "partial" where the run covers the case only in part
-(finding 9 is timed with ideal clocks in the placement record, before the
-tree moves the gates' edges), and "planned" while the run does not exist
+(finding 9 is fixed in the RTL after the clock-tree trials and waits for a
+routed run of the frozen RTL), and "planned" while the run does not exist
 yet.
 The findings are listed in the next table.
 
@@ -58,25 +58,26 @@ The findings are listed in the next table.
    8    The load XOR needs round key 0 in the cycle in      medium    Round key 0 reaches the load XOR from its own     ``test=workload`` line          passes 
         which round 10 needs round key 10. With one 11:1              flops, and the select covers round keys 1 to 10.  interval
         select a block takes 11 cycles, and 44 > 40.
-   9    A root gate sees its edge about 270 ps before the   high      R0 and a ``cr_return`` register run on the free   placed timing of the gate       partial
-        registers. ``cr_return`` from about 130 um away               clock and enable the groups behind them one       enables in the trial-netlist
-        then misses the gate's setup after its 470 ps                 cycle later. Only ``ri_valid`` and ``wq_valid``   run record
-        budget, and ``rr_valid`` keeps less than the 5%               reach root gates.
-        placed margin.
+   9    A root gate sees its edge about 270 ps before the   high      R0 and a ``cr_return`` register run on the free   runs cts-2 and grt-1 (clock     partial
+        registers. ``cr_return`` from about 130 um away               clock and enable the groups behind them one       tree record): ``wq_valid``
+        then misses the gate's setup after its 470 ps                 cycle later. The built tree showed 340 ps, and    missed its gate by 49 ps and
+        budget, and ``rr_valid`` keeps less than the 5%               ``wq_valid`` now opens its gate a cycle later     the buffer's busy term by
+        placed margin.                                                too, from a register. Only ``ri_valid`` reaches   10 ps, fixed in frozen RTL;  
+                                                                      a root gate from a port.                          to be routed again
    10   The throughput goal passed two units at a 20-cycle  medium    The limits bound the unit count to 3 to 5, the    the bench's FIGURE lines and    passes 
         interval, the latency came from the workload run              worst latency to 5 and the late keystream lines   the goals check
         alone, and the 64-cycle target had no figure.                 to 0. The cell ceiling was kept at twice the
                                                                       estimate, since the unit count is set from the
                                                                       measured count.
-   11   With both buffer SRAMs facing west and the drain    medium    The west SRAM is mirrored, so both face one       global-route congestion map of  planned
-        to the east, about 1,030 nets cross the macros on             channel that holds the write registers and the    the first routed run
-        M6, against about 450 usable tracks.                          drain multiplexer, fed from the north.
+   11   With both buffer SRAMs facing west and the drain    medium    The west SRAM is mirrored, so both face one       global route of runs grt-1 and  passes
+        to the east, about 1,030 nets cross the macros on             channel that holds the write registers and the    full-1: no overflow on any
+        M6, against about 450 usable tracks.                          drain multiplexer, fed from the north.            layer, M6 at 17%
    12   At about 1.6 W/mm2, feeding the mesh at single      medium    The M9 straps are the block's supply pins, and    ir check of the first full      planned
         points on thin M9 straps gives a drop of about                the analysis feeds the grid over them. The mesh   pass
         2.7%, over the 2% target.                                     is sized for 14 mV.
-   13   The flops of the plan, as scan flops, take about    medium    The outline comes from a trial synthesis that     trial-synthesis run record      passes
-        3,200 um2, which leaves too little for the logic              counts scan flops and macro hold buffers, and
-        in a cell estimate of 5,500 um2.                              the crossings, pin spacing and grid are derived
+   13   The flops of the plan, as scan flops, take about    medium    The outline comes from a trial synthesis that     runs synth-u3 and synth-freeze  passes
+        3,200 um2, which leaves too little for the logic              counts scan flops and macro hold buffers, and     (trial synthesis and RTL
+        in a cell estimate of 5,500 um2.                              the crossings, pin spacing and grid are derived   freeze records)
                                                                       again from it.
    ===  ==================================================  ========  ================================================  ==============================  =======
 

@@ -272,12 +272,14 @@ synchronizer and no exception. A signal that ``core_clk`` logic raises for
 the paths between them need no hold buffering.
 
 Root clock gates, placed in the north strip near the clock entry, stop the
-idle groups of Section 11. A gate near the root sees its edge about 270 ps
-before the registers, so its enable is timed against a shorter cycle. Only
-``ri_valid`` and ``wq_valid`` reach these gates from ports. The east ports
-leave too little time, so R0 and a one-bit register on ``cr_return`` run on
-the free clock and enable the groups behind them one cycle later, at no cost
-in latency. Every clock gate takes ``scan_en`` on its test-enable pin.
+idle groups of Section 11. A gate near the root sees its edge about 340 ps
+before the registers (run cts-2), so its enable is timed against a shorter
+cycle. Only ``ri_valid`` reaches a root gate from a port. The east ports and
+``wq_valid`` leave too little time, so R0, a one-bit register on
+``cr_return`` and the write ingress's open register run on the free clock and
+enable the groups behind them one cycle later. This costs no latency on the
+east side, and delays the first write beat after an idle cycle by one cycle.
+Every clock gate takes ``scan_en`` on its test-enable pin.
 
 6. Resets
 =========
@@ -335,9 +337,8 @@ flops, clock gates, OCV and uncertainty, is at least 5% of the period
                          load XOR
    bank read             240 ps derated clock-to-output, then XOR into R2
    return crossing       R2 to R3, about 100 um in one cycle
-   clock-gate enables    ``ri_valid`` and ``wq_valid`` to gates that see their edge
-                         about 270 ps early, 943 - 270 - 380 - 28 = 265 ps for the wire
-                         and the gate's setup
+   clock-gate enables    ``ri_valid`` to a gate that sees its edge about 340 ps early,
+                         943 - 340 - 380 - 28 = 195 ps for the wire and the gate's setup
    cfg/core crossings    single-cycle, 943 ps both ways, trees balanced at the registers
    ====================  ==================================================================
 
@@ -471,13 +472,15 @@ next table.
    round units               a unit busy, read or write blocks undispatched, reset
    key store and expansion   key load pending, expansion running, reset
    issue queue               queue not empty, ``ri_valid``, reset
-   write ingress, staging    staging entry in use, ``wq_valid``, reset
-   write-buffer control      lines held, a finished staging word, ``cr_return`` register,
-                             reset
+   write ingress, staging    open register (``wq_valid`` or staging in use, one cycle
+                             earlier), reset
+   write-buffer control      lines held with credits (a register), a line on ``wo_``, a
+                             finished staging word, ``cr_return`` register, reset
    return stages R1 to R3    a valid beat in R0 to R2, reset
    ========================  =================================================================
 
-R0, the ``cr_return`` register, the slot allocator, the slot table and the
+R0, the ``cr_return`` register, the write ingress's open register, the slot
+allocator, the slot table and the
 registers stay on free clocks. The SRAM chip enables are low when idle. At
 full rate the macros draw 8 x 1.2 + 2 x 1.5 = 12.6 mW, which the IR analysis
 adds to the cell power of the sustained workload.
