@@ -58,3 +58,58 @@ Two mutants survive in the run above:
   slot early beats under load, with beat 1 swept from 8 to 63 cycles after
   issue in nine passes, and still misses that window for slot 67. It stays a
   listed miss of the bench.
+
+3. Later runs
+=============
+
+Two later runs of ``signoff run signoff/dunedin_ime.toml --only
+bench,mutants,coverage`` with their own output folders followed bench and RTL
+changes. The first ran on commit 12ae726's bench (RTL of 137938d), after the
+deadline run gained a sweep that places beat 1 of every slot between its
+chunk 2 and chunk 3 writes while another line's chunk 3 is written. The
+second ran on the RTL of commit 8e270ac, whose write ingress opens its clock
+gate a cycle after ``wq_valid``, with a bench that checks the new ``wq_ready``
+rule in every cycle.
+
+.. table:: Function checks after the bench and RTL changes
+
+   ==========================  ==========  ==========  ==========
+   Figure                      Limit       12ae726     8e270ac
+   ==========================  ==========  ==========  ==========
+   bench runs passed           12 of 12    12          12
+   lines covered               90%         100.0%      100.0%
+   branches covered            90%         99.5%       99.5%
+   mutants caught, all         26 of 30    29          29
+   mutants caught, control     14 of 20    20          19
+   ==========================  ==========  ==========  ==========
+
+Mutant 28 (the chunk-3 flag of slot 67) is caught by the sweep since 12ae726::
+
+    BENCH FAIL cycle 25424 (23974.932 ns): pt_data wrong on slot 67 beat 1: 2b63...605d expected f023...605d
+
+Mutant 15 still survives. It inverts the write clock of keystream bank 5,
+which is then written half a cycle early with the same address and data. A
+beat's bank read comes at least four cycles after the slot table has seen
+the chunk written, and the word is not written again until the slot is
+granted to a new read, which clears its written flags. No sequence at the
+ports can tell the two designs apart.
+
+Control mutant 109 survives on 8e270ac. It holds ``lines_next != 0`` at 1 in
+the write buffer's ``waiting_q``, which only feeds the root gate's enable, so
+the buffer's control clock runs whenever credits are held. Every register
+behind that gate holds its state on a clock edge without an event, so the
+extra edges change no port. The sign-off command's equivalence proof did not
+settle it within its time, and no test at the ports can.
+
+The wq_ready check was seen to fail on a copy of the RTL with
+``wq_ready = ready_q & ~reset``, in all 12 runs::
+
+    BENCH FAIL cycle 83 (78.369 ns): wq_ready high after a cycle with wq_valid low, every line done (0 taken, 0 wq_done, 0 dropped by reset)
+
+No mutant of the new open register was drawn. Six single changes to it were
+run by hand through all 12 runs. Stuck-at values on its ``wq_valid`` and
+staging-busy terms were caught. Removing its ``store_valid`` term, its
+``store_done`` term or its reset changed no port, because ``store_done``
+implies ``store_valid``, a partial store leaves its entry valid, and in the
+first cycle after a core reset ``wq_ready`` is low in either design.
+
