@@ -18,7 +18,7 @@
 # more than the tolerance below. Placement may then add up to the growth
 # allowance in repair buffers and sizing.
 
-set cell_area               11700.3
+set cell_area               11676.4
 set macro_area              [expr {8 * 8.36 * 33.60 + 2 * 33.25 * 46.80}]
 set utilization             0.54
 set utilization_tolerance   0.03

@@ -41,7 +41,7 @@ The core holds the standard cells and the ten macros at a starting utilization o
 | first estimate | 7,500.0 | 125.982 x 189.000 | 128.142 x 191.160 |
 | RTL, four round units | 13,445.6 | 152.388 x 228.690 | 154.548 x 230.850 |
 | RTL, three round units | 11,806.3 | 145.584 x 218.430 | 147.744 x 220.590 |
-| frozen RTL | 11,700.3 | 145.152 x 217.620 | 147.312 x 219.780 |
+| frozen RTL (8e270ac) | 11,676.4 | 145.044 x 217.620 | 147.204 x 219.780 |
 
 `make size` prints the utilization that a new netlist would start at in the current core. The value in the settings must be updated when that is outside 54% +/- 3 points, or the floorplan check fails.
 
