@@ -75,7 +75,7 @@ The findings are listed in the next table.
    12   At about 1.6 W/mm2, feeding the mesh at single      medium    The M9 straps are the block's supply pins, and    ir check of the first full      planned
         points on thin M9 straps gives a drop of about                the analysis feeds the grid over them. The mesh   pass
         2.7%, over the 2% target.                                     is sized for 14 mV.
-   13   The flops of the plan, as scan flops, take about    medium    The outline comes from a trial synthesis that     runs synth-u3 and synth-freeze  passes
+   13   The flops of the plan, as scan flops, take about    medium    The outline comes from a trial synthesis that     runs synth-u3 and synth-fz      passes
         3,200 um2, which leaves too little for the logic              counts scan flops and macro hold buffers, and     (trial synthesis and RTL
         in a cell estimate of 5,500 um2.                              the crossings, pin spacing and grid are derived   freeze records)
                                                                       again from it.

@@ -404,9 +404,9 @@ corner where power is measured.
 10.1 Outline
 ------------
 
-The outline is derived from the estimate below. The final outline comes from
-a trial synthesis that counts scan flops and macro hold buffers, and it is
-fixed at RTL freeze. Crossing distances, pin spacing and the grid are then
+The outline was first derived from the estimate below. The final outline
+comes from the synthesis of the frozen RTL, counting scan flops, and is fixed
+(Section 13). Crossing distances, pin spacing and the grid are then
 derived again. The figures are listed in the next table.
 
 .. table:: Outline
@@ -414,12 +414,12 @@ derived again. The figures are listed in the next table.
    ========================  ===========================  ===============================
    Item                      Estimate                     Trial synthesis
    ========================  ===========================  ===============================
-   Flops                     11,300                       12,087 (synth-u3)
-   Scan flop area            4,100 um2                    in 11,806 um2 of cells
-   Logic area                3,500 um2                    7,399 um2 (79,149 cells)
+   Flops                     11,300                       12,362 (synth-fz)
+   Scan flop area            4,100 um2                    in 11,676 um2 of cells
+   Logic area                3,500 um2                    7,169 um2 (76,254 cells)
    Macro area                5,359 um2                    5,359 um2
    Utilization               54%                          54%
-   Core                      127 x 190 um                 145.584 x 218.430 um
+   Core                      127 x 190 um                 145.044 x 217.620 um
    ========================  ===========================  ===============================
 
 10.2 Flop count
@@ -518,6 +518,29 @@ unknown after reset.
 13. RTL Freeze
 ==============
 
-RTL freeze has not been declared. At freeze the outline from the trial
-synthesis is fixed and joins the specification's limits, ``ROUND_UNITS`` is
-settled between 3 and 5, and coverage is checked from then on.
+The RTL is frozen at commit 8e270ac, with ``ROUND_UNITS`` at 3. Its last
+changes were the two clock-gate enables of Section 5, which the clock-tree
+trials showed failing (runs cts-2 and grt-1). A later RTL change needs a
+reason from a report, a review or a failing test, and is recorded with it.
+Coverage and mutants are checked in CI on every landing.
+
+The outline is fixed from the synthesis of the frozen RTL (run synth-fz)
+at 54% utilization and 1.5:1, as derived in Section 10. The figures are given
+in the next table.
+
+.. table:: Outline at RTL freeze
+
+   ==========================  ============================
+   Item                        Value
+   ==========================  ============================
+   Flops                       12,362
+   Synthesized cells           88,622
+   Cell area, scan flops       11,676.4 um2
+   Macro area                  5,359.4 um2
+   Utilization                 54.0%
+   Core                        145.044 x 217.620 um
+   Core area                   31,564.5 um2
+   Die (1.08 um margin)        147.204 x 219.780 um
+   Die area                    32,352.5 um2
+   Aspect ratio                1.500
+   ==========================  ============================

@@ -10,7 +10,9 @@ Dunedin-IME Runs
 Every run of the flow that decided something is listed in the next table.
 Timing is the functional mode at the slow corner (SS, 0.63 V, 100 C) with the
 constraints' 5% derates and 28 ps uncertainty. Placement runs use ideal clocks
-and placement parasitics, so hold is shown before any repair. Overflow and
+and placement parasitics, so hold is shown before any repair. Clock-tree and
+global-route runs use propagated clocks and placement parasitics, with hold
+at either corner after repair. Overflow and
 DRC are given only where global or detailed routing was run. Area is the
 standard-cell area without macros.
 
@@ -25,6 +27,10 @@ standard-cell area without macros.
    place-2     68c3cb0  placement    -61.2      -3,773      -1.0       n/a       n/a  11,725      placement.rst
    place-3     dea65bb  placement    -75.0      -1,382      -0.0       n/a       n/a  11,786      placement.rst
    place-4     137938d  placement    0.0        0.0         -2.2       n/a       n/a  11,685      placement.rst
+   cts-1       137938d  clock tree   -47.5      -12,204     10.6       n/a       n/a  not read    clock_tree.rst
+   cts-2       137938d  clock tree   -48.4      -66         10.5       n/a       n/a  not read    clock_tree.rst
+   grt-1       137938d  global rte   -49.4      -60         18.9       0         n/a  12,976      clock_tree.rst
+   synth-fz    8e270ac  synthesis    n/a        n/a         n/a        n/a       n/a  10,775      trial_synthesis.rst
    ==========  =======  ===========  =========  ==========  =========  ========  ===  ==========  =====================
 
 The function run (bench, coverage and mutants through sign-off) is recorded in

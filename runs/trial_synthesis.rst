@@ -22,6 +22,7 @@ from the flow's size report, which prices every flop as its scan twin.
    =========  ========  ===========  ==========  =========  ============  =============
    synth-u4   415809c   4            103,551     12,621     90,924        13,077
    synth-u3   71bd42a   3            91,242      12,087     79,149        11,806
+   synth-fz   8e270ac   3            88,622      12,362     76,254        11,676
    =========  ========  ===========  ==========  =========  ============  =============
 
 2. Cause
@@ -53,3 +54,17 @@ rule). The outline is derived from the scan-priced cell area of ``synth-u3``.
 
 Runs at 4 and 5 units through the workload were not made, and the placed cell
 count is given in the placement record.
+
+5. Frozen RTL
+=============
+
+Run synth-fz is ``make synth size`` on the frozen RTL (commit 8e270ac, both
+clock-gate enable changes). The placement fixes since synth-u3 (a local key
+reset, a port register for the write beat, late slot-flag clearing, the ring
+issue queue and a registered key start) removed about 2,900 logic cells and
+added 275 flops. Its cell area at scan-flop area, 11,676.4 um2, sets the
+outline that the specification fixes at RTL freeze: a core of 145.044 x
+217.620 um and a die of 147.204 x 219.780 um. An earlier synthesis of the
+write-ingress change alone gave 11,700.3 um2, so ABC's result moves by about
+0.2% between runs of nearly the same RTL.
+
