@@ -142,12 +142,18 @@ foreach entry $::ime_macro_clock_pins {
 # mean at the slow corner, and then stays on the level that came nearest.
 # The first arrival query after the edits reads the tree as it stood before
 # them, so it is made once and not used.
+# A pin's arrival is taken midway between its early and late rise, as the
+# mean is, since the 5% derates set the two about 40 ps apart.
+proc ime_arrival {pin} {
+    return [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+}
+
 proc ime_climb {iterm probe clock} {
     set tried {}
     for {set level 0} {$level < 5} {incr level} {
         estimate_parasitics -placement
         set target  [mean_clock_arrival $clock slow]
-        set arrival [get_property $probe arrival_max_rise]
+        set arrival [ime_arrival $probe]
         set net     [$iterm getNet]
         puts [format "post_cts: %s on %s arrives at %.1f ps, %s mean %.1f ps" [get_full_name $probe] \
                   [$net getName] $arrival $clock $target]
@@ -281,7 +287,7 @@ dict for {name clock_pin} $port_clock_pins {
     set clocks [get_property $clock_pin clocks]
     if {[llength $clocks] != 1} continue
     set clock [get_full_name [lindex $clocks 0]]
-    set arrival [get_property $clock_pin arrival_max_rise]
+    set arrival [ime_arrival $clock_pin]
     if {$arrival - $mean($clock) <= 20.0} continue
     incr late
     ime_climb [sta::sta_to_db_pin $clock_pin] $clock_pin $clock
