@@ -13,7 +13,7 @@ FLOORPLAN_INPUTS := $(addprefix $(CURDIR)/flow/,config.mk floorplan_settings.tcl
                       macros.tcl clock_entry.tcl pdn.tcl scan_swap.tcl)
 PLACE_INPUTS     := $(addprefix $(CURDIR)/flow/,scan_stitch.tcl supplies.tcl)
 CTS_INPUTS       := $(addprefix $(CURDIR)/flow/,pre_cts.tcl post_cts.tcl post_cts.sdc) $(CURDIR)/constraints/func.sdc
-ROUTE_INPUTS     := $(addprefix $(CURDIR)/flow/,supply_rc.tcl)
+ROUTE_INPUTS     := $(addprefix $(CURDIR)/flow/,supply_rc.tcl final_names.tcl)
 
 # DFFHQx4 has no scan twin, so it is kept out of synthesis. The platform
 # assigns DONT_USE_CELLS outright, so the whole list goes on ORFS's command line.
@@ -106,6 +106,7 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final.sha
 	$(ORFS) clean_finish
 	$(ORFS) do-finish
+	$(call OPENROAD_RUN,final_names,final_names.tcl)
 	$(ORFS) do-gds
 
 # Reports and checks take the databases as they stand, so that a change in

@@ -14,7 +14,7 @@ Dunedin-IME is implemented as one flat block in ASAP7, from the RTL in `rtl/` to
 | `make cts` | clock trees, macro clock pins, cfg_clk balance, port budgets from the tree, timing repair | `4_cts.odb` |
 | `make grt` | global routing with repair | `5_1_grt.odb` |
 | `make route` | detailed routing and fill cells | `5_route.odb` |
-| `make final` | density fill, final report with extraction, netlist, GDS | `6_final.odb`, `6_final.gds` |
+| `make final` | density fill, final report with extraction, net names clear of instance names, netlist, GDS | `6_final.odb`, `6_final.gds` |
 | `make signoff` | `make final`, then the sign-off command and the project's own checks | `build/signoff/`, `build/checks/` |
 | `make ci-place` | the flow through global placement, then the gates below | `3_3_place_gp.odb` |
 | `make check-floorplan` | floorplan check on `CHECK_ODB` (default `3_place.odb`) | pass or a list of failures |
@@ -144,6 +144,8 @@ The tree builder makes one tree for each clock port, with the six root gates at 
 The cfg_clk tree is much smaller than the core_clk tree, while paths between the two clocks are single-cycle. `post_cts.tcl` therefore adds BUFx4 stages at the cfg_clk port until the mean register arrival of cfg_clk is within half a stage of core_clk's at the slow corner. It then sets `clock_tree_built`, sources `post_cts.sdc`, so that every port budget counts from the built tree, and repairs setup and hold at both corners before detailed placement.
 
 `post_cts.sdc` leaves out setup from `scan_en`. With the port free, `func.sdc` gives it half a period ahead of a tree to every SE pin, which became the worst setup path and took repair's effort. Its shift-mode timing is signed off with `shift.sdc`, and hold from it stays timed in the flow.
+
+After the final report, `final_names.tcl` gives every net that shares an instance's name a `_net` suffix and writes the database, DEF, netlist and SPEF again. `post_cts.tcl` names each cfg_clk balance buffer and its output net alike, and Verilog keeps nets and instances in one namespace, so the netlist of the first full run did not read back into Yosys. Only names change, so the GDS stands.
 
 ## Sign-off
 
