@@ -26,6 +26,23 @@ read_spef $spef
 set ::clock_tree_built 1
 read_sdc [file join $project constraints $mode.sdc]
 
+# OpenSTA passes no clock edge through a clock gate whose SE or ENA is held
+# at 1, so in shift mode the registers behind the gates would look unclocked.
+# The port's constant is replaced by 1 on every flop's SE and 0 on every
+# gate's SE, which leaves the gates timed through ENA, on the same clock path
+# through the cell.
+if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+    foreach inst [get_cells *] {
+        set cell [get_property $inst ref_name]
+        if {![regexp {^(ICG|SDF)} $cell]} continue
+        foreach inst_pin [get_pins -of_objects $inst] {
+            if {[get_property $inst_pin lib_pin_name] ne "SE"} continue
+            set_case_analysis [expr {[string match ICG* $cell] ? 0 : 1}] $inst_pin
+        }
+    }
+}
+
 # ------------------------------------------------------------------------------
 # Register clock pins by clock
 # ------------------------------------------------------------------------------
@@ -35,16 +52,24 @@ read_sdc [file join $project constraints $mode.sdc]
 proc arrival {pin} {
     set early [get_property $pin arrival_min_rise]
     set late  [get_property $pin arrival_max_rise]
-    return [expr {($early + $late) / 2.0}]
+    if {[catch {expr {($early + $late) / 2.0}} time]} {
+        return "none"
+    }
+    return $time
 }
 
 set arrivals {}
+set unclocked 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
     set cell [get_property [get_cells -of_objects $pin] ref_name]
     if {![regexp {^(DFF|SDF)} $cell]} continue
     set clocks [get_property $pin clocks]
-    if {[llength $clocks] != 1} continue
-    dict lappend arrivals [get_property [lindex $clocks 0] full_name] [list [get_full_name $pin] [arrival $pin]]
+    set time [arrival $pin]
+    if {[llength $clocks] != 1 || ![string is double -strict $time] || abs($time) > 1e6} {
+        incr unclocked
+        continue
+    }
+    dict lappend arrivals [get_property [lindex $clocks 0] full_name] [list [get_full_name $pin] $time]
 }
 
 # ------------------------------------------------------------------------------
@@ -110,6 +135,10 @@ dict for {clock entries} $arrivals {
 }
 if {![dict size $arrivals]} {
     puts "no register clock pin was found"
+    set failed 1
+}
+if {$unclocked} {
+    puts "$unclocked registers have no single clock arriving"
     set failed 1
 }
 puts [expr {$failed ? "CLOCK ARRIVAL FAIL $mode $corner" : "CLOCK ARRIVAL PASS $mode $corner"}]
