@@ -14,10 +14,10 @@ The plan was reviewed against the requirements before design work started.
 Each finding was worked through the plan as a failing case, and the plan was
 fixed. Severity is high where a requirement fails, data is silently wrong or
 the block hangs. The status is "passes" where the named bench run passes on
-the committed design, "partial" where the run covers the case only in part
-(finding 9 is fixed in the RTL after the clock-tree trials and waits for a
-routed run of the frozen RTL), and "planned" while the run does not exist
-yet.
+the committed design, "fails" where the named run misses the target,
+"partial" where the run covers the case only in part (finding 9 is fixed in
+the RTL after the clock-tree trials and waits for a routed run of the frozen
+RTL), and "planned" while the run does not exist yet.
 The findings are listed in the next table.
 
 .. table:: Findings of the plan review
@@ -72,9 +72,10 @@ The findings are listed in the next table.
    11   With both buffer SRAMs facing west and the drain    medium    The west SRAM is mirrored, so both face one       global route of runs grt-1 and  passes
         to the east, about 1,030 nets cross the macros on             channel that holds the write registers and the    full-1: no overflow on any
         M6, against about 450 usable tracks.                          drain multiplexer, fed from the north.            layer, M6 at 17%
-   12   At about 1.6 W/mm2, feeding the mesh at single      medium    The M9 straps are the block's supply pins, and    ir check of the first full      planned
-        points on thin M9 straps gives a drop of about                the analysis feeds the grid over them. The mesh   pass
-        2.7%, over the 2% target.                                     is sized for 14 mV.
+   12   At about 1.6 W/mm2, feeding the mesh at single      medium    The M9 straps are the block's supply pins, and    ir check of run full-1: 2.52%   fails
+        points on thin M9 straps gives a drop of about                the analysis feeds the grid over them. The mesh   on VDD, 2.56% on VSS at a
+        2.7%, over the 2% target.                                     is sized for 14 mV. The banks' views draw more    keystream bank; listed in the
+                                                                      than planned, and the mesh over them must grow.   pending list
    13   The flops of the plan, as scan flops, take about    medium    The outline comes from a trial synthesis that     runs synth-u3 and synth-fz      passes
         3,200 um2, which leaves too little for the logic              counts scan flops and macro hold buffers, and     (trial synthesis and RTL
         in a cell estimate of 5,500 um2.                              the crossings, pin spacing and grid are derived   freeze records)

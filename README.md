@@ -11,47 +11,71 @@ data is decrypted in a four-cycle pipeline on its way to the host. Writes are
 encrypted on arrival into a 64-line buffer that drains to the DIMM side
 against line credits. The key is loaded over AXI4-Lite.
 
-![Placed layout, run place-4](doc/layout_placed.png)
+![Routed layout, run full-1](doc/layout_routed.png)
 
-The picture shows run place-4 (commit 137938d): the eight keystream banks
-north-east, the two write buffers on the south edge facing one channel, and
-flops coloured by unit (round units blue, key path purple, slot table orange,
-return path green, write ingress pink, write buffer cyan). Logic cells are
-grey. It is drawn by `flow/layout_picture.py` from `flow/layout_dump.tcl`.
+The picture shows the cells of the routed database of run full-1, without its
+wires: the eight keystream banks north-east, the two write buffers on the
+south edge facing one channel, and flops coloured by unit (round units blue,
+key path purple, slot table orange, return path green, write ingress pink,
+write buffer cyan). Logic cells are grey. It is drawn by
+`flow/layout_picture.py` from `flow/layout_dump.tcl`.
 
 ## Status
 
-The design is not signed off. The RTL, testbench, reference model,
-constraints and the flow through placement are in place, and placed timing at
-the slow corner meets the clock with ideal clocks. Clock tree, routing, GDS and
-the full sign-off run have not been made yet, and every check that needs them
-stands in `signoff/pending`. RTL freeze has not been declared, so the outline
-below is not yet fixed.
+The design is not signed off. The flow runs from synthesis through clock
+trees, routing, fill and GDS to `make signoff`, which runs the sign-off command
+and the project's own checks. The first full run (full-1, runs/first_pass.rst)
+was built from a clean clone of commit 65ce61c, whose RTL predates the freeze,
+and its sign-off command ended with SIGNOFF FAIL. Its misses are setup and
+hold by a few picoseconds, port skew, clock and data slew, unbuffered
+`scan_out` ports and IR drop, and each stands in `signoff/pending` with its
+figure. Gate-level simulation, equivalence, crossings, routing, DRC, LVS and
+the SDC checks passed.
 
-The results below name the run that produced each figure. Bench, coverage and
-mutant figures are from the function run, `make ci` on a clean clone of commit
-77bc514, whose RTL and bench equal those of commit 137938d. Placement figures
-are from run place-4 of commit 137938d, with ideal clocks and placement
-parasitics.
+### RTL freeze
+
+The RTL is frozen at commit 8e270ac, with three round units. The last RTL
+changes opened the write-ingress clock gate a cycle after `wq_valid` and gave
+the write buffer's busy term a register of its own, because the clock-tree
+trials (runs/clock_tree.rst) showed both gate enables failing. A later RTL
+change needs a reason from a report, a review or a failing test. Coverage and
+mutants run in CI on every landing. The outline is fixed from the synthesis
+of the frozen RTL at 54% utilization and 1.5:1, as the next table shows.
+
+| Item | Value |
+|---|---|
+| Cell area at scan-flop area (run synth-fz) | 11,676.4 um2 |
+| Macro area | 5,359.4 um2 |
+| Core | 145.044 x 217.620 um, 31,564.5 um2 |
+| Die | 147.204 x 219.780 um, 32,352.5 um2 |
+
+### Targets
+
+The figures below name their run. Function figures are from the sign-off
+command's bench, coverage and mutant checks on the frozen RTL (commit
+8e270ac). Layout figures are from run full-1 (RTL of 137938d, flow of 65ce61c,
+sign-off configuration of 30a85fb).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, `func`, SS | 943 ps | WNS 0 ps, TNS 0 ps (placed, ideal clocks) | place-4 |
-| Placed slack within 5% of the period | WNS >= -47 ps | met | place-4 |
-| Hold, SS and FF | >= 0 | not judged before the clock tree (-2.2 ps at SS, unrepaired) | place-4 |
-| Line interval x round units | <= 40 | 13.33 x 3 = 39.99 | `test=workload` |
-| Round units | 3 to 5 | 3 | `test=workload` |
-| Keystream late lines | 0 | 0 | `test=workload` |
-| Return latency | <= 5 cycles | 4 cycles in every run | all bench runs |
-| SLVT share | <= 28% of cells | 14.1% | place-4 |
-| Starting utilization | 54% | 54.3% at floorplan | place-4 |
-| Outline | about 1.5:1, tall | core 145.584 x 218.430 um (1.50) | place-4 |
-| Planned size | about 50,000 placed cells | 87,571 placed, 91,242 synthesized | place-4, synth-u3 |
-| Coverage, lines and branches | >= 90% | 100.0%, 99.5% | function run |
-| Mutants, all and control | >= 85%, >= 70% | 93.3%, 100.0% | function run |
-| Static IR drop | <= 2% per rail | not measured | open |
-| Idle power / sustained power | <= 15% | not measured | open |
-| DRC, LVS, antennas | clean | not run | open |
+| Setup, `func`, SS, TT, FF | >= 0 | -6.7, +128.4, +198.7 ps | full-1 |
+| Hold, SS, TT, FF | >= 0 | +25.6, +12.6, -7.7 ps | full-1 |
+| Port-register skew | <= 47.2 ps | 57.6 ps | full-1 |
+| Clock-pin slew at TT | <= 60 ps | 64.6 ps | full-1 |
+| Data slew | <= 320 ps | 372 ps on one net | full-1 |
+| Static IR drop | <= 2% per rail | 2.52% VDD, 2.56% VSS | full-1 |
+| DRC, LVS, routing | clean | 0, clean, 0 router violations | full-1 |
+| Line interval x round units | <= 40 | 13.33 x 3 = 39.99 | bench, 8e270ac |
+| Round units | 3 to 5 | 3 | bench, 8e270ac |
+| Keystream late lines | 0 | 0 | bench, 8e270ac |
+| Return latency | <= 5 cycles | 4 cycles in every run | bench, 8e270ac |
+| Coverage, lines and branches | >= 90% | 100.0%, 99.5% | 8e270ac |
+| Mutants, all and control | >= 26 of 30, >= 14 of 20 | 29, 19 | 8e270ac |
+| SLVT share | <= 28% of cells | 12.6% | full-1 |
+| Starting utilization | 54% | 54.3% at floorplan | full-1 |
+| Planned size | about 50,000 placed cells | 99,906 placed | full-1 |
+| Idle power / sustained power | <= 15% of cell power | 19.5% (7.67 of 39.43 mW) | full-1 |
+| Sustained power | | 104.7 mW, 65.3 mW of it the macros | full-1 |
 
 The cell count is about twice the plan's estimate at every round-unit count
 (runs/trial_synthesis.rst gives the breakdown). Three round units were chosen
@@ -61,17 +85,20 @@ rather than 10.
 ## What is closed and what is open
 
 Closed: the specification, interface and review table (`doc/`), the reference
-model with the FIPS-197 vectors (`model/`, `tests/`), the full RTL (`rtl/`),
+model with the FIPS-197 vectors (`model/`, `tests/`), the frozen RTL (`rtl/`),
 the self-checking testbench with twelve runs (`tb/`), constraints for `func`
-and `shift` (`constraints/`), and the flow through placement with its CI
-checks (`flow/`, `Makefile`).
+and `shift` (`constraints/`), the flow from synthesis to GDS with its CI
+checks (`flow/`, `Makefile`), and the project's own checks (`checks/`): scan
+shift, four-state reset, SLVT share, floorplan utilization, idle power and
+clock arrival.
 
-Open, each listed in `signoff/pending`: clock trees, hold repair, routing,
-GDS, the full sign-off run in both modes, gate-level simulation, equivalence,
-crossings, power, IR drop and DRC/LVS. The project's own scripts for the scan
-shift simulation, the four-state reset simulation, the idle-power ratio and
-the port-register skew are not written yet. Two mutants survive, listed with
-their analysis in runs/function.rst.
+Open, each listed in `signoff/pending` with its figure: the setup and hold
+misses of full-1 (an ECO on the routed database is planned), port skew and
+clock slew, data slew on one net, buffers at the `scan_out` ports, and IR drop
+over the keystream banks. Run full-1 was built before RTL freeze, and a full
+run of the frozen RTL is still to come. Mutant 15 (a bank's write clock
+inverted) and control mutant 109 (the buffer gate's waiting term) survive,
+with the reasons why no port can show them in runs/function.rst.
 
 ## Tools
 
@@ -89,7 +116,11 @@ lock,design,bench,mutants,coverage`, the flow through global placement with
 its checks (unconstrained endpoints, constraints that match nothing, illegal
 macros, unconnected supplies), the floorplan check and its refusal of a
 deliberately wrong settings file, and `signoff run --early` on the placed
-database. It takes about 15 minutes on 15 cores.
+database. It takes about 20 minutes on 15 cores.
+
+`make signoff` builds everything to GDS from a clean checkout, then runs the
+sign-off command and the project's own checks (flow/README.md, section
+Sign-off). It takes about three hours and runs outside CI.
 
 ## Layout of the repository
 
@@ -102,4 +133,5 @@ database. It takes about 15 minutes on 15 cores.
 | `constraints/` | `func.sdc`, `shift.sdc` |
 | `flow/` | flow scripts and settings by stage (see `flow/README.md`) |
 | `signoff/` | sign-off configuration, locked limits, pending list |
+| `checks/` | the project's own checks: scan shift, four-state reset, layout figures, idle power |
 | `runs/` | table of runs and the records of runs that decided something |
