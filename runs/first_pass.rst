@@ -32,8 +32,11 @@ commit 30a85fb. The stages took the times in the next table.
    sign-off command            18
    ==========================  =========
 
+Global routing was judged on the trial grt-1 (runs/clock_tree.rst) before
+this run's detailed routing started, and full-1's own global route also had
+no overflow, with M2 at 42%, M3 at 51% and M6 at 16% of their resource.
 Detailed routing went from 32,165 violations after its first pass to 4,965,
-3,817 and, after its last pass, 0. Global routing had no overflow.
+3,817 and, after its last pass, 0.
 
 2. Results by class
 ===================
@@ -61,6 +64,20 @@ were taken out. The real misses are listed by class in the next table.
    ir              2.52% on VDD, 2.56% on VSS, at keystream bank 2            2%
    structure       ``s_axi_bresp[0]`` and ``s_axi_rresp[0]`` constant         listed under allow
    ==============  =========================================================  ===========================
+
+Lines from the command's report of full-1 (paths shortened)::
+
+    OPEN  slack        33 of 36 items passed
+      fail setup/func/SS: -0.006651 ns, key_start$_SDFF_PP0_/QN to u_key_expand.g_sub[3].u_sbox.data_out[1]$_DFF_P_/D; 2 of 25894 endpoints miss
+      fail hold/func/FF: -0.007721 ns, g_unit[0].u_round_unit.result[111]$_DFFE_PP_/QN to u_return_path.g_bank[0].u_bank.u_macro/wdata_in[23]; 10 of 25894 endpoints miss
+    OPEN  clocks       13 of 16 items passed
+      fail port_skew/func/SS/core_clk: 0.057563 ns (at most 0.04715), u_write_buffer.credit_return$_SDFF_PP0_/CLK at 0.4264, mean 0.3688
+      fail slew/func/TT: 64.598 ps (at most 60), u_return_path.r0_data_q[119]$_DFF_P_/CLK; 3 of 12360 pins over
+    OPEN  electrical   6 of 13 items passed
+      fail slew/func/FF: 93 pins over; worst _094723_/A3 0.3724 ns (at most 0.32)
+      fail port_buffers: 7 ports meet logic with no buffer or pad between: scan_out[0], scan_out[2], ...
+    OPEN  ir           0 of 2 items passed
+      fail drop/VSS: 2.5647 % (at most 2), 18 mV at u_return_path.g_bank[2].u_bank.u_macro (93.764, 184.512)
 
 The following passed: gate-level simulation of all 12 runs on the synthesized
 and final netlists, equivalence with the RTL, crossings, placement, macros,
