@@ -28,7 +28,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 OPENROAD_RUN = $(ORFS) run RUN_LOG_NAME_STEM=$(1) RUN_SCRIPT=$(CURDIR)/flow/$(2)
 
-.PHONY: synth size floorplan place cts grt route final report-place ci ci-place check-floorplan test-check-floorplan early clean \
+.PHONY: synth size floorplan place cts grt route final report-place ci ci-place ci-chains check-floorplan test-check-floorplan early clean \
         model-tests signoff-function early-place
 
 # ------------------------------------------------------------------------------
@@ -127,7 +127,7 @@ report-place:
 
 CHECK_ODB ?= $(RESULTS)/3_place.odb
 
-ci: model-tests signoff-function ci-place test-check-floorplan early-place
+ci: model-tests signoff-function ci-place ci-chains test-check-floorplan early-place
 
 model-tests:
 	python3 -m unittest discover -s tests -t .
@@ -145,6 +145,16 @@ ci-place: $(RESULTS)/3_3_place_gp.odb
 	CHECK_MODE=shift $(call OPENROAD_RUN,ci_place_shift,ci_checks.tcl)
 	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(RESULTS)/2_floorplan.odb
 	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(RESULTS)/3_3_place_gp.odb
+
+# The chains of the placed database are traced from scan_in to scan_out: one
+# chain a port, each on one clock, every flop on exactly one chain.
+CHAINS_DIR := $(WORK)/ci_chains
+
+ci-chains: $(RESULTS)/3_3_place_gp.odb
+	@mkdir -p $(CHAINS_DIR)
+	NETLIST_ODB=$(RESULTS)/3_3_place_gp.odb NETLIST_V=$(CHAINS_DIR)/3_3_place_gp.v \
+	    openroad -no_splash -exit -threads 1 $(CURDIR)/flow/write_netlist.tcl
+	python3 checks/scan/scan_trace.py $(CHAINS_DIR)/3_3_place_gp.v $(CHAINS_DIR) --macros $(wildcard rtl/macros/*.sv)
 
 check-floorplan:
 	$(call need,$(CHECK_ODB),floorplan)

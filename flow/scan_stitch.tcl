@@ -122,6 +122,7 @@ proc output_net {block inst} {
     return $net
 }
 
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 for {set k 0} {$k < 8} {incr k} {
     set chain [lindex $chains $k]
     if {![llength $chain]} {
@@ -151,7 +152,22 @@ for {set k 0} {$k < 8} {incr k} {
             }
         }
     }
-    $port connect $previous
+
+    # The last flop's output also drives logic, so the port gets a buffer of
+    # its own and its load stays off the functional net.
+    set last   [lindex $chain end]
+    set buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$k"]
+    set name   "scan_out\[$k\]"
+    if {[$block findNet $name] ne "NULL"} {
+        set name "scan_out_${k}_port"
+    }
+    set out [odb::dbNet_create $block $name]
+    lassign [$last getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $out
+    $port connect $out
     puts [format "scan_stitch: chain %d  %5d flops" $k [llength $chain]]
 }
 

@@ -19,7 +19,8 @@ Dunedin-IME is implemented as one flat block in ASAP7, from the RTL in `rtl/` to
 | `make ci-place` | the flow through global placement, then the gates below | `3_3_place_gp.odb` |
 | `make check-floorplan` | floorplan check on `CHECK_ODB` (default `3_place.odb`) | pass or a list of failures |
 | `make test-check-floorplan` | the floorplan check against a deliberately wrong settings file, which must fail with four messages | `check_floorplan_bad.log` |
-| `make ci` | model tests, sign-off function checks, `ci-place`, `test-check-floorplan` and the early check on `3_3_place_gp.odb` | |
+| `make ci-chains` | the chains of `3_3_place_gp.odb` traced from each `scan_in` to its `scan_out` by `checks/scan/scan_trace.py` | `build/flow/ci_chains/` |
+| `make ci` | model tests, sign-off function checks, `ci-place`, `ci-chains`, `test-check-floorplan` and the early check on `3_3_place_gp.odb` | |
 | `make early` | `signoff run signoff/dunedin_ime.toml --early` on `3_place.odb` | `build/signoff/` |
 
 Results are in `build/flow/results/asap7/dunedin_ime/base/`, with logs and reports in the matching `logs/` and `reports/` folders. A stage is redone when the content of its inputs changes, not their dates. Each stage keeps a digest of its inputs in `build/flow/stamps/`, and a stage whose digest changed starts clean and is run by ORFS's `do-` targets, which do not look back at earlier stages. The clock tree and later stages take their settings from `backend.mk`, so a change there restarts the flow at the clock tree. Reports, checks and `make early` take the databases as they stand and build them only when they are missing. `NUM_CORES` (default 4) sets the thread count, and `RTL_FILES` and `WORK` can point the flow at another top for script tests.
@@ -122,7 +123,7 @@ Sign-off reads `constraints/func.sdc` and `constraints/shift.sdc`, one for each 
 
 ### Scan
 
-ORFS's `scan_replace` fails on this kit, so `scan_swap.tcl` replaces every `DFFHQNxN` by `SDFHxN` of the same flavour and ties SE to `scan_en`. After global placement `scan_stitch.tcl` builds eight chains: chain 0 holds the `cfg_clk` flops, and chains 1 to 7 take equal west-to-east strips of the `core_clk` flops, so no chain crosses a clock. Each chain runs down the west half of its strip and back up the east half in 10 um bands, so that both of its ends lie at the north edge beside the scan pins, where the functional-mode budget of `scan_in` and `scan_out` is met. The ties that hold `scan_out` low in the RTL are removed as each chain reaches its port. SDFH has only QN, so data inverts at each flop of a chain.
+ORFS's `scan_replace` fails on this kit, so `scan_swap.tcl` replaces every `DFFHQNxN` by `SDFHxN` of the same flavour and ties SE to `scan_en`. After global placement `scan_stitch.tcl` builds eight chains: chain 0 holds the `cfg_clk` flops, and chains 1 to 7 take equal west-to-east strips of the `core_clk` flops, so no chain crosses a clock. Each chain runs down the west half of its strip and back up the east half in 10 um bands, so that both of its ends lie at the north edge beside the scan pins, where the functional-mode budget of `scan_in` and `scan_out` is met. The ties that hold `scan_out` low in the RTL are removed as each chain reaches its port, and each port gets a BUFx2 of its own, because the last flop of a chain also drives logic and the sign-off command wants a buffer at every switching port. SDFH has only QN, so data inverts at each flop of a chain.
 
 ## Checks
 
