@@ -147,10 +147,14 @@ wide multiplexer, whose long wire the flow's estimate did not see. The
 ``scan_out`` ports are driven by the last flop of each chain, which also
 drives logic, so ``scan_stitch.tcl`` must put a buffer in front of each port.
 
-The IR drop lands on a keystream bank. The mesh was sized for 1.2 mW a bank,
-but the banks' Liberty views give the ten macros 65 mW at full rate, so the
-mesh over the banks needs denser M8 and M9 straps or more supply pins
-(review finding 12).
+The IR drop lands on the keystream banks. The mesh was sized for 1.2 mW a
+bank, but the banks' Liberty views give the ten macros 65 mW at full rate,
+and the eight banks sit together in the north-east. The command's voltage map
+puts the four lowest nodes on the banks' supply pins (682 to 683 mV), while
+cells around them stay at 684 to 692 mV, so both the local stack from the
+M4 bars through M5 and the mesh over the bank region need more metal: denser
+M5 straps over the macros in the macro grid, and denser M8 and M9 over the
+banks (review finding 12).
 
 Idle power misses because the free-running parts of the design (the trunk,
 the slot table and allocator, R0) draw nearly as much in idle as under load.

@@ -114,9 +114,10 @@ needs Pillow, which is not used by any check.
 This runs the model tests, `signoff run signoff/dunedin_ime.toml --only
 lock,design,bench,mutants,coverage`, the flow through global placement with
 its checks (unconstrained endpoints, constraints that match nothing, illegal
-macros, unconnected supplies), the floorplan check and its refusal of a
-deliberately wrong settings file, and `signoff run --early` on the placed
-database. It takes about 20 minutes on 15 cores.
+macros, unconnected supplies), a trace of the eight scan chains, the
+floorplan check and its refusal of a deliberately wrong settings file, and
+`signoff run --early` on the placed database. It takes about 20 minutes on
+15 cores (18 minutes for a clean clone of commit 0b7a4a7).
 
 `make signoff` builds everything to GDS from a clean checkout, then runs the
 sign-off command and the project's own checks (flow/README.md, section
