@@ -1,6 +1,6 @@
 # Dunedin-IME implementation flow
 
-Dunedin-IME is implemented as one flat block in ASAP7, from the RTL in `rtl/` to a placed database, with OpenROAD-flow-scripts (ORFS) underneath and the project's own scripts at each step that decides the floorplan. Every run writes under `build/flow/`, and nothing it produces is kept in the repository.
+Dunedin-IME is implemented as one flat block in ASAP7, from the RTL in `rtl/` to a routed database and GDS, with OpenROAD-flow-scripts (ORFS) underneath and the project's own scripts at each step that decides the floorplan, the clock trees and the final views. Every run writes under `build/flow/`, and nothing it produces is kept in the repository.
 
 ## Running the flow
 
