@@ -214,9 +214,13 @@ signoff: final
 	-$(MAKE) --no-print-directory -k own-checks
 	$(MAKE) --no-print-directory signoff-summary
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
+# the main figures.
+SIGNOFF_FLAGS ?=
+
 signoff-run:
 	@mkdir -p $(CHECKS)
-	signoff run signoff/dunedin_ime.toml --out $(SIGNOFF_OUT)/dunedin_ime 2>&1 | tee $(CHECKS)/signoff.log
+	signoff run signoff/dunedin_ime.toml --out $(SIGNOFF_OUT)/dunedin_ime $(SIGNOFF_FLAGS) 2>&1 | tee $(CHECKS)/signoff.log
 
 own-checks: $(addprefix check-,$(OWN_CHECKS))
 
