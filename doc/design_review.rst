@@ -13,11 +13,9 @@ Dunedin-IME Design Review
 The plan was reviewed against the requirements before design work started.
 Each finding was worked through the plan as a failing case, and the plan was
 fixed. Severity is high where a requirement fails, data is silently wrong or
-the block hangs. The status is "passes" where the named bench run passes on
-the committed design, "fails" where the named run misses the target,
-"partial" where the run covers the case only in part (finding 9 is fixed in
-the RTL after the clock-tree trials and waits for a routed run of the frozen
-RTL), and "planned" while the run does not exist yet.
+the block hangs. The status is "passes" where the named bench or flow run
+meets the case on the committed design, "fails" where the named run misses
+the target, and "planned" while the run does not exist yet.
 The findings are listed in the next table.
 
 .. table:: Findings of the plan review
@@ -58,23 +56,23 @@ The findings are listed in the next table.
    8    The load XOR needs round key 0 in the cycle in      medium    Round key 0 reaches the load XOR from its own     ``test=workload`` line          passes 
         which round 10 needs round key 10. With one 11:1              flops, and the select covers round keys 1 to 10.  interval
         select a block takes 11 cycles, and 44 > 40.
-   9    A root gate sees its edge about 270 ps before the   high      R0 and a ``cr_return`` register run on the free   runs cts-2 and grt-1 (clock     partial
-        registers. ``cr_return`` from about 130 um away               clock and enable the groups behind them one       tree record): ``wq_valid``
-        then misses the gate's setup after its 470 ps                 cycle later. The built tree showed 340 ps, and    missed its gate by 49 ps and
-        budget, and ``rr_valid`` keeps less than the 5%               ``wq_valid`` now opens its gate a cycle later     the buffer's busy term by
-        placed margin.                                                too, from a register. Only ``ri_valid`` reaches   10 ps, fixed in frozen RTL;  
-                                                                      a root gate from a port.                          to be routed again
+   9    A root gate sees its edge about 270 ps before the   high      R0 and a ``cr_return`` register run on the free   runs cts-2 and grt-1 found      passes
+        registers. ``cr_return`` from about 130 um away               clock and enable the groups behind them one       ``wq_valid`` 49 ps and the
+        then misses the gate's setup after its 470 ps                 cycle later. The built tree showed 340 ps, and    buffer's busy term 10 ps
+        budget, and ``rr_valid`` keeps less than the 5%               ``wq_valid`` now opens its gate a cycle later     late at their gates; in run
+        placed margin.                                                too, from a register. Only ``ri_valid`` reaches   full-2 (frozen RTL) no gate
+                                                                      a root gate from a port.                          enable fails at any corner
    10   The throughput goal passed two units at a 20-cycle  medium    The limits bound the unit count to 3 to 5, the    the bench's FIGURE lines and    passes 
         interval, the latency came from the workload run              worst latency to 5 and the late keystream lines   the goals check
         alone, and the 64-cycle target had no figure.                 to 0. The cell ceiling was kept at twice the
                                                                       estimate, since the unit count is set from the
                                                                       measured count.
-   11   With both buffer SRAMs facing west and the drain    medium    The west SRAM is mirrored, so both face one       global route of runs grt-1 and  passes
-        to the east, about 1,030 nets cross the macros on             channel that holds the write registers and the    full-1: no overflow on any
-        M6, against about 450 usable tracks.                          drain multiplexer, fed from the north.            layer, M6 at 17%
-   12   At about 1.6 W/mm2, feeding the mesh at single      medium    The M9 straps are the block's supply pins, and    ir check of run full-1: 2.52%   fails
-        points on thin M9 straps gives a drop of about                the analysis feeds the grid over them. The mesh   on VDD, 2.56% on VSS at a
-        2.7%, over the 2% target.                                     is sized for 14 mV. The banks' views draw more    keystream bank; listed in the
+   11   With both buffer SRAMs facing west and the drain    medium    The west SRAM is mirrored, so both face one       global route of runs grt-1,     passes
+        to the east, about 1,030 nets cross the macros on             channel that holds the write registers and the    full-1, full-2: no overflow on
+        M6, against about 450 usable tracks.                          drain multiplexer, fed from the north.            any layer, M6 at 16 to 17%
+   12   At about 1.6 W/mm2, feeding the mesh at single      medium    The M9 straps are the block's supply pins, and    ir check of runs full-1 and     fails
+        points on thin M9 straps gives a drop of about                the analysis feeds the grid over them. The mesh   full-2: up to 2.58% at the
+        2.7%, over the 2% target.                                     is sized for 14 mV. The banks' views draw more    keystream banks; listed in the
                                                                       than planned, and the mesh over them must grow.   pending list
    13   The flops of the plan, as scan flops, take about    medium    The outline comes from a trial synthesis that     runs synth-u3 and synth-fz      passes
         3,200 um2, which leaves too little for the logic              counts scan flops and macro hold buffers, and     (trial synthesis and RTL

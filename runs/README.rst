@@ -32,14 +32,15 @@ standard-cell area without macros.
    grt-1       137938d  global rte   -49.4      -60         18.9       0         n/a  12,976      clock_tree.rst
    synth-fz    8e270ac  synthesis    n/a        n/a         n/a        n/a       n/a  10,775      trial_synthesis.rst
    full-1      65ce61c  sign-off     -6.7       -11         -7.7       0         0    12,832      first_pass.rst
+   full-2      abdcb37  sign-off     -8.6       -12         -12.3      0         0    12,880      frozen_pass.rst
    ==========  =======  ===========  =========  ==========  =========  ========  ===  ==========  =====================
 
-Run full-1 is the first run from a clean checkout to GDS and through the
-sign-off command, whose figures are the command's own (extracted parasitics,
-each mode and corner in its own session). Its hold figure is the fast
-corner's, and its DRC count is of the judged rules.
+Runs full-1 and full-2 went from a clean checkout to GDS and through the
+sign-off command, full-2 with the frozen RTL. Their figures are the command's
+own (extracted parasitics, each mode and corner in its own session). Their
+hold figure is the fast corner's, and their DRC count is of the judged rules.
 
 The function run (bench, coverage and mutants through sign-off) is recorded in
-function.rst. ``signoff.csv`` holds the main figures of run full-1, as written
+function.rst. ``signoff.csv`` holds the main figures of run full-2, as written
 by ``signoff run signoff/dunedin_ime.toml --record``, for the command's record
 check.

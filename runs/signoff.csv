@@ -1,23 +1,23 @@
 name,figure,value
-dunedin_ime,bench_cycles,7707
-dunedin_ime,bench_idle_end_ns,7252.19
-dunedin_ime,bench_idle_start_ns,5177.59
+dunedin_ime,bench_cycles,7719
+dunedin_ime,bench_idle_end_ns,7263.51
+dunedin_ime,bench_idle_start_ns,5188.91
 dunedin_ime,bench_keystream_late_lines,0
 dunedin_ime,bench_line_interval_cycles,13.33
 dunedin_ime,bench_return_latency_cycles,4
 dunedin_ime,bench_round_units,3
-dunedin_ime,bench_sustained_end_ns,4608.54
-dunedin_ime,bench_sustained_start_ns,836.541
-dunedin_ime,cell_area_um2,12832.2
-dunedin_ime,core_area_um2,31799.9
-dunedin_ime,die_area_um2,32590.8
+dunedin_ime,bench_sustained_end_ns,4609.48
+dunedin_ime,bench_sustained_start_ns,837.484
+dunedin_ime,cell_area_um2,12879.7
+dunedin_ime,core_area_um2,31564.5
+dunedin_ime,die_area_um2,32352.5
 dunedin_ime,excepted_endpoints,0
 dunedin_ime,exceptions,2
-dunedin_ime,hold_slack_ns,-0.007721
+dunedin_ime,hold_slack_ns,-0.012268
 dunedin_ime,line_interval_x_round_units,39.99
 dunedin_ime,period_ns,0.943
-dunedin_ime,power_mw,104.701
-dunedin_ime,setup_slack_ns,-0.006651
-dunedin_ime,synth_cells,89409
-dunedin_ime,timed_endpoints,53042
-dunedin_ime,wire_length_um,689372
+dunedin_ime,power_mw,104.722
+dunedin_ime,setup_slack_ns,-0.008599
+dunedin_ime,synth_cells,88622
+dunedin_ime,timed_endpoints,53050
+dunedin_ime,wire_length_um,682016

@@ -11,9 +11,9 @@ data is decrypted in a four-cycle pipeline on its way to the host. Writes are
 encrypted on arrival into a 64-line buffer that drains to the DIMM side
 against line credits. The key is loaded over AXI4-Lite.
 
-![Routed layout, run full-1](doc/layout_routed.png)
+![Routed layout, run full-2](doc/layout_routed.png)
 
-The picture shows the cells of the routed database of run full-1, without its
+The picture shows the cells of the routed database of run full-2, without its
 wires: the eight keystream banks north-east, the two write buffers on the
 south edge facing one channel, and flops coloured by unit (round units blue,
 key path purple, slot table orange, return path green, write ingress pink,
@@ -24,13 +24,14 @@ write buffer cyan). Logic cells are grey. It is drawn by
 
 The design is not signed off. The flow runs from synthesis through clock
 trees, routing, fill and GDS to `make signoff`, which runs the sign-off command
-and the project's own checks. The first full run (full-1, runs/first_pass.rst)
-was built from a clean clone of commit 65ce61c, whose RTL predates the freeze,
-and its sign-off command ended with SIGNOFF FAIL. Its misses are setup and
-hold by a few picoseconds, port skew, clock and data slew, unbuffered
-`scan_out` ports and IR drop, and each stands in `signoff/pending` with its
-figure. Gate-level simulation, equivalence, crossings, routing, DRC, LVS and
-the SDC checks passed.
+and the project's own checks. Run full-2 built the frozen RTL from a clean
+clone to GDS and through `make signoff` (runs/frozen_pass.rst). Its sign-off
+command ended with SIGNOFF OPEN: 23 checks passed, among them gate-level
+simulation, equivalence, crossings, routing, DRC and LVS, and the four that
+failed (slack, clocks, electrical, ir) stand in `signoff/pending` with their
+figures, as do the own checks that failed (idle power and port-register
+skew). The first full run, full-1, was made before RTL freeze
+(runs/first_pass.rst).
 
 ### RTL freeze
 
@@ -52,30 +53,30 @@ of the frozen RTL at 54% utilization and 1.5:1, as the next table shows.
 ### Targets
 
 The figures below name their run. Function figures are from the sign-off
-command's bench, coverage and mutant checks on the frozen RTL (commit
-8e270ac). Layout figures are from run full-1 (RTL of 137938d, flow of 65ce61c,
-sign-off configuration of 30a85fb).
+command's bench, coverage and mutant checks on the frozen RTL. Layout figures
+are from run full-2 (frozen RTL 8e270ac, flow of abdcb37, sign-off
+configuration and checks of b2946b8).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, `func`, SS, TT, FF | >= 0 | -6.7, +128.4, +198.7 ps | full-1 |
-| Hold, SS, TT, FF | >= 0 | +25.6, +12.6, -7.7 ps | full-1 |
-| Port-register skew | <= 47.2 ps | 57.6 ps | full-1 |
-| Clock-pin slew at TT | <= 60 ps | 64.6 ps | full-1 |
-| Data slew | <= 320 ps | 372 ps on one net | full-1 |
-| Static IR drop | <= 2% per rail | 2.52% VDD, 2.56% VSS | full-1 |
-| DRC, LVS, routing | clean | 0, clean, 0 router violations | full-1 |
+| Setup, `func`, SS, TT, FF | >= 0 | -8.6, +154.4, +211.7 ps | full-2 |
+| Hold, SS, TT, FF | >= 0 | +14.3, +8.0, -12.3 ps | full-2 |
+| Port-register skew | <= 47.2 ps | 61.7 ps at SS | full-2 |
+| Clock-pin slew at TT | <= 60 ps | 73.6 ps | full-2 |
+| Data slew | <= 320 ps | 354 ps on the write buffer's scan-enable net | full-2 |
+| Static IR drop | <= 2% per rail | 2.58% VDD, 2.48% VSS | full-2 |
+| DRC, LVS, routing | clean | 0, clean, 0 router violations | full-2 |
 | Line interval x round units | <= 40 | 13.33 x 3 = 39.99 | bench, 8e270ac |
 | Round units | 3 to 5 | 3 | bench, 8e270ac |
 | Keystream late lines | 0 | 0 | bench, 8e270ac |
 | Return latency | <= 5 cycles | 4 cycles in every run | bench, 8e270ac |
 | Coverage, lines and branches | >= 90% | 100.0%, 99.5% | 8e270ac |
 | Mutants, all and control | >= 26 of 30, >= 14 of 20 | 29, 19 | 8e270ac |
-| SLVT share | <= 28% of cells | 12.6% | full-1 |
-| Starting utilization | 54% | 54.3% at floorplan | full-1 |
-| Planned size | about 50,000 placed cells | 99,906 placed | full-1 |
-| Idle power / sustained power | <= 15% of cell power | 19.5% (7.67 of 39.43 mW) | full-1 |
-| Sustained power | | 104.7 mW, 65.3 mW of it the macros | full-1 |
+| SLVT share | <= 28% of cells | 14.1% | full-2 |
+| Starting utilization | 54% | 54.6% at floorplan | full-2 |
+| Planned size | about 50,000 placed cells | 100,494 placed | full-2 |
+| Idle power / sustained power | <= 15% of cell power | 19.5% (7.70 of 39.45 mW) | full-2 |
+| Sustained power | | 104.7 mW, 65.3 mW of it the macros | full-2 |
 
 The cell count is about twice the plan's estimate at every round-unit count
 (runs/trial_synthesis.rst gives the breakdown). Three round units were chosen
@@ -92,13 +93,14 @@ checks (`flow/`, `Makefile`), and the project's own checks (`checks/`): scan
 shift, four-state reset, SLVT share, floorplan utilization, idle power and
 clock arrival.
 
-Open, each listed in `signoff/pending` with its figure: the setup and hold
-misses of full-1 (an ECO on the routed database is planned), port skew and
-clock slew, data slew on one net, buffers at the `scan_out` ports, and IR drop
-over the keystream banks. Run full-1 was built before RTL freeze, and a full
-run of the frozen RTL is still to come. Mutant 15 (a bank's write clock
-inverted) and control mutant 109 (the buffer gate's waiting term) survive,
-with the reasons why no port can show them in runs/function.rst.
+Open, each listed in `signoff/pending` with its figure: setup (-8.6 ps) and
+hold (-12.3 ps) on a few paths, for which an ECO on the routed database is
+planned; port-register skew and clock-pin slew; data slew on long nets that
+the flow's estimate misses; IR drop over the keystream banks; and idle power.
+The `scan_out` ports are buffered since commit a309a02, which has not been
+through sign-off yet. Mutant 15 (a bank's write clock inverted) and control
+mutant 109 (the buffer gate's waiting term) survive, with the reasons why no
+port can show them in runs/function.rst.
 
 ## Tools
 
