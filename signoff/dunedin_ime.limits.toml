@@ -113,3 +113,9 @@ max = 0
 [[goal]]
 figure = "bench_max_return_latency_cycles"
 max = 5
+
+# Outline fixed at RTL freeze: 147.204 x 219.780 um die, 1.5:1 at 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 32352.0
+max = 32353.0
