@@ -461,29 +461,50 @@ Idle standard-cell power must be at most 15% of that in the sustained
 workload, so every group that only works on traffic is behind a root clock
 gate. The enable of a group is its registered busy state, ORed with any work
 waiting for it upstream, with the registered reset, and for the groups
-behind the request ports with the port's valid. The groups are listed in the
+behind the request ports with the port's valid. The gates are listed in the
 next table.
 
-.. table:: Clock-gate groups
+.. table:: Clock gates
 
-   ========================  =================================================================
-   Group                     Enable
-   ========================  =================================================================
-   round units               a unit busy, read or write blocks undispatched, reset
-   key store and expansion   key load pending, expansion running, reset
-   issue queue               queue not empty, ``ri_valid``, reset
-   write ingress, staging    open register (``wq_valid`` or staging in use, one cycle
-                             earlier), reset
-   write-buffer control      lines held with credits (a register), a line on ``wo_``, a
-                             finished staging word, ``cr_return`` register, reset
-   return stages R1 to R3    a valid beat in R0 to R2, reset
-   ========================  =================================================================
+   ==================  ========================  ================================================
+   Gate                Group                     Enable
+   ==================  ========================  ================================================
+   ``u_unit_gate``     round units               a unit busy, read or write blocks undispatched,
+                                                 reset
+   ``u_key_gate``      key store and expansion   key load pending, expansion running, reset
+   ``u_queue_gate``    issue queue               queue not empty, ``ri_valid``, reset
+   ``u_ingress_gate``  write ingress, staging    open register (``wq_valid`` or staging in use,
+                                                 one cycle earlier), reset
+   ``u_buffer_gate``   write-buffer control      lines held with credits (a register), a line on
+                                                 ``wo_``, a finished staging word, ``cr_return``
+                                                 register, reset
+   ``u_return_gate``   return stages R1 to R3    a valid beat in R0 to R3, reset
+   ``u_slot_gate``     slot table, slot          ``ri_valid``, no slot offered, a grant in the
+                       allocator's free vector   last cycle, a round-unit result, a chunk write
+                                                 in the last two cycles, a valid beat in R0, a
+                                                 release from R3, a software release command,
+                                                 reset
+   ==================  ========================  ================================================
 
-R0, the ``cr_return`` register, the write ingress's open register, the slot
-allocator, the slot table and the
-registers stay on free clocks. The SRAM chip enables are low when idle. At
-full rate the macros draw 8 x 1.2 + 2 x 1.5 = 12.6 mW, which the IR analysis
-adds to the cell power of the sustained workload.
+The registers that stay on free clocks are R0, the ``cr_return`` register,
+the write ingress's open and ready registers, the slot allocator's registers
+other than the free vector, the core control, the reset and key-start
+registers, and every ``cfg_clk`` register. On ``core_clk`` they are about 330
+flops. The SRAM chip enables are low when idle. At full rate the macros draw
+8 x 1.2 + 2 x 1.5 = 12.6 mW, which the IR analysis adds to the cell power of
+the sustained workload.
+
+The gating is checked at the ``enable`` pin of each gate instance. In a
+``core_clk`` cycle that meets all of the following conditions, the enables
+of all seven gates in the table are low and no gated clock rises:
+
+* ``core_rst_n`` has been high, and ``ri_valid``, ``wq_valid`` and
+  ``rr_valid`` low, in this cycle and the 100 cycles before it.
+* ``cr_return`` has been low in this cycle and the one before.
+* Neither a key load nor a slot release has been written to the command
+  register in the last 100 cycles.
+* Every line taken on ``wq_`` has left on ``wo_``.
+* Fewer than 128 slots are allocated (grants less releases).
 
 12. Sign-off
 ============
@@ -544,3 +565,29 @@ in the next table.
    Die area                    32,352.5 um2
    Aspect ratio                1.500
    ==========================  ============================
+
+13.1 Changes after the freeze
+-----------------------------
+
+The slot table and the slot allocator's free vector were moved behind a new
+root gate, ``u_slot_gate`` (Section 11), because of the idle-power report of
+run full-2. That run drew 7.70 mW of standard-cell power in the idle window
+against 39.45 mW in the sustained window, which is 19.5% and over the 15%
+limit. The slot table's 923 flops ran on the free clock with nothing to do
+and drew 1.23 mW of clock-pin power. The 1,312 clock buffers drew 2.3 mW,
+and the branches of the tree that fed the table took about 1.6 mW of that
+and of the tree's loads. The free vector took 0.17 mW in its flops and about
+0.24 mW in its branches.
+
+The gate's enable comes from registers and ``ri_valid``, as the other root
+gates' enables do, and the function at the ports is unchanged. From the same
+report the change is estimated to remove about 3 mW from the idle window,
+which brings the idle share to about 12%. The sustained figure is expected
+to stay as it was, since the gate is open through the sustained window. R0
+stays on the free clock, because ``rr_valid`` arrives too late for a root
+gate (Section 5).
+
+Synthesis of the changed RTL gives 88,694 cells and 11,695.1 um2 at
+scan-flop area, against 88,622 cells and 11,676.4 um2 for synth-fz. The
+difference is within the spread of ABC between runs, so the outline above
+stands.

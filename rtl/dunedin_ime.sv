@@ -78,6 +78,7 @@ module dunedin_ime #(
   logic ingress_clock;
   logic buffer_clock;
   logic return_clock;
+  logic slot_clock;
 
   logic         enable;
   logic [127:0] key;
@@ -101,6 +102,8 @@ module dunedin_ime #(
   logic [10:1][127:0] round_keys;
 
   logic            grant;
+  logic            slot_searching;
+  logic            table_busy;
   logic [7:0]      slots_used;
   logic            deadline_ok;
   logic            deadline_ok_after_grant;
@@ -201,7 +204,7 @@ module dunedin_ime #(
   // Each gate opens for its own busy state, for work waiting upstream, and
   // for the whole core reset window. R0, the credit register and the write
   // ingress's open register run on the free clock and open the gates behind
-  // them a cycle later.
+  // them a cycle later. ri_valid is the only port that reaches a gate.
   ime_clock_gate u_unit_gate (
     .clock       (core_clk),
     .enable      (units_busy | read_waiting | write_waiting | core_reset),
@@ -242,6 +245,16 @@ module dunedin_ime #(
     .enable      (return_busy | core_reset),
     .scan_enable (scan_en),
     .gated_clock (return_clock)
+  );
+
+  // Slot table and free vector. A software release is taken whether or not
+  // its slot is allocated, to keep the 128:1 select off the enable.
+  ime_clock_gate u_slot_gate (
+    .clock       (core_clk),
+    .enable      (ri_valid | slot_searching | table_busy | lookup_valid | keystream_valid
+                  | software_release | return_release | core_reset),
+    .scan_enable (scan_en),
+    .gated_clock (slot_clock)
   );
 
   // --------------------------------------------------------------------------
@@ -348,6 +361,7 @@ module dunedin_ime #(
 
   ime_slot_alloc u_slot_alloc (
     .clock                   (core_clk),
+    .vector_clock            (slot_clock),
     .reset                   (core_reset),
     .request                 (ri_valid),
     .allowed                 (allowed),
@@ -358,6 +372,7 @@ module dunedin_ime #(
     .ready                   (ri_ready),
     .slot                    (ri_slot),
     .grant                   (grant),
+    .searching               (slot_searching),
     .slots_used              (slots_used)
   );
 
@@ -380,7 +395,7 @@ module dunedin_ime #(
   );
 
   ime_slot_table u_slot_table (
-    .clock               (core_clk),
+    .clock               (slot_clock),
     .reset               (core_reset),
     .grant               (grant),
     .grant_slot          (ri_slot),
@@ -397,7 +412,8 @@ module dunedin_ime #(
     .software_release    (software_release),
     .software_slot       (software_slot),
     .release_valid       (release_valid),
-    .release_slot        (release_slot)
+    .release_slot        (release_slot),
+    .busy                (table_busy)
   );
 
   // --------------------------------------------------------------------------

@@ -4,6 +4,7 @@
 
 module ime_slot_alloc (
   input  logic        clock,
+  input  logic        vector_clock,
   input  logic        reset,
 
   input  logic        request,
@@ -17,6 +18,7 @@ module ime_slot_alloc (
   output logic        ready,
   output logic [6:0]  slot,
   output logic        grant,
+  output logic        searching,
   output logic [7:0]  slots_used
 );
 
@@ -118,12 +120,23 @@ module ime_slot_alloc (
     end
   end
 
+  assign searching       = ~offer_valid_q;
   assign slot_next_valid = grant ? first_valid : (offer_valid_q | first_valid);
   assign release_count   = 2'(release_valid[0]) + 2'(release_valid[1]) + 2'(release_valid[2]);
 
+  // The vector clock runs for a grant (ri_valid), a search with no slot
+  // offered, and a release. The vector holds in every other cycle anyway.
+  always_ff @(posedge vector_clock) begin
+    if (reset) begin
+      free_q <= '1;
+    end
+    else begin
+      free_q <= (free_q & ~({128{take}} & first_onehot)) | released;
+    end
+  end
+
   always_ff @(posedge clock) begin
     if (reset) begin
-      free_q        <= '1;
       take_q        <= 1'b0;
       grant_q       <= 1'b0;
       group_kept_q  <= '1;
@@ -134,7 +147,6 @@ module ime_slot_alloc (
       slots_used    <= 8'd0;
     end
     else begin
-      free_q        <= (free_q & ~({128{take}} & first_onehot)) | released;
       take_q        <= take;
       grant_q       <= grant;
       for (int g = 0; g < GROUPS; g++) begin

@@ -25,7 +25,8 @@ module ime_slot_table (
   input  logic [6:0]      software_slot,
 
   output logic [2:0]      release_valid,
-  output logic [2:0][6:0] release_slot
+  output logic [2:0][6:0] release_slot,
+  output logic            busy
 );
 
   logic [127:0] allocated_q;
@@ -189,5 +190,10 @@ module ime_slot_table (
     history_chunk_q  <= {history_chunk_q[0], chunk_index};
     writeback_slot_q <= chunk_slot;
   end
+
+  // Own work of the table. Its gate also opens for a grant, a chunk write, a
+  // beat and a release from outside. The slot fields that go stale while the
+  // gate is closed are read only under their valid bits.
+  assign busy = grant_q | |history_valid_q | writeback_release_q;
 
 endmodule
