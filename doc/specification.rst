@@ -393,10 +393,77 @@ about ten M4 tracks, so the edge length is not a constraint.
 
 Signals route on M1 to M7 and may cross the macros on M5 to M7. The power
 grid has M1 and M2 rails, M5 and M6 straps that also reach the macros' M4
-supply pins, and a mesh on M8 and M9. The M9 straps are the block's supply
-pins, and the IR analysis feeds the grid over them, as the bump grid above
-would. The mesh is sized for 14 mV, which is 2% of 0.7 V at the typical
-corner where power is measured.
+supply pins, a grid of its own over each keystream bank, and a mesh on M8
+and M9. The M9 straps are the block's supply pins, and the IR analysis feeds
+the grid over them, as the bump grid above would. The limit is 14 mV, which
+is 2% of 0.7 V at the typical corner where power is measured.
+
+9.4 Power grid sizing
+---------------------
+
+The grid is sized for the sustained workload at the typical corner. Each
+macro draws its Liberty power plus the power of its internal activity, which
+is 1.2 mW for a keystream bank and 1.5 mW for a write buffer, as the next
+table lists (figures of run full-2).
+
+.. table:: Supply current
+
+   ====================  =====  =============  =======  =======  ===========
+   Load                  Count  Liberty power  Added    Current  Density
+   ====================  =====  =============  =======  =======  ===========
+   fakeregfile_128x64    8      5.84 mW        1.2 mW   10.1 mA  36 uA/um2
+   fakeram7_64x256       2      2.99 mW        1.5 mW   6.4 mA   4.1 uA/um2
+   standard cells                39.4 mW                 56.4 mA  2.2 uA/um2
+   ====================  =====  =============  =======  =======  ===========
+
+A keystream bank draws 16 times the current density of the standard-cell
+area, so the banks set the grid. The budget is 11.2 mV (1.6% of 0.7 V), which
+leaves 0.4% of the limit for changes of placement. The resistances are those
+of the sign-off extraction: 0.487, 0.463 and 0.380 ohm a square on M4, M5
+and M6, 0.401 on M7 to M9, 11.8 ohm a cut on V4 and V5, 8.2 on V6 and V7 and
+6.3 on V8.
+
+Every bank has a grid of its own. Four M5 straps of each net (0.12 um at a
+2.09 um pitch) tap the 44 M4 supply bars of that net, and two M7 straps of
+each net (0.544 um at a 4.18 um pitch) take the current from the core M6
+straps (0.288 um at 5.4 um) up to M8. This grid replaces the core M5 and M7
+straps over the bank and its 2 um halo. M8 carries no signals, so its straps
+are 1.6 um wide at a 5.4 um pitch over the whole block. M9 stays at 1.6 um on
+a 21.6 um pitch. The path from M9 to a bank is estimated stage by stage in
+the next table. A strap fed every p um with a load of j per um drops
+j p^2 r / 8.
+
+.. table:: Drop of a keystream bank
+
+   ==============  ====================================================  ======
+   Stage           Sizing                                                Drop
+   ==============  ====================================================  ======
+   M4 bars to M5   176 crossings of two V4 cuts (5.9 ohm)                0.3 mV
+   M5 straps       3.9 ohm/um, 75 uA/um, fed by M6 every 5.4 um          1.1 mV
+   M5 to M6        24 crossings of 16 V5 cuts (0.74 ohm)                 0.3 mV
+   M6 to M7        12 crossings of six V6 cuts (1.37 ohm)                1.1 mV
+   M6 straps       at most 1.3 um from an M5 to an M7 strap              0.3 mV
+   M7 straps       0.74 ohm/um, 150 uA/um, fed by M8 every 5.4 um        0.4 mV
+   M8 mesh         1.6 mA a strap, 7.7 and 13.9 um from the M9 straps    2.0 mV
+   total                                                                 5.5 mV
+   ==============  ====================================================  ======
+
+The V6 spacing rule needs a cut pitch of 0.34 by 0.08 um, which allows six
+cuts a crossing. The M6-M7 step is therefore held down by two M7 straps a
+bank rather than by wider M6, because M6 is the only horizontal signal layer
+across the bank field. A write buffer spreads 6.4 mA over 33.25 by 46.8 um,
+and the six core M5 straps of each net across its 61 bars keep it at about
+2.7 mV without a grid of its own.
+
+With the sign-off currents, sources and resistances, the layout of run
+full-2 dropped 18.1 mV on VDD and 17.4 mV on VSS, at keystream banks 6 and 2,
+spread over the whole stack from M9 to the M4 bars. The same placement with
+this grid is estimated at 7.5 mV (1.08%) on VDD and 8.5 mV (1.22%) on VSS,
+at a standard cell in the pin channel beside bank 3, where a 6 um row is fed
+by one M5 strap, and at 5.1 and 5.5 mV at bank 6. Outside the macros the
+grid blocks the same M5 to M7 tracks as before (7%, 14% and 12%). Over the
+banks it blocks 17% of the M5 tracks and 28% of the M7 tracks, against 7% and
+13% before, and M6 is unchanged.
 
 10. Size
 ========
