@@ -110,3 +110,46 @@ A later review of the plan found the cases in the next table.
         side, so the counter can overflow and lose                    A credit above that is dropped and sets
         credits.                                                      STATUS.CREDIT_OVERFLOW.
    ===  ==================================================  ========  ================================================  ==============================  =======
+
+3. Review of the Slot Gate
+==========================
+
+The move of the slot table and the free vector behind ``u_slot_gate``
+(Dunedin-IME Specification, Section 13.1) was reviewed from the
+specification and the change alone. The findings are listed in the next
+table.
+
+.. table:: Findings of the slot-gate review
+
+   ===  ==================================================  ========  ================================================  ==============================  =======
+   No.  Failing case                                        Severity  Fix, or reason for none                           Cover                           Status
+   ===  ==================================================  ========  ================================================  ==============================  =======
+   1    ``ri_valid`` reaches a second root gate through an  high      The other enable terms are registers, so          setup to ``u_slot_gate`` ENA    planned
+        OR of eight terms. Late in its budget it misses               ``ri_valid`` has the OR's last stage. The flow    at SS in the closing run
+        setup at the gate, and in a grant cycle the free              places the gate at the clock entry with the
+        vector and the allocated flags keep the old                   others. If the path fails, ``free_q`` goes back
+        values while the offer register moves on, so one             to the free clock.
+        slot is offered twice.
+   2    The grant loop (``free_q`` to the offer and group   medium    The tree and the routed timing decide it. The     setup and hold of ``free_q``    planned
+        registers and back) now parts at the root, so no              loop had 47 ps of reserve.                        paths in the closing run
+        common path removes the 5% derate on the shared
+        tree.
+   3    The idle-power gain is an estimate only.            medium    The idle window is measured by the closing run,   ``idle_power`` of the closing   planned
+                                                                      and Section 13.1 gets the measured figure.        run
+   4    No test isolates an enable term: a missing          medium    The testbench checks the gating rule of Section   ``test=workload`` idle window;  planned
+        software-release, write-back-release or history               11 in every cycle. A directed test of each term   term tests not written
+        term would lose a release or hold a chunk                     (release into an idle engine, two early beats,
+        incomplete.                                                   software release after idle) is not written.
+   5    The rule of Section 11 left out ``scan_en``: in     low       The rule now requires ``scan_en`` low and names   Section 11                      passes
+        shift mode every gated clock rises with all                   the edge that ends the cycle.
+        enables low.
+   6    "Every line taken has left on ``wo_``" was          low       Reworded: every line whose beat 0 was accepted    Section 11                      passes
+        ambiguous for a line whose beat 1 is late.                    has had its ``wq_done``.
+   7    With all 128 slots held by lost beats the gate      low       None. It costs power only, in a state that        none                            open
+        stays open, because "no slot offered" keeps it                software must clear by releases.
+        open.
+   8    The table left out the release one cycle after a    low       Added to the table.                               Section 11                      passes
+        last chunk write.
+   9    ``ri_valid`` held high while ``ri_ready`` is low    low       None. It costs power only, as for                 none                            open
+        keeps the gate open.                                          ``u_queue_gate``.
+   ===  ==================================================  ========  ================================================  ==============================  =======

@@ -548,7 +548,8 @@ next table.
    ``u_return_gate``   return stages R1 to R3    a valid beat in R0 to R3, reset
    ``u_slot_gate``     slot table, slot          ``ri_valid``, no slot offered, a grant in the
                        allocator's free vector   last cycle, a round-unit result, a chunk write
-                                                 in the last two cycles, a valid beat in R0, a
+                                                 in the last two cycles, a release one cycle
+                                                 after a last chunk write, a valid beat in R0, a
                                                  release from R3, a software release command,
                                                  reset
    ==================  ========================  ================================================
@@ -563,14 +564,17 @@ the sustained workload.
 
 The gating is checked at the ``enable`` pin of each gate instance. In a
 ``core_clk`` cycle that meets all of the following conditions, the enables
-of all seven gates in the table are low and no gated clock rises:
+of all seven gates in the table are low and no gated clock rises on the edge
+that ends the cycle:
 
+* ``scan_en`` is low (functional mode).
 * ``core_rst_n`` has been high, and ``ri_valid``, ``wq_valid`` and
   ``rr_valid`` low, in this cycle and the 100 cycles before it.
 * ``cr_return`` has been low in this cycle and the one before.
 * Neither a key load nor a slot release has been written to the command
   register in the last 100 cycles.
-* Every line taken on ``wq_`` has left on ``wo_``.
+* Every write line whose beat 0 was accepted on ``wq_`` has had its
+  ``wq_done`` pulse in an earlier cycle.
 * Fewer than 128 slots are allocated (grants less releases).
 
 12. Sign-off
