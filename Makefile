@@ -12,7 +12,7 @@ RESULTS          := $(WORK)/results/asap7/dunedin_ime/base
 FLOORPLAN_INPUTS := $(addprefix $(CURDIR)/flow/,config.mk floorplan_settings.tcl plan.tcl pins.tcl \
                       macros.tcl clock_entry.tcl pdn.tcl scan_swap.tcl)
 PLACE_INPUTS     := $(addprefix $(CURDIR)/flow/,scan_stitch.tcl supplies.tcl)
-CTS_INPUTS       := $(addprefix $(CURDIR)/flow/,pre_cts.tcl post_cts.tcl post_cts.sdc) $(CURDIR)/constraints/func.sdc
+CTS_INPUTS       := $(addprefix $(CURDIR)/flow/,pre_cts.tcl post_cts.tcl scan_reorder.tcl post_cts.sdc) $(CURDIR)/constraints/func.sdc
 ROUTE_INPUTS     := $(addprefix $(CURDIR)/flow/,supply_rc.tcl final_names.tcl)
 
 # DFFHQx4 has no scan twin, so it is kept out of synthesis. The platform
@@ -198,7 +198,7 @@ MODES        := func shift
 CORNERS      := slow typical fast
 CLOCK_CHECKS := $(foreach m,$(MODES),$(foreach c,$(CORNERS),clock_arrival_$(m)_$(c)))
 OWN_CHECKS   := scan_shift scan_shift_self_test reset_four_state reset_four_state_self_test \
-                slvt_share floorplan_utilization idle_power $(CLOCK_CHECKS)
+                slvt_share floorplan_utilization idle_power $(CLOCK_CHECKS) handoff_views handoff_views_self_test
 
 define own_check
 	@mkdir -p $(CHECKS)
@@ -255,6 +255,13 @@ $(addprefix check-,$(CLOCK_CHECKS)): check-clock_arrival_%:
 	    CHECK_ODB=$(FINAL_ODB) CHECK_SPEF=$(FINAL_SPEF) \
 	    $(ORFS) run RUN_LOG_NAME_STEM=clock_arrival_$* RUN_SCRIPT=$(CURDIR)/checks/layout/clock_arrival.tcl)
 
+# The hand-off views are built from the final database and read back.
+check-handoff_views:
+	$(call own_check,handoff_views,$(MAKE) --no-print-directory views && $(MAKE) --no-print-directory check-views)
+
+check-handoff_views_self_test: check-handoff_views
+	$(call own_check,handoff_views_self_test,$(MAKE) --no-print-directory check-views-self-test)
+
 signoff-summary:
 	@verdict=$$(python3 -c "import json; print(json.load(open('$(SIGNOFF_OUT)/dunedin_ime/report.json'))['verdict'])" 2>/dev/null); \
 	 failed=0; \
@@ -269,3 +276,9 @@ signoff-summary:
 	     printf '%-32s %s\n' $$name "$$result"; \
 	 done; \
 	 exit $$failed
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+include $(CURDIR)/flow/views.mk

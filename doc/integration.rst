@@ -1,0 +1,475 @@
+..
+   ===========================================================================
+   integration.rst              Integration notes for the chip team
+   ===========================================================================
+
+================================
+Dunedin-IME Integration Notes
+================================
+
+1. Design
+=========
+
+Dunedin-IME is the AES-128 counter-mode inline encryption engine of one
+persistent-memory channel. It is delivered as one hardened block,
+``dunedin_ime``, in ASAP7, with ``core_clk`` at 943 ps (1.06 GHz) and
+``cfg_clk`` at half that rate. Reads are decrypted on their way from the DIMM
+side to the host, and writes are encrypted into a 64-line buffer that drains
+to the DIMM side against line credits. The ports, registers and behaviour are
+given in the Dunedin-IME Interface, and the design in the Dunedin-IME
+Specification. These notes give what the chip needs to place, supply, clock,
+reset, time and test the block.
+
+The figures in these notes are from run full-2, the last full run of the
+frozen RTL. The release run will replace them, and every figure that comes
+from a run names it.
+
+The main figures of the block are listed in the next table.
+
+.. table:: Block figures
+
+   =========================  ===============================================
+   Item                       Value
+   =========================  ===============================================
+   Outline                    147.204 x 219.780 um (32,352.5 um2)
+   Core                       145.044 x 217.620 um, 1.08 um inside the outline
+   Placed cells               100,494 and ten SRAM macros (run full-2)
+   Signal pins                1,452 on the west, east and north edges
+   Supply pins                VDD and VSS, seven M9 straps each
+   Layers used                M1 to M7 for signals, M1 to M9 for the supply grid
+   Modes                      ``func`` and ``shift``
+   Corners of the models      SS and FF
+   =========================  ===============================================
+
+2. Placement
+============
+
+The block is placed in R0, between the channel scheduler on its west side
+and the PHY-side logic on its east side. The host-side ports (``ri_``,
+``pt_``, ``wq_``) face the scheduler and the DIMM-side ports (``rr_``,
+``cr_``, ``wo_``) face the PHY-side logic. AXI4-Lite, clocks, resets and scan
+enter from the north edge. The south edge has no pins, and the two
+write-buffer SRAMs lie along it inside the block. A mirrored or rotated
+placement would put the port groups on the wrong neighbours and is not
+supported.
+
+The abstract obstructs every layer from M1 to M9 over the whole outline
+except a strip 0.091 um high at the south edge, below the lowest shape of
+the block. The chip must route around the block, and must not drop cells or
+wires into it. The pins lie on the outline itself, so the neighbours' wires
+end at the edge.
+
+3. Pins
+=======
+
+The pins of each edge are spread over a fixed span in the order of the next
+table, buses from the most significant bit down. Consecutive pins alternate
+between the two layers of their edge. Positions are measured along the edge
+from the south-west corner of the outline, and are those of the placed
+database of run full-2.
+
+.. table:: Pin plan
+
+   =====  ==================  ====  ==========  =====================
+   Edge   Group               Pins  Layers      Span (um)
+   =====  ==================  ====  ==========  =====================
+   west   ``ri_*``            119   M4, M6      y 186.060 to 216.540
+   west   ``pt_*``            266   M4, M6      y 109.884 to 182.800
+   west   ``wq_*``            370   M4, M6      y 3.276 to 106.640
+   east   ``rr_*``            265   M4, M6      y 120.780 to 216.540
+   east   ``cr_return``       1     M6          y 116.432
+   east   ``wo_*``            304   M4, M6      y 3.280 to 112.044
+   north  ``s_axi_*``         106   M5, M7      x 5.436 to 67.792
+   north  ``core_clk``        1     M5          x 73.596
+   north  ``cfg_clk``         1     M7          x 76.496
+   north  ``core_rst_n``      1     M5          x 82.284
+   north  ``cfg_rst_n``       1     M7          x 88.080
+   north  ``scan_en``         1     M5          x 93.900
+   north  ``scan_in[7:0]``    8     M5, M7      x 96.912 to 117.852
+   north  ``scan_out[7:0]``   8     M5, M7      x 120.848 to 141.756
+   =====  ==================  ====  ==========  =====================
+
+Every pin is a rectangle on its track, flush with the outline. Its size is
+given in the next table.
+
+.. table:: Pin shapes
+
+   ======  ===============  ==============
+   Layer   Along the edge   Into the block
+   ======  ===============  ==============
+   M4      0.024 um         0.084 um
+   M5      0.024 um         0.084 um
+   M6      0.032 um         0.070 um
+   M7      0.032 um         0.070 um
+   ======  ===============  ==============
+
+4. Clocks
+=========
+
+4.1 Clock pins
+--------------
+
+``core_clk`` runs at 943 ps. ``cfg_clk`` is ``core_clk`` divided by two
+upstream of the block, and runs at 1886 ps. Its rising edges must coincide at
+the block's pins with every second rising edge of ``core_clk``. Every path
+between the two clocks is a single-cycle path of 943 ps with no synchronizer,
+and the block's timing assumes the two edges aligned at its pins. Skew
+between them is budgeted only within the hold uncertainty of 8 ps. The setup
+uncertainty is 28 ps on ``core_clk`` and 57 ps on ``cfg_clk``. In ``shift``
+mode both pins run at 10 ns and in phase.
+
+4.2 Insertion delay
+-------------------
+
+The port budgets of Section 6 count from the mean clock arrival at the
+block's own registers. The chip's tree must therefore clock the neighbours'
+registers at the same time as the block's registers, which means that it
+reaches the block's clock pins earlier by the block's insertion delay. The
+insertion delay measured by sign-off timing in run full-2 is given in the
+next table, midway between early and late arrival at each register's clock
+pin.
+
+.. table:: Insertion delay from the clock pin to the registers (run full-2)
+
+   ============  =========  ======  =====================  =====================  =====================
+   Clock         Registers  Corner  Minimum (ps)           Mean (ps)              Maximum (ps)
+   ============  =========  ======  =====================  =====================  =====================
+   ``core_clk``  12,180     SS      344.2                  370.8                  449.5
+   ``core_clk``  12,180     TT      251.3                  274.6                  338.9
+   ``core_clk``  12,180     FF      199.5                  220.6                  277.0
+   ``cfg_clk``   182        SS      391.6                  394.8                  399.9
+   ``cfg_clk``   182        TT      288.0                  291.0                  295.5
+   ``cfg_clk``   182        FF      226.5                  229.6                  233.8
+   ============  =========  ======  =====================  =====================  =====================
+
+The mean is the figure to balance. The ``cfg_clk`` tree ends 24 ps later than
+the ``core_clk`` tree at SS, and 9 ps later at FF, because it is balanced to
+``core_clk`` with whole buffer stages at its pin, to within half a stage at
+SS. The spread of ``core_clk`` includes the registers next to
+the ports, which are up to 61.7 ps from the mean at SS (Section 12).
+
+5. Resets
+=========
+
+Both resets are synchronous and active low, and each is registered once at
+its pin in its own clock. The clocks must run while a reset is asserted. The
+minimum lengths are given in the next table.
+
+.. table:: Reset lengths
+
+   ===============  ========================  ===============================================
+   Reset            Minimum length            Covers
+   ===============  ========================  ===============================================
+   ``core_rst_n``   16 ``core_clk`` cycles    pin register, clock-gate enables, key
+                                              expansion and a full round, with margin
+   ``cfg_rst_n``    8 ``cfg_clk`` cycles      pin register, AXI channels and one command
+                                              handshake with the core logic
+   ===============  ========================  ===============================================
+
+The two resets may be asserted alone or together, in any order and with any
+overlap. At power-up both can be asserted together and released in either
+order. ``core_rst_n`` is the channel reset, and the scheduler and the
+PHY-side logic must be reset with it. A core reset alone abandons every read and write in
+flight, empties the write buffer, sets the credit counter to zero and clears
+the key, so the key must be loaded again (Section 8). A configuration reset
+alone clears the registers, which disables the engine, and leaves the key and
+the traffic in flight as they are. The logic behind a reset is in reset from
+the cycle after the pin is first sampled low until the cycle after it is
+first sampled high, and no port accepts a transfer in that window.
+
+6. Port Timing Budgets
+======================
+
+Each budget is the share of the period that is used outside the block, in
+the neighbour's logic and the wires to the pin, and counts from the mean
+clock arrival at the block's registers (Section 4.2). The block's own share
+is timed with the uncertainties of Section 4.1 and an OCV derate of 5%. The
+budgets of ``func`` mode are listed in the next table.
+
+.. table:: Port budgets in func mode
+
+   =================================================  ==========  ==================  ======================  ==========
+   Ports                                              Clock       Input budget (ps)   Output budget (ps)      Load (fF)
+   =================================================  ==========  ==================  ======================  ==========
+   ``ri_*``, ``wq_*``                                 core_clk    380                 380                     4
+   ``pt_*``                                           core_clk                        420                     4
+   ``rr_*``, ``cr_return``                            core_clk    470
+   ``wo_*``                                           core_clk                        470                     10
+   ``s_axi_*``                                        cfg_clk     1000                1000                    4
+   ``core_rst_n``, ``scan_en``, ``scan_in[7:1]``      core_clk    471.5
+   ``scan_out[7:1]``                                  core_clk                        471.5                   4
+   ``cfg_rst_n``, ``scan_in[0]``                      cfg_clk     943
+   ``scan_out[0]``                                    cfg_clk                         943                     4
+   =================================================  ==========  ==================  ======================  ==========
+
+The block was timed with a BUFx2_ASAP7_75t_R driving each input and with the
+loads in the table on its outputs. The minimum delay is 0 in each
+direction, so data from a neighbour may change at the clock edge at the
+block's registers but not before it. In ``shift`` mode every port has 2 ns
+each way on its clock.
+
+7. Line Credits
+===============
+
+The block and the DIMM side share 64 line credits, which is the size of the
+write buffer (CREDIT_MAX, readable in CAPABILITY). Each ``core_clk`` cycle
+in which ``cr_return`` is high returns one credit. The DIMM side may hold at
+most 64 credits outstanding, and the block's counter holds 0 to 64. A line
+leaves on ``wo_`` only when a credit is held, and it uses one. A complete
+line that waits only for a credit starts on ``wo_`` at the latest 4 cycles
+after the cycle in which the credit arrived, and its two beats follow on
+consecutive cycles with no backpressure.
+
+After a core reset the counter is zero, and the DIMM side must grant its full
+count of 64 again. A credit that would take the count past 64 is dropped and
+sets STATUS.CREDIT_OVERFLOW, which means that the two sides disagree on the
+count.
+
+8. Key Load
+===========
+
+The key is written over AXI4-Lite. KEY0 holds key bytes 0 to 3 with byte 0
+in bits [31:24], and KEY1 to KEY3 follow. The load sequence after reset is
+as follows:
+
+1. Release both resets, with CONTROL.ENABLE clear.
+2. Write KEY0 to KEY3.
+3. Write COMMAND with KEY_LOAD (bit 0) set.
+4. Read STATUS until CMD_BUSY is clear, which takes at most 24 ``core_clk``
+   cycles.
+5. Check that KEY_LOAD_REFUSED is clear and KEY_VALID is set.
+6. Set CONTROL.ENABLE. ``ri_ready`` and ``wq_ready`` may rise from then on.
+
+A load is accepted only while CONTROL.ENABLE is clear, ``ri_ready`` and
+``wq_ready`` are low, and no read line or write block waits for the round
+units and no round unit is busy. Otherwise it is refused, KEY_LOAD_REFUSED
+is set (write 1 to clear it), and the old key stays in use. To change the
+key in service, clear CONTROL.ENABLE, wait for STATUS.IDLE, and run steps 2
+to 6. Reads and writes accepted before the load complete with the old key.
+After a core reset alone STATUS.KEY_LOST is set, and CONTROL and KEY0 to
+KEY3 keep their values. Software then clears CONTROL.ENABLE and runs steps 3
+to 6.
+
+9. Supply and Power
+===================
+
+9.1 Supply pins
+---------------
+
+The supply pins are the block's M9 straps, 1.6 um wide and running from
+y = 1.071 um to y = 218.709 um. The chip's bump grid must feed each strap
+along its length. Their positions are listed in the next table.
+
+.. table:: M9 supply straps, left edges (um)
+
+   ======  ====================================================
+   Pin     Straps
+   ======  ====================================================
+   VSS     4.28, 25.88, 47.48, 69.08, 90.68, 112.28, 133.88
+   VDD     7.48, 29.08, 50.68, 72.28, 93.88, 115.48, 137.08
+   ======  ====================================================
+
+9.2 Drop and power
+------------------
+
+The static drop inside the block was analysed at 0.7 V with every M9 strap
+held at the supply along its whole length, so the chip's own drop to the
+straps comes on top of it. The limit for the block is 2% of each rail. The
+results of run full-2 are given in the next table.
+
+.. table:: Static drop inside the block (run full-2)
+
+   =====  ====================  ===========  ====================
+   Rail   Drop                  Limit        Worst place
+   =====  ====================  ===========  ====================
+   VDD    2.58% (18.1 mV)       2% (14 mV)   over keystream bank 6
+   VSS    2.48% (17.4 mV)       2% (14 mV)   over keystream bank 2
+   =====  ====================  ===========  ====================
+
+The analysis takes the power of the sustained workload at TT, 104.7 mW in
+run full-2. The standard cells drew 39.45 mW of it, and 7.70 mW when idle
+with the key loaded. The macros drew 65.3 mW, which is the power of their
+Liberty with 1.2 mW added for each of the eight keystream banks
+(``fakeregfile_128x64``) and 1.5 mW for each of the two write-buffer SRAMs
+(``fakeram7_64x256``), the figures that the specification assumes at full
+rate. The macros are the kit's abstract views, so their share is an estimate.
+
+10. Scan
+========
+
+Every flop is a scan flop, and the flops are stitched into eight chains by
+placement. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. In the
+current flow each chain's last flop drives its port through a buffer of its
+own (Section 12). The chains are listed in the next table.
+
+.. table:: Scan chains (run full-2)
+
+   ======  ============  ==========
+   Chain   Clock         Flops
+   ======  ============  ==========
+   0       ``cfg_clk``   182
+   1 to 7  ``core_clk``  1,740 each
+   ======  ============  ==========
+
+The kit's scan flop (SDFH) has only an inverted output, so the data inverts at
+each flop of a chain. A bit read at ``scan_out[k]`` has been inverted once
+for each flop it has passed.
+
+In ``func`` mode ``scan_en`` must be held low. In ``shift`` mode it is held
+high, every flop takes its scan input, every clock gate is open, and both
+clock pins run at 100 MHz in phase. A full load of the longest chains takes
+1,740 shifts, 17.4 us at 100 MHz. The mode is timed with its own SDC
+(Section 11.1).
+
+11. Views
+=========
+
+11.1 Files
+----------
+
+The views are written from the final database of one build by ``make
+views`` and read back by ``make check-views``. They are listed in the next
+table.
+
+.. table:: Hand-off views
+
+   ===========================  ==============================================================
+   File                         Content
+   ===========================  ==============================================================
+   ``dunedin_ime.gds``          layout with fill, a copy of the flow's final GDS
+   ``dunedin_ime.lef``          abstract: outline, signal pins by edge and layer as placed,
+                                VDD and VSS on the M9 straps, obstructions on M1 to M9
+   ``dunedin_ime.v``            netlist without taps, fill and decap
+   ``dunedin_ime_physical.v``   netlist with taps, fill and decap and the supply connections
+   ``dunedin_ime_func_SS.lib``  timing model at SS, ``func`` mode
+   ``dunedin_ime_func_FF.lib``  timing model at FF, ``func`` mode
+   ``dunedin_ime_CORNER.spef``  parasitics of the final database for SS, TT and FF
+   ``dunedin_ime_MODE.sdc``     constraints of ``func`` and ``shift`` as the block was signed
+                                off, in ps and fF
+   ===========================  ==============================================================
+
+The kit's extraction rules hold one RC corner, so the three SPEF files come
+from one extraction and differ only in name. The mode constraints place each
+port budget at the mean register arrival through the sign-off command's SDC
+helper (``at_mean_arrival``). Without it they must be read with ``-clock``
+alone in its place, and the budgets then count from the clock pin.
+
+11.2 Timing models
+------------------
+
+The Liberty models are written by OpenROAD's ``write_timing_model`` from the
+database of run full-2, each in a session of its own with one corner loaded.
+With two corners loaded, the fast model takes the slow corner's
+clock-to-output and hides hold misses at the top. Their conditions are
+given in the next table.
+
+.. table:: Conditions of the timing models
+
+   ======================  =====================================================================
+   Item                    Value
+   ======================  =====================================================================
+   Corners                 SS (0.63 V, 100 C) and FF (0.77 V, 0 C), the kit's NLDM libraries
+                           in LVT, RVT and SLVT, and the macros' typical Liberty at both
+   Mode                    ``func``, ``scan_en`` held at 0
+   Constraints             the ``func`` SDC without ``set_driving_cell`` and ``set_load``
+   Clocks                  propagated through the block's tree
+   Parasitics              the SPEF of the same corner
+   Derates, uncertainty    none, the chip applies its own
+   Source                  final database of run full-2
+   ======================  =====================================================================
+
+``write_timing_model`` counts the driving cell of the clock port into every
+arc, which moved the ``core_clk`` arcs by 15 to 25 ps at SS in run full-2.
+It also counts the SDC's output loads into the clock-to-output tables, to
+which the chip's own loads are then added again (12 ps on ``pt_valid`` at SS
+for the 4 fF of the SDC). Both are therefore left out of the SDC that the
+models are made from, and the chip's SDC must give its own drivers and
+loads.
+
+Each input has a setup and a hold constraint against its clock, and each
+registered output a clock-to-output table against its load. The clock pins
+carry the tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs,
+as listed in the next table for a rising edge.
+
+.. table:: Clock-tree arcs of the models (run full-2)
+
+   ============  ======  ============  ============
+   Clock         Model   Minimum (ps)  Maximum (ps)
+   ============  ======  ============  ============
+   ``core_clk``  SS      320.7         444.6
+   ``core_clk``  FF      188.7         280.4
+   ``cfg_clk``   SS      380.0         398.1
+   ``cfg_clk``   FF      221.2         233.1
+   ============  ======  ============  ============
+
+These arcs carry no derate and are the tool's own summary of the tree. The
+register figures of Section 4.2 are the ones to balance to, and the models'
+minimum lies 24 ps below them at SS.
+
+11.3 Read-back check
+--------------------
+
+``checks/views/run.sh`` reads every view back and prints one PASS or FAIL
+line for each. The GDS is read in KLayout and must hold the single top cell
+``dunedin_ime`` within the abstract's outline. The LEF is read with the kit's
+technology LEF in OpenROAD and must have every port of the netlist as a pin
+on the outline, VDD and VSS on M9 and obstructions on M1 to M9. Both
+netlists must link in OpenSTA, every cell of the logical netlist with a
+Liberty view, and every SPEF must annotate every driver that has a load.
+Each mode SDC must read without a warning.
+
+Each model is placed in a top of its own and timed in OpenSTA against the
+block itself (logical netlist, SPEF and Liberty of the same corner), both
+with the clocks, loads and case analysis of the ``func`` SDC and no port
+delay, derate or driving cell. The slacks of setup and hold from
+``ri_valid``, of the outputs ``ri_ready`` and ``pt_valid``, of setup from
+``s_axi_awvalid`` and of the output ``s_axi_rvalid`` must agree within 5 ps.
+Input constraints agree exactly. The outputs differ by the wire resistance of
+the port net, which the model leaves out, and the 5 ps still catch a driving
+cell, a double-counted load or the other corner's delays. On the views of
+run full-2 the worst difference was 1.4 ps at SS and 1.2 ps at FF, and every
+view passed in 98 s. ``run.sh --self-test`` truncates the SS model, removes
+``ri_valid`` from the LEF and moves the FF model's ``ri_valid`` setup by
+30 ps, and passes only when the check fails on those three views and on no
+other.
+
+12. Limitations and Open Items
+==============================
+
+The block is not signed off. The open items of run full-2 are listed in the
+next table. The release run will replace these figures.
+
+.. table:: Open items (run full-2)
+
+   =======================  =====================================  ===================  ============================================
+   Item                     Measured                               Limit                Note
+   =======================  =====================================  ===================  ============================================
+   setup                    -8.6 ps at SS, key start to the key    0                    an ECO on the routed database is planned
+                            expansion S-boxes, 2 endpoints
+   hold                     -12.3 ps at FF, round-unit results to  0                    an ECO on the routed database is planned
+                            the write data of banks 0 and 1,
+                            36 endpoints
+   port-register skew       61.7 ps at SS, 54.4 ps at TT,          47.2 ps              ``u_slot_alloc.free_q[83]`` and 7 others of
+                            50.3 ps at FF on ``core_clk``                               2,011 port registers
+   clock-pin slew           73.6 ps at TT on 5 pins of the         60 ps
+                            return path's R0 registers
+   data slew                354 ps on SE pins of the write         320 ps               long nets that the flow's estimate misses
+                            buffer's address array
+   static drop              2.58% VDD, 2.48% VSS                   2%                   the metal over the keystream banks must grow
+   idle power               19.5% of sustained cell power          15%                  slot table behind a new root gate since the
+                                                                                        freeze, not yet in a layout
+   =======================  =====================================  ===================  ============================================
+
+The following limitations apply to the views themselves:
+
+* The ``scan_out`` ports are buffered in the current flow, which has not been
+  through sign-off yet. Run full-2 drove five of them without a buffer.
+* The macros have a typical view only. The block is signed off with their
+  arcs derated by 10% each way at every corner, but the models carry no
+  derate, so that margin is not in them.
+* Each model gives one clock-to-output for each output, the latest path at
+  its corner. Hold at the chip should be judged with the FF model, whose
+  clock-to-output is the latest FF path and not the earliest.
+* The three SPEF files come from one RC corner.
+* The mode SDCs need the sign-off command's SDC helper for their port
+  budgets (Section 11.1).

@@ -1,0 +1,48 @@
+# ==============================================================================
+# views_model.tcl  Liberty model of the block at one corner
+# ==============================================================================
+
+set views  $::env(VIEWS_DIR)/$::env(DESIGN_NAME)
+set corner $::env(VIEWS_CORNER)
+
+suppress_message STA 1212
+
+# One corner a session. With two loaded, the fast model takes the slow
+# corner's clock-to-output and hides hold misses at the top.
+set libraries [dict get {SS WC_NLDM_LIB_FILES TT TC_NLDM_LIB_FILES FF BC_NLDM_LIB_FILES} $corner]
+foreach lib [concat $::env($libraries) $::env(ADDITIONAL_LIBS)] {
+    read_liberty $lib
+}
+read_db $::env(VIEWS_ODB)
+read_spef ${views}_$corner.spef
+
+# ------------------------------------------------------------------------------
+# Constraints without the port environment
+# ------------------------------------------------------------------------------
+
+# write_timing_model counts the driving cell of the clock port into every arc
+# (up to 25 ps at SS). It also counts the SDC's port load into each
+# clock-to-output table, to which the top then adds its own load again (12 ps
+# for 4 fF on a BUFx2 at SS).
+# The model is therefore made from the mode's SDC without set_driving_cell and
+# set_load, and the chip's SDC gives both.
+file mkdir $::env(VIEWS_DIR)/work
+set sdc $::env(VIEWS_DIR)/work/model_func_$corner.sdc
+set in  [open $::env(VIEWS_SDC)]
+set out [open $sdc w]
+foreach line [split [read $in] \n] {
+    if {![regexp {^\s*(set_driving_cell|set_load)\M} $line]} { puts $out $line }
+}
+close $in
+close $out
+
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+# ------------------------------------------------------------------------------
+# Model
+# ------------------------------------------------------------------------------
+
+write_timing_model -library_name $::env(DESIGN_NAME)_func_$corner -cell_name $::env(DESIGN_NAME) \
+    ${views}_func_$corner.lib
