@@ -73,6 +73,11 @@ export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL        = $(FLOW_DIR)/supplies.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/supplies.tcl
 
+# Repair works from placement estimates, which read slews about 10% short of
+# sign-off's extraction in run full-2 (354 ps found on a net repaired to 320).
+export SLEW_MARGIN            = 15
+export CAP_MARGIN             = 10
+
 # ------------------------------------------------------------------------------
 # Routing layers
 # ------------------------------------------------------------------------------

@@ -5,7 +5,7 @@
 
 # ORFS sources this file inside a procedure, and the balance procedures
 # below share these variables.
-global block dbu bx by port_net balance_master added
+global block dbu bx by port_net balance_master added delay_master delay_count
 
 set block [ord::get_db_block]
 write_db $::env(RESULTS_DIR)/4_0_tree.odb
@@ -47,11 +47,9 @@ source /opt/signoff/sdc.tcl
 # Macro clock pins onto the register tree
 # ------------------------------------------------------------------------------
 # Leaf nets are tree nets that reach register clock pins and hang from the
-# port without a gate between. A macro pin joins the nearest leaf net. Where
-# that leaf is far off, which is the case for the write buffers because most
-# flops near them sit behind clock gates, the pin gets a buffer of its own
-# beside it, of the leaves' size and fed from the net that feeds the leaves,
-# so that it sees the leaves' insertion delay without their long wire.
+# port without a gate between. Every macro clock pin gets a buffer of its own
+# beside it, of the leaves' size and fed from a net that feeds leaves, and is
+# then moved up or down the tree to arrive ahead of the registers (below).
 
 set leaves {}
 set leaf_nets {}
@@ -89,7 +87,6 @@ foreach port [dict keys $leaves] {
 }
 
 set dbu        [$block getDbUnitsPerMicron]
-set leaf_reach [expr {20 * $dbu}]
 set own_buffer 0
 set own_buffers {}
 foreach entry $::ime_macro_clock_pins {
@@ -100,19 +97,6 @@ foreach entry $::ime_macro_clock_pins {
     set px [expr {([$box xMin] + [$box xMax]) / 2}]
     set py [expr {([$box yMin] + [$box yMax]) / 2}]
     if {![dict exists $leaves $port]} { error "post_cts: no ungated leaf net of $port for $inst_name/$pin_name" }
-
-    set best ""
-    foreach leaf [dict get $leaves $port] {
-        lassign $leaf net x y
-        set d [expr {abs($x - $px) + abs($y - $py)}]
-        if {$best eq "" || $d < $best_d} { set best $net; set best_d $d }
-    }
-    if {$best_d <= $leaf_reach} {
-        $iterm connect $best
-        puts [format "post_cts: %s/%s on %s, %.1f um from its buffer" $inst_name $pin_name [$best getName] \
-                  [expr {$best_d / double($dbu)}]]
-        continue
-    }
 
     set best ""
     foreach feeder [dict get $feeders $port] {
@@ -137,9 +121,14 @@ foreach entry $::ime_macro_clock_pins {
               $inst_name $pin_name $best_master [$best getName] [expr {$best_d / double($dbu)}]]
 }
 
-# The long wire to an own buffer makes it late. Its input moves up the tree a
-# level at a time, about 40 ps each, until it arrives ahead of the registers'
-# mean at the slow corner, and then stays on the level that came nearest.
+# Every macro input has a hold time of 50 ps at every corner in the macros'
+# Liberty, and in run full-2 the macros were clocked 30 to 60 ps after the
+# registers that feed them, so 4,300 of the 10,830 hold buffers drove macro
+# pins. Setup into the macros had 98 ps or more to spare at SS, and their
+# outputs launch 218 ps after the clock. So each own buffer's input moves up
+# the tree a level at a time, about 40 ps each, until the buffer arrives the
+# macros' hold time ahead of the registers' mean at the slow corner, and then
+# stays on the level that came nearest.
 # The first arrival query after the edits reads the tree as it stood before
 # them, so it is made once and not used.
 # A pin's arrival is taken midway between its early and late rise, as the
@@ -148,39 +137,52 @@ proc ime_arrival {pin} {
     return [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
 }
 
-proc ime_climb {iterm probe clock} {
-    set tried {}
-    for {set level 0} {$level < 5} {incr level} {
+proc ime_climb {items clock {ahead 0.0}} {
+    set active $items
+    set tried [dict create]
+    for {set level 0} {$level < 6 && [llength $active]} {incr level} {
         estimate_parasitics -placement
-        set target  [mean_clock_arrival $clock slow]
-        set arrival [ime_arrival $probe]
-        set net     [$iterm getNet]
-        puts [format "post_cts: %s on %s arrives at %.1f ps, %s mean %.1f ps" [get_full_name $probe] \
-                  [$net getName] $arrival $clock $target]
-        lappend tried [list [expr {abs($arrival - $target)}] $net]
-        if {$arrival <= $target} break
-        set driver [ime_driver $net]
-        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
-        set upper ""
-        foreach input [[$driver getInst] getITerms] {
-            if {[$input isInputSignal] && [$input getNet] ne "NULL"} { set upper [$input getNet] }
+        set target [expr {[mean_clock_arrival $clock slow] - $ahead}]
+        set next {}
+        foreach item $active {
+            lassign $item iterm probe
+            set arrival [ime_arrival $probe]
+            set net     [$iterm getNet]
+            puts [format "post_cts: %s on %s arrives at %.1f ps, target %.1f ps" [get_full_name $probe] \
+                      [$net getName] $arrival $target]
+            dict lappend tried $iterm [list [expr {abs($arrival - $target)}] $net]
+            if {$arrival <= $target} continue
+            set driver [ime_driver $net]
+            if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+            set upper ""
+            foreach input [[$driver getInst] getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} { set upper [$input getNet] }
+            }
+            if {$upper eq "" || [llength [$upper getBTerms]]} continue
+            $iterm disconnect
+            $iterm connect $upper
+            lappend next $item
         }
-        if {$upper eq "" || [llength [$upper getBTerms]]} break
-        $iterm disconnect
-        $iterm connect $upper
+        set active $next
     }
-    set best [lindex [lsort -real -index 0 $tried] 0 1]
-    if {[$iterm getNet] ne $best} {
-        $iterm disconnect
-        $iterm connect $best
+    foreach item $items {
+        lassign $item iterm probe
+        set best [lindex [lsort -real -index 0 [dict get $tried $iterm]] 0 1]
+        if {[$iterm getNet] ne $best} {
+            $iterm disconnect
+            $iterm connect $best
+        }
+        puts "post_cts: [get_full_name $probe] stays on [$best getName]"
     }
-    puts "post_cts: [get_full_name $probe] stays on [$best getName]"
 }
 
-mean_clock_arrival core_clk slow
+set macro_hold_time 50.0
+set items {}
 foreach name $own_buffers {
-    ime_climb [[$block findInst $name] findITerm A] [get_pins $name/Y] core_clk
+    lappend items [list [[$block findInst $name] findITerm A] [get_pins $name/Y]]
 }
+mean_clock_arrival core_clk slow
+ime_climb $items core_clk $macro_hold_time
 
 # ------------------------------------------------------------------------------
 # cfg_clk balanced to core_clk
@@ -248,19 +250,23 @@ if {abs($gap) > $step} {
 }
 
 # ------------------------------------------------------------------------------
-# Late port registers
+# Port registers
 # ------------------------------------------------------------------------------
-# A free-running register among gated groups hangs on a distant ungated leaf,
-# and the trial tree clocked two port registers (the write ingress ready and
-# the credit return) 80 ps after the mean, past the 30 ps allowed at the
-# ports. Each port register more than 20 ps late climbs the tree as the
-# macros' buffers do.
+# The port registers that run on a free clock sit among gated groups, and the
+# builder hangs them on whatever ungated leaf is near. In run full-2 they
+# arrived up to 62 ps after the mean at SS (u_slot_alloc.free_q[83]), against
+# 47 ps allowed, and registers moved onto trunk nets had 74 ps of clock slew.
+# They get leaves of their own instead: clusters of at most 16 within 12 um,
+# each on a buffer at its centre. The buffer hangs on the nearest ungated
+# leaf net, which makes it about 20 ps late, and moves up the tree while it
+# is late, keeping the level nearest the mean. A level up is about 65 ps
+# earlier. A gated port register stays in its group's tree, and the scan
+# ports, whose paths reach every flop, are left out.
 
-set late 0
 set port_clock_pins {}
 foreach port [get_ports *] {
     set name [get_full_name $port]
-    if {$name in {core_clk cfg_clk}} continue
+    if {$name in {core_clk cfg_clk scan_en} || [string match scan_* $name]} continue
     if {[get_property $port direction] eq "input"} {
         set paths [find_timing_paths -from $port -path_delay max -group_path_count 100000 -endpoint_path_count 1]
         set side endpoint
@@ -273,26 +279,196 @@ foreach port [get_ports *] {
         if {[get_property $pin is_port]} continue
         set inst [get_cells -of_objects $pin]
         if {![regexp {^(DFF|SDF)} [get_property $inst ref_name]]} continue
-        foreach inst_pin [get_pins -of_objects $inst] {
-            if {[get_property $inst_pin lib_pin_name] eq "CLK"} {
-                dict set port_clock_pins [get_full_name $inst_pin] $inst_pin
-            }
-        }
+        dict set port_clock_pins [[sta::sta_to_db_inst $inst] getName] 1
     }
 }
-foreach clock {core_clk cfg_clk} {
-    set mean($clock) [mean_clock_arrival $clock slow]
+
+# Other free registers more than 25 ps off the mean join them. Run full-2's
+# worst setup path started at key_start, 85 ps after the key group that it
+# drives, behind the builder's delay buffers.
+estimate_parasitics -placement
+set core_mean [mean_clock_arrival core_clk slow]
+set cluster_reach [expr {12 * $dbu}]
+set cluster_size  16
+set free_registers {}
+set off_mean 0
+foreach inst [$block getInsts] {
+    if {![ime_is_register $inst]} continue
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL"} continue
+    set net [$clock_pin getNet]
+    if {$net eq "NULL" || [ime_tree_port $net] ne "core_clk"} continue
+    if {![dict exists $port_clock_pins [$inst getName]]} {
+        set arrival [ime_arrival [get_pins "[$inst getName]/CLK"]]
+        if {abs($arrival - $core_mean) <= 25.0} continue
+        incr off_mean
+    }
+    lassign [$inst getLocation] x y
+    lappend free_registers [list $x $y $inst]
 }
-dict for {name clock_pin} $port_clock_pins {
-    set clocks [get_property $clock_pin clocks]
-    if {[llength $clocks] != 1} continue
-    set clock [get_full_name [lindex $clocks 0]]
-    set arrival [ime_arrival $clock_pin]
-    if {$arrival - $mean($clock) <= 20.0} continue
-    incr late
-    ime_climb [sta::sta_to_db_pin $clock_pin] $clock_pin $clock
+puts "post_cts: [dict size $port_clock_pins] port registers; [llength $free_registers] free core_clk registers get own leaves, $off_mean of them as more than 25 ps off the mean"
+
+# Greedy clusters from the west, each seeded by the first register left
+set clusters {}
+set left [lsort -integer -index 0 [lsort -integer -index 1 $free_registers]]
+while {[llength $left]} {
+    lassign [lindex $left 0] sx sy
+    set near {}
+    set rest {}
+    foreach entry $left {
+        lassign $entry x y
+        set d [expr {abs($x - $sx) + abs($y - $sy)}]
+        if {$d <= 2 * $cluster_reach} { lappend near [list $d $entry] } else { lappend rest $entry }
+    }
+    set near [lsort -integer -index 0 $near]
+    set members {}
+    foreach item [lrange $near 0 [expr {$cluster_size - 1}]] { lappend members [lindex $item 1] }
+    foreach item [lrange $near $cluster_size end] { lappend rest [lindex $item 1] }
+    lappend clusters $members
+    set left [lsort -integer -index 0 [lsort -integer -index 1 $rest]]
 }
-puts "post_cts: $late port registers were more than 20 ps late"
+
+set port_buffers {}
+set port_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set index 0
+foreach members $clusters {
+    set sx 0
+    set sy 0
+    foreach entry $members {
+        lassign $entry x y
+        incr sx $x
+        incr sy $y
+    }
+    set cx [expr {$sx / [llength $members]}]
+    set cy [expr {$sy / [llength $members]}]
+
+    set best ""
+    foreach leaf [dict get $leaves core_clk] {
+        lassign $leaf net x y
+        set d [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {$best eq "" || $d < $best_d} { set best $net; set best_d $d }
+    }
+    set name   "clkbuf_port_$index"
+    set buffer [odb::dbInst_create $block $port_master $name]
+    set leaf   [odb::dbNet_create $block "clknet_port_$index"]
+    $leaf setSigType CLOCK
+    $buffer setLocation $cx $cy
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm Y] connect $leaf
+    foreach entry $members {
+        set clock_pin [[lindex $entry 2] findITerm CLK]
+        $clock_pin disconnect
+        $clock_pin connect $leaf
+    }
+    lappend port_buffers $name
+    incr index
+}
+puts "post_cts: [llength $port_buffers] port-register leaves"
+
+# Leaf buffers that lost every register
+set emptied 1
+while {$emptied} {
+    set emptied 0
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf* [$inst getName]]} continue
+        set net [[$inst findITerm Y] getNet]
+        if {$net ne "NULL" && [llength [$net getITerms]] > 1} continue
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} { odb::dbNet_destroy $net }
+        incr emptied
+    }
+}
+
+set items {}
+foreach name $port_buffers {
+    lappend items [list [[$block findInst $name] findITerm A] [get_pins $name/Y]]
+}
+mean_clock_arrival core_clk slow
+ime_climb $items core_clk
+
+# The free leaves arrive 25 to 65 ps ahead of the gated groups, which hold
+# most registers and so set the mean. A leaf that is still early after the
+# climb gets BUFx4 stages in front of its buffer, as cfg_clk does at its
+# port: one stage gives the step, the rest go in at once, and the last is
+# taken out again where it overshoots.
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set delay_count 0
+
+proc ime_delay_stage {iterm} {
+    global block delay_master delay_count
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    set buffer [odb::dbInst_create $block $delay_master "clkbuf_port_delay_$delay_count"]
+    set net    [odb::dbNet_create $block "clknet_port_delay_$delay_count"]
+    $net setSigType CLOCK
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+    [$buffer findITerm Y] connect $net
+    incr delay_count
+    return $buffer
+}
+
+proc ime_remove_stage {iterm} {
+    set net    [$iterm getNet]
+    set buffer [[ime_driver $net] getInst]
+    set upper  [[$buffer findITerm A] getNet]
+    $iterm disconnect
+    $iterm connect $upper
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+}
+
+proc ime_gap {probe target} {
+    return [expr {$target - [ime_arrival $probe]}]
+}
+
+estimate_parasitics -placement
+set target [mean_clock_arrival core_clk slow]
+set early {}
+foreach item $items {
+    lassign $item iterm probe
+    set gap [ime_gap $probe $target]
+    if {$gap > 12.0} { lappend early [list $iterm $probe $gap] }
+}
+foreach entry $early { ime_delay_stage [lindex $entry 0] }
+estimate_parasitics -placement
+set target [mean_clock_arrival core_clk slow]
+set measured {}
+foreach entry $early {
+    lassign $entry iterm probe before
+    set gap  [ime_gap $probe $target]
+    set step [expr {max($before - $gap, 5.0)}]
+    set more [expr {int(round($gap / $step))}]
+    for {set i 0} {$i < $more && $i < 4} {incr i} { ime_delay_stage $iterm }
+    lappend measured [list $iterm $probe $step]
+}
+estimate_parasitics -placement
+set target [mean_clock_arrival core_clk slow]
+foreach entry $measured {
+    lassign $entry iterm probe step
+    set gap [ime_gap $probe $target]
+    if {$gap < -$step / 2.0} { ime_remove_stage $iterm }
+}
+estimate_parasitics -placement
+set target [mean_clock_arrival core_clk slow]
+set worst 0.0
+foreach item $items {
+    lassign $item iterm probe
+    set gap [ime_gap $probe $target]
+    if {abs($gap) > abs($worst)} { set worst $gap }
+}
+puts [format "post_cts: %d port-register leaves delayed by %d BUFx4 stages, worst %.1f ps from the mean %.1f ps" \
+          [llength $early] $delay_count [expr {-$worst}] $target]
+
+# ------------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ------------------------------------------------------------------------------
+
+source [file join [file dirname $::env(POST_CTS_TCL)] scan_reorder.tcl]
 
 # ------------------------------------------------------------------------------
 # Port budgets from the built tree, then repair

@@ -171,5 +171,94 @@ for {set k 0} {$k < 8} {incr k} {
     puts [format "scan_stitch: chain %d  %5d flops" $k [llength $chain]]
 }
 
+# ------------------------------------------------------------------------------
+# scan_en tree
+# ------------------------------------------------------------------------------
+# Left to repair, the scan_en net got buffers with up to 85 loads spread over
+# the write buffer, and sign-off found 354 ps of slew there against 320 ps.
+# The tree is built here by region instead: leaves of at most 24 loads in
+# 16 um squares, branches of at most 12 leaves in 48 um squares, and trunks
+# of at most 12 branches in 110 um squares, fed from the port buffer.
+
+proc scan_en_level {block loads size limit master prefix} {
+    set dbu  [$block getDbUnitsPerMicron]
+    set side [expr {$size * $dbu}]
+    set bins [dict create]
+    foreach iterm $loads {
+        lassign [[$iterm getInst] getLocation] x y
+        dict lappend bins "[expr {$x / $side}],[expr {$y / $side}]" [list $x $y $iterm]
+    }
+    set outputs {}
+    set index 0
+    foreach key [lsort [dict keys $bins]] {
+        set members [lsort -integer -index 0 [lsort -integer -index 1 [dict get $bins $key]]]
+        for {set start 0} {$start < [llength $members]} {incr start $limit} {
+            set group [lrange $members $start [expr {$start + $limit - 1}]]
+            set sx 0
+            set sy 0
+            foreach entry $group {
+                incr sx [lindex $entry 0]
+                incr sy [lindex $entry 1]
+            }
+            set name   "${prefix}_$index"
+            set buffer [odb::dbInst_create $block $master $name]
+            set net    [odb::dbNet_create $block $name]
+            $buffer setLocation [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
+            $buffer setPlacementStatus PLACED
+            foreach entry $group {
+                set iterm [lindex $entry 2]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            [$buffer findITerm Y] connect $net
+            lappend outputs [$buffer findITerm A]
+            incr index
+        }
+    }
+    return $outputs
+}
+
+# Placement has already buffered the net. Those buffers go, and the port's
+# own input buffer feeds the new tree.
+set scan_en_net [[$block findBTerm scan_en] getNet]
+set port_loads [$scan_en_net getITerms]
+if {[llength $port_loads] == 1 && [string match BUF* [[[[lindex $port_loads 0] getInst] getMaster] getName]]} {
+    set scan_en_net [[[[lindex $port_loads 0] getInst] findITerm Y] getNet]
+}
+set loads {}
+set old_buffers {}
+set nets [list $scan_en_net]
+while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master]} {
+            lappend old_buffers $inst
+            lappend nets [[$inst findITerm Y] getNet]
+        } elseif {[string match INV* $master]} {
+            error "scan_stitch: an inverter ([$inst getName]) on the scan_en tree"
+        } else {
+            lappend loads $iterm
+        }
+    }
+}
+foreach inst $old_buffers {
+    set net [[$inst findITerm Y] getNet]
+    foreach iterm [$inst getITerms] { $iterm disconnect }
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL" && ![llength [$net getITerms]]} { odb::dbNet_destroy $net }
+}
+set level_loads [llength $loads]
+puts "scan_stitch: [llength $old_buffers] placement buffers taken off scan_en"
+set loads [scan_en_level $block $loads 16  24 [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]  scan_en_leaf]
+set leaf_count [llength $loads]
+set loads [scan_en_level $block $loads 48  12 [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]  scan_en_branch]
+set branch_count [llength $loads]
+set loads [scan_en_level $block $loads 110 12 [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] scan_en_trunk]
+foreach iterm $loads { $iterm connect $scan_en_net }
+puts "scan_stitch: scan_en drives $level_loads pins through $leaf_count leaves, $branch_count branches and [llength $loads] trunks"
+
 # Port buffers from global placement arrive without supplies.
 global_connect

@@ -140,7 +140,11 @@ In shift mode OpenSTA passes no clock edge through a gate whose SE is held at 1,
 
 ## Clock trees
 
-The tree builder makes one tree for each clock port, with the six root gates at its top, since they are fixed beside the clock pins. Before it runs, `pre_cts.tcl` takes the 18 macro clock pins off `core_clk`, because the builder would give them a tree of their own with an insertion delay unrelated to the registers'. After it, `post_cts.tcl` hangs each keystream bank's pins on the nearest ungated leaf net of the register tree. The write buffers have no ungated leaf nearby, because the flops beside them are gated, so each gets a buffer of the leaves' size placed beside its pin. Its input moves up the tree one level at a time until it arrives ahead of the registers' mean, and stays on the level that comes nearest.
+The tree builder makes one tree for each clock port, with the seven root gates at its top, since they are fixed beside the clock pins. Before it runs, `pre_cts.tcl` takes the 18 macro clock pins off `core_clk`, because the builder would give them a tree of their own with an insertion delay unrelated to the registers'. After it, `post_cts.tcl` gives every macro clock pin a buffer of the leaves' size beside it. Every macro input has a 50 ps hold time at every corner, so each buffer's input moves up the tree one level at a time until it arrives 50 ps ahead of the registers' mean at the slow corner, and stays on the level that comes nearest. Setup into the macros has about 100 ps or more to spare, and their outputs launch 218 ps after the clock.
+
+The port registers on free leaves, and any other free register more than 25 ps from the mean, get leaves of their own: clusters of at most 16 within 12 um, each on a BUFx8 at its centre, moved up the tree until it arrives at the mean. The builder had hung them on whatever ungated leaf was near, among gated groups. Leaf buffers left without loads are removed. All the levels are judged in one pass of the parasitic estimate at a time.
+
+`scan_reorder.tcl` then puts each scan chain in order of clock-gate group, clock leaf and stitched place. The chains are stitched at placement, before the tree exists, and in run full-2 a shift link between two groups needed 1.9 hold buffers, and one between two leaves of a group 0.3, against none within a leaf.
 
 The cfg_clk tree is much smaller than the core_clk tree, while paths between the two clocks are single-cycle. `post_cts.tcl` therefore adds BUFx4 stages at the cfg_clk port until the mean register arrival of cfg_clk is within half a stage of core_clk's at the slow corner. It then sets `clock_tree_built`, sources `post_cts.sdc`, so that every port budget counts from the built tree, and repairs setup and hold at both corners before detailed placement.
 
