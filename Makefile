@@ -28,7 +28,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 OPENROAD_RUN = $(ORFS) run RUN_LOG_NAME_STEM=$(1) RUN_SCRIPT=$(CURDIR)/flow/$(2)
 
-.PHONY: synth size floorplan place cts grt route final report-place ci ci-place ci-chains check-floorplan test-check-floorplan early clean \
+.PHONY: synth size floorplan place cts grt route final report-place report-hold ci ci-place ci-chains check-floorplan test-check-floorplan early clean \
         model-tests signoff-function early-place
 
 # ------------------------------------------------------------------------------
@@ -120,6 +120,10 @@ size:
 report-place:
 	$(call need,$(RESULTS)/3_place.odb,place)
 	$(call OPENROAD_RUN,report_place,report_place.tcl)
+
+report-hold:
+	$(call need,$(if $(REPORT_ODB),$(REPORT_ODB),$(RESULTS)/6_final.odb),final)
+	$(call OPENROAD_RUN,report_hold,report_hold.tcl)
 
 # ------------------------------------------------------------------------------
 # Checks
