@@ -28,7 +28,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 OPENROAD_RUN = $(ORFS) run RUN_LOG_NAME_STEM=$(1) RUN_SCRIPT=$(CURDIR)/flow/$(2)
 
-.PHONY: synth size floorplan place cts grt route final report-place report-hold ci ci-place ci-chains check-floorplan test-check-floorplan early clean \
+.PHONY: synth size floorplan place cts grt route final report-place report-hold gating-rule ci ci-place ci-chains check-floorplan test-check-floorplan early clean \
         model-tests signoff-function early-place
 
 # ------------------------------------------------------------------------------
@@ -131,7 +131,7 @@ report-hold:
 
 CHECK_ODB ?= $(RESULTS)/3_place.odb
 
-ci: model-tests signoff-function ci-place ci-chains test-check-floorplan early-place
+ci: model-tests signoff-function gating-rule ci-place ci-chains test-check-floorplan early-place
 
 model-tests:
 	python3 -m unittest discover -s tests -t .
@@ -139,6 +139,12 @@ model-tests:
 signoff-function:
 	signoff run signoff/dunedin_ime.toml --only lock,design,bench,mutants,coverage \
 	    --out $(CURDIR)/build/signoff/function
+
+# The sign-off bench may not look inside the design, so the clock-gating rule
+# is judged by a monitor bound into the RTL, with the bench unchanged.
+gating-rule:
+	checks/gating/run.sh $(CURDIR)/build/gating
+	checks/gating/run.sh --self-test $(CURDIR)/build/gating
 
 # CI stops at global placement, so the early check reads that database.
 early-place: $(RESULTS)/3_3_place_gp.odb

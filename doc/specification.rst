@@ -521,6 +521,42 @@ NAND2xp5 (0.058 um2) and an XOR2xp5 (0.131 um2), which gives 3,500 um2. With
 24,000 um2, which at 1.5:1 is about 127 um by 190 um. The macros take 22% of
 it.
 
+10.3 Planned size
+-----------------
+
+The plan's estimate of 50,000 placed cells was about half of what the design
+takes. The flops came out close to the estimate (12,362 against 11,320), but
+the logic between them takes about 69,000 cells rather than 38,700, and
+layout adds about 19,000 more. The corrected planned size is about 90,000
+cells from synthesis and about 100,000 placed cells at three round units.
+The next table gives where the cells of run full-2 went, with the flops by
+group from their instance names.
+
+.. table:: Placed cells of run full-2
+
+   ==============================  =======  ==========================================
+   Cells                           Count    Notes
+   ==============================  =======  ==========================================
+   logic                           68,851   S-boxes of 3 round units and the key
+                                            expansion, selects, control
+   flops                           12,362   write buffer 3,655, write ingress 3,393,
+                                            key store 1,408, round units 1,245,
+                                            return path 1,066, slot table 923,
+                                            other 672
+   hold buffers                    10,830   fewer in later runs (Section 13.1)     
+   repair buffers                  4,214    placement and tree repair
+   clock tree                      2,286    buffers, dummy loads, balance stages
+   port buffers                    1,431
+   ties, clock gates, macros       530
+   total                           100,504
+   ==============================  =======  ==========================================
+
+Synthesis of the frozen RTL gave 88,622 cells (run synth-fz), and of the RTL
+with the slot gate 88,694. The hold buffers come from the tree and the chain
+order rather than from the design, and the closing run sets them against
+these figures. Neither padding nor cutting the design changes the outline,
+which is fixed.
+
 11. Power and Clock Gating
 ==========================
 
@@ -576,6 +612,10 @@ that ends the cycle:
 * Every write line whose beat 0 was accepted on ``wq_`` has had its
   ``wq_done`` pulse in an earlier cycle.
 * Fewer than 128 slots are allocated (grants less releases).
+
+The rule is judged by the project's clock-gating check, which simulates the
+RTL with the unchanged testbench and a monitor bound into the design, and not
+by the sign-off testbench, which may not look inside the design.
 
 12. Sign-off
 ============

@@ -113,3 +113,32 @@ staging-busy terms were caught. Removing its ``store_valid`` term, its
 implies ``store_valid``, a partial store leaves its entry valid, and in the
 first cycle after a core reset ``wq_ready`` is low in either design.
 
+
+4. Slot gate and the gating rule
+================================
+
+The RTL with ``u_slot_gate`` (commit 9e89d39) ran ``signoff run
+signoff/dunedin_ime.toml --only lock,design,bench,mutants,coverage`` with its
+own output folder. All five groups passed: 12 of 12 bench runs, the same
+coverage, and mutants 29 of 30 over all modules and 19 of 20 in control
+logic, with mutants 15 and 109 surviving as before.
+
+The clock-gating rule of the specification (Section 11) is judged by the
+project's own gating check (``make gating-rule``), which simulates the RTL
+with the unchanged testbench and a monitor bound into the design. The
+sign-off command rejects a testbench that refers to signals inside the
+design, and it simulates mutants on a flattened netlist, so the rule cannot
+be checked by the sign-off bench. On the RTL of commit 9e89d39 all 12 runs
+passed. 2,861 cycles were judged in all, 2,136 of them in the idle window of
+the workload run. The reads, errors, buffered_read, core_reset and cfg_reset
+runs never meet the idle conditions and judge no cycle. The self-test edits
+two copies of the RTL, and the check failed on both. With the write buffer's
+waiting term held at 1 (mutant 109 made by hand), the ``u_buffer_gate``
+enable and gated clock were reported in 7 of the 12 runs::
+
+    GATING VIOLATION cycle 5567 (5250.153 ns): u_buffer_gate enable high in an idle cycle
+
+With the ``u_slot_gate`` enable ORed with 1, ``u_slot_gate`` was reported in
+the same 7 runs. Mutant 109 is therefore caught by the gating check, though
+it still counts as a survivor in the sign-off command's mutant score, which
+only the sign-off bench decides.
