@@ -89,6 +89,7 @@ foreach port [dict keys $leaves] {
 set dbu        [$block getDbUnitsPerMicron]
 set own_buffer 0
 set own_buffers {}
+set own_macro {}
 foreach entry $::ime_macro_clock_pins {
     lassign $entry inst_name pin_name port
     set inst  [$block findInst $inst_name]
@@ -117,18 +118,18 @@ foreach entry $::ime_macro_clock_pins {
     $iterm connect $leaf
     incr own_buffer
     lappend own_buffers $name
+    dict set own_macro $name [[$inst getMaster] getName]
     puts [format "post_cts: %s/%s on its own %s fed from %s, whose nearest leaf buffer is %.1f um off" \
               $inst_name $pin_name $best_master [$best getName] [expr {$best_d / double($dbu)}]]
 }
 
 # Every macro input has a hold time of 50 ps at every corner in the macros'
 # Liberty, and in run full-2 the macros were clocked 30 to 60 ps after the
-# registers that feed them, so 4,300 of the 10,830 hold buffers drove macro
-# pins. Setup into the macros had 98 ps or more to spare at SS, and their
-# outputs launch 218 ps after the clock. So each own buffer's input moves up
-# the tree a level at a time, about 40 ps each, until the buffer arrives the
-# macros' hold time ahead of the registers' mean at the slow corner, and then
-# stays on the level that came nearest.
+# registers that feed them, so about 1,900 of the 10,830 hold buffers drove
+# macro pins alone. Their outputs launch 218 ps after the clock. So each own
+# buffer's input moves up the tree a level at a time, about 40 ps each, until
+# the buffer arrives ahead of the registers' mean at the slow corner, and
+# then stays on the level that came nearest.
 # The first arrival query after the edits reads the tree as it stood before
 # them, so it is made once and not used.
 # A pin's arrival is taken midway between its early and late rise, as the
@@ -145,7 +146,12 @@ proc ime_climb {items clock {ahead 0.0}} {
         set target [expr {[mean_clock_arrival $clock slow] - $ahead}]
         set next {}
         foreach item $active {
-            lassign $item iterm probe
+            lassign $item iterm probe item_ahead
+            if {$item_ahead ne ""} {
+                set target [expr {[mean_clock_arrival $clock slow] - $item_ahead}]
+            } else {
+                set target [expr {[mean_clock_arrival $clock slow] - $ahead}]
+            }
             set arrival [ime_arrival $probe]
             set net     [$iterm getNet]
             puts [format "post_cts: %s on %s arrives at %.1f ps, target %.1f ps" [get_full_name $probe] \
@@ -176,13 +182,57 @@ proc ime_climb {items clock {ahead 0.0}} {
     }
 }
 
-set macro_hold_time 50.0
+# The registers that feed a write buffer are not at the mean. They are the
+# write ingress's staging registers, on an early gated branch, and a trial
+# at 50 ps ahead of the mean still left 2,363 hold buffers on the two write
+# buffers' 512 data inputs. So a write buffer is placed 80 ps ahead of the
+# mean arrival of the registers in the fan-in of its inputs (every fourth
+# input sampled); its data inputs had 471 ps of setup in full-2. A bank stays
+# 50 ps ahead of the mean, since its write data had 98 ps.
+estimate_parasitics -placement
+set core_mean [mean_clock_arrival core_clk slow]
 set items {}
 foreach name $own_buffers {
-    lappend items [list [[$block findInst $name] findITerm A] [get_pins $name/Y]]
+    if {[dict get $own_macro $name] eq "fakeregfile_128x64"} {
+        lappend items [list [[$block findInst $name] findITerm A] [get_pins $name/Y] 50.0]
+        continue
+    }
+    set macro_inst ""
+    foreach iterm [[[[$block findInst $name] findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} { set macro_inst [$iterm getInst] }
+    }
+    set inputs {}
+    set index 0
+    foreach iterm [$macro_inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} continue
+        if {[incr index] % 4} continue
+        set pin_name [string map {[ \\[ ] \\]} [[$iterm getMTerm] getName]]
+        lappend inputs {*}[get_pins "[$macro_inst getName]/$pin_name"]
+    }
+    if {![llength $inputs]} { error "post_cts: no data inputs found on [$macro_inst getName]" }
+    set total 0.0
+    set count 0
+    set seen {}
+    foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+        if {[get_property $start is_port]} continue
+        set register [get_cells -of_objects $start]
+        if {![regexp {^(SDF|DFF)} [get_property $register ref_name]]} continue
+        if {[dict exists $seen [get_full_name $register]]} continue
+        dict set seen [get_full_name $register] 1
+        foreach register_pin [get_pins -of_objects $register] {
+            if {[get_property $register_pin lib_pin_name] ne "CLK"} continue
+            set total [expr {$total + [ime_arrival $register_pin]}]
+            incr count
+        }
+    }
+    set fan_in [expr {$count ? $total / $count : $core_mean}]
+    set ahead  [expr {$core_mean - $fan_in + 80.0}]
+    puts [format "post_cts: %s feeds %s, whose %d fan-in registers arrive at %.1f ps, %.1f ps from the mean" \
+              $name [$macro_inst getName] $count $fan_in [expr {$fan_in - $core_mean}]]
+    lappend items [list [[$block findInst $name] findITerm A] [get_pins $name/Y] $ahead]
 }
 mean_clock_arrival core_clk slow
-ime_climb $items core_clk $macro_hold_time
+ime_climb $items core_clk
 
 # ------------------------------------------------------------------------------
 # cfg_clk balanced to core_clk
