@@ -13,14 +13,19 @@ Dunedin-IME is implemented as one flat block in ASAP7, from the RTL in `rtl/` to
 | `make report-place` | placed timing at the slow corner, functional mode | `place_key_paths.rpt` |
 | `make cts` | clock trees, macro clock pins, cfg_clk balance, port budgets from the tree, timing repair | `4_cts.odb` |
 | `make grt` | global routing with repair | `5_1_grt.odb` |
-| `make route` | detailed routing and fill cells | `5_route.odb` |
+| `make route` | detailed routing and fill cells, then the ECO stage | `5_3_fillcell.odb`, `5_route.odb` |
+| `make eco` | threshold-voltage swaps on the routed database for the last setup and hold misses, with extracted parasitics | `5_route.odb`, `5_4_eco.log` |
 | `make final` | density fill, final report with extraction, net names clear of instance names, netlist, GDS | `6_final.odb`, `6_final.gds` |
-| `make signoff` | `make final`, then the sign-off command and the project's own checks | `build/signoff/`, `build/checks/` |
+| `make signoff` | `make final`, then the sign-off command and the project's own checks, hand-off views included | `build/signoff/`, `build/checks/` |
+| `make views` | GDS, LEF abstract, netlists, SPEF at three corners, mode SDCs, Liberty models at SS and FF | `build/flow/views/` |
+| `make check-views` | every view read back and four arcs of each model against the block's own timing (`check-views-self-test` must fail on three bad views) | `build/flow/views_check/` |
+| `make report-hold` | hold buffers by the pins they protect, shift links by tree position, on `REPORT_ODB` (default `6_final.odb`) | `report_hold.log` |
+| `make gating-rule` | the clock-gating rule of the specification judged on the RTL by a bound monitor, and its self-test | `build/gating/` |
 | `make ci-place` | the flow through global placement, then the gates below | `3_3_place_gp.odb` |
 | `make check-floorplan` | floorplan check on `CHECK_ODB` (default `3_place.odb`) | pass or a list of failures |
 | `make test-check-floorplan` | the floorplan check against a deliberately wrong settings file, which must fail with four messages | `check_floorplan_bad.log` |
 | `make ci-chains` | the chains of `3_3_place_gp.odb` traced from each `scan_in` to its `scan_out` by `checks/scan/scan_trace.py` | `build/flow/ci_chains/` |
-| `make ci` | model tests, sign-off function checks, `ci-place`, `ci-chains`, `test-check-floorplan` and the early check on `3_3_place_gp.odb` | |
+| `make ci` | model tests, sign-off function checks, `gating-rule`, `ci-place`, `ci-chains`, `test-check-floorplan` and the early check on `3_3_place_gp.odb` | |
 | `make early` | `signoff run signoff/dunedin_ime.toml --early` on `3_place.odb` | `build/signoff/` |
 
 Results are in `build/flow/results/asap7/dunedin_ime/base/`, with logs and reports in the matching `logs/` and `reports/` folders. A stage is redone when the content of its inputs changes, not their dates. Each stage keeps a digest of its inputs in `build/flow/stamps/`, and a stage whose digest changed starts clean and is run by ORFS's `do-` targets, which do not look back at earlier stages. The clock tree and later stages take their settings from `backend.mk`, so a change there restarts the flow at the clock tree. Reports, checks and `make early` take the databases as they stand and build them only when they are missing. `NUM_CORES` (default 4) sets the thread count, and `RTL_FILES` and `WORK` can point the flow at another top for script tests.
@@ -151,6 +156,10 @@ The cfg_clk tree is much smaller than the core_clk tree, while paths between the
 `post_cts.sdc` leaves out setup from `scan_en`. With the port free, `func.sdc` gives it half a period ahead of a tree to every SE pin, which became the worst setup path and took repair's effort. Its shift-mode timing is signed off with `shift.sdc`, and hold from it stays timed in the flow.
 
 After the final report, `final_names.tcl` gives every net that shares an instance's name a `_net` suffix and writes the database, DEF, netlist and SPEF again. `post_cts.tcl` names each cfg_clk balance buffer and its output net alike, and Verilog keeps nets and instances in one namespace, so the netlist of the first full run did not read back into Yosys. Only names change, so the GDS stands.
+
+## ECO
+
+The ECO stage reads ORFS's routed and filled `5_3_fillcell.odb`, extracts it with the platform's rules, reads the post-tree SDC, and swaps the threshold-voltage flavour of cells on the paths that miss setup or hold by less than 3 ps to spare: one flavour faster (RVT to LVT to SLVT) on setup paths where the pin has hold slack, one slower on hold paths where it has setup slack, and never above the 28% SLVT share. The kit's three flavours share one layout, so no cell moves and no wire changes. A detailed route after a moved or added cell reroutes every net on this OpenROAD, which takes as long as the route stage. The stage prints its figures before and after on lines that begin with `eco:` and writes `5_route.odb`, which `make final` takes. Its extraction gave run full-2's sign-off slacks to 0.1 ps.
 
 ## Sign-off
 
