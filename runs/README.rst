@@ -33,7 +33,18 @@ standard-cell area without macros.
    synth-fz    8e270ac  synthesis    n/a        n/a         n/a        n/a       n/a  10,775      trial_synthesis.rst
    full-1      65ce61c  sign-off     -6.7       -11         -7.7       0         0    12,832      first_pass.rst
    full-2      abdcb37  sign-off     -8.6       -12         -12.3      0         0    12,880      frozen_pass.rst
+   cts-3       07f073d  clock tree   n/r        n/r         n/r        n/a       n/a  n/r         closure.rst
+   cts-4       07f073d  clock tree   +3.1       0           +11.7      n/a       n/a  n/r         closure.rst
+   cts-7       b6f2bd1  clock tree   +4.4       0           +11.6      n/a       n/a  n/r         closure.rst
+   grt-2       07f073d  global rte   +5.3       0           n/r        0         n/a  n/r         closure.rst
+   eco-1       7b85397  ECO          +15.1      0           -0.8       n/a       n/a  n/r         closure.rst
    ==========  =======  ===========  =========  ==========  =========  ========  ===  ==========  =====================
+
+Runs cts-3 to cts-7 ran the clock-tree stage alone on full-2's placed
+database, and eco-1 ran the ECO stage on a copy of full-2's routed database
+with the ECO's own extraction, which gave full-2's sign-off slacks to 0.1 ps.
+Run grt-2 ran the flow of cts-4 on the RTL with the slot gate to global
+route. "n/r" marks a figure that was not read.
 
 Runs full-1 and full-2 went from a clean checkout to GDS and through the
 sign-off command, full-2 with the frozen RTL. Their figures are the command's

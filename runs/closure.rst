@@ -1,0 +1,256 @@
+..
+   ===========================================================================
+   closure.rst                  Closure of run full-2's misses by class
+   ===========================================================================
+
+===============================
+Run Record: Closure by Class
+===============================
+
+1. Starting point
+=================
+
+Run full-2 (frozen RTL 8e270ac, flow abdcb37) ended SIGNOFF OPEN with the
+misses listed in the next table. Each class was traced to its cause in
+full-2's reports and database, and the fixes went into one flow, tried on
+full-2's placement (runs cts-3 to cts-7, clock tree only) and on a trial to
+global route (run grt-2), before the closing run.
+
+.. table:: Misses of run full-2
+
+   ============================  ===============================  ===============
+   Check                         Figure                           Limit
+   ============================  ===============================  ===============
+   setup, SS func                -8.6 ps, 2 endpoints             0
+   hold, FF func and shift       -12.3 ps, 36 endpoints           0
+   port-register skew            61.7 / 54.4 / 50.3 ps SS/TT/FF   47.2 ps
+   clock-pin slew, TT            73.6 ps                          60 ps
+   data slew, FF                 354 ps on scan_en SE pins        320 ps
+   scan_out buffers              5 ports unbuffered               every port
+   static IR drop                2.58% VDD, 2.48% VSS             2%
+   idle power                    19.5% (7.70 of 39.45 mW)         15%
+   ============================  ===============================  ===============
+
+2. Hold buffers
+===============
+
+Full-2's tree and repair put in 10,830 hold buffers, one placed cell in ten.
+``make report-hold`` classes them by the pins that their output reaches
+through buffers. Shift links (a flop's QN to the next flop's SI) are classed
+by where the two flops hang in the tree.
+
+.. table:: Hold buffers of run full-2 by protected pins
+
+   ==========================  =======
+   Class                       Buffers
+   ==========================  =======
+   scan SI only                3,294
+   scan SI and logic           867
+   functional D only           1,832
+   macro pins only             1,752
+   logic and macro pins        174
+   other logic                 2,889
+   other                       22
+   ==========================  =======
+
+.. table:: Shift links of run full-2
+
+   ==============================  =====  =======
+   Link                            Links  Buffers
+   ==============================  =====  =======
+   both flops on one leaf          4,052  3
+   one gate group, two leaves      7,198  2,084
+   two gate groups                 1,104  2,056
+   ==============================  =====  =======
+
+The shift links are the largest class. The chains were stitched at
+placement by location, before the tree existed, so a chain stepped between
+clock-gate groups and leaves at random. Launch and capture of a link between
+two groups part at the root gates, above about 300 ps of insertion, and the
+5% derates on that non-common path (about 30 ps at FF) come on top of the
+flop's hold time, the 8 ps uncertainty and the flow's 12 ps margin, against
+a QN-to-SI path of about 25 ps. Within one leaf the common path runs to the
+leaf buffer, and no buffer was needed.
+
+The macro class follows from the macros' Liberty, which gives every input a
+hold time of 50 ps at every corner. Sign-off timed full-2's macro clocks 30
+to 60 ps after the registers that feed them (FF: banks 264 to 304 ps, write
+buffers 286 and 298 ps, against about 235 ps at the flops), because the
+bank pins hung on the nearest leaf and the write buffers' own buffers were
+climbed to the mean. Setup into the macros had 98 ps or more to spare at SS
+(banks' write data) and 471 ps (write buffers' data).
+
+The functional D class is mostly port inputs (``wq_data``, ``rr_data``,
+``wq_addr``, ``wq_version``) and the return path. The input budgets count
+from the register nearest the mean with a minimum delay of 0, so every
+capture register at or after the mean needs about one buffer.
+
+The flow's hold after its repair at global route was at least +11.8 ps by
+its own estimate, and sign-off read -12.3 ps on the banks' write data, so
+the estimate was about 24 ps short on those paths and 14 to 17 ps on the
+shift and D paths (-5.1 and -1.9 ps at sign-off). The 12 ps margin was
+kept, and the ECO stage repairs what remains with extracted parasitics.
+
+The fixes, in ``pre_cts.tcl``, ``post_cts.tcl`` and ``scan_reorder.tcl``:
+
+* Chains are put in order of clock-gate group, leaf and stitched place after
+  the tree (same flops on each chain). On full-2's tree, links between
+  groups fell from 1,104 to 24 and links between leaves of one group from
+  7,198 to 1,191.
+* Every macro clock pin gets a buffer of its own, moved up the tree until it
+  arrives ahead of the registers that feed it: banks 50 ps ahead of the
+  register mean at SS, write buffers 80 ps ahead of the mean arrival of the
+  registers in their inputs' fan-in, which sit on an early gated branch.
+* Free port registers get leaves of their own at the mean (Section 4), so
+  that the input budgets, which count from the register nearest the mean,
+  no longer fall on registers that are far early or late.
+
+The trials ran the clock-tree stage alone on full-2's placement and netlist
+(before the slot gate), each with the flow's repair at both corners and the
+12 ps hold margin. Runs cts-4 and grt-2 ran commit 07f073d with the delay
+stages for early leaves added, which commit b6f2bd1 holds with the macro
+change of cts-7. The next table gives the hold buffers after that repair.
+
+.. table:: Hold buffers at the tree stage, trials on run full-2's placement
+
+   ================  =====================================================  =======  =====  =====
+   Run               Change                                                 Buffers  SI     Macro
+   ================  =====================================================  =======  =====  =====
+   full-2            as built (SI and macro from the final database)        10,086   4,161  1,926
+   cts-3             chain order, macros 50 ps ahead of the mean, free       6,451    n/r    n/r
+                     port leaves climbed only
+   cts-4             and free port leaves delayed to the mean               7,156    240    1,520
+   cts-7             and write buffers ahead of their fan-in registers      4,767    220    326
+   ================  =====================================================  =======  =====  =====
+
+Run cts-4 left the write buffers' data inputs as the largest macro class,
+which led to cts-7. The trial to global route (grt-2, RTL with the slot gate,
+flow of cts-4) put in 8,540 hold buffers at the tree stage, 2,355 of them on
+macro pins and 2,363 of those on the write buffers' data inputs, and 336 more
+at global route, with no overflow and setup +5.3 ps after repair. Runs cts-5 and cts-6 were stopped in the macro step (an
+SDC query missing from OpenROAD, and a fan-in count that did not hold for
+the banks). "n/r" marks a class that was not reported for that run. In
+cts-7 the remaining classes are functional D pins (2,892, mostly port
+inputs) and logic (1,301). Setup after repair was +4.4 ps and hold +11.7 ps
+at the flow's estimate.
+
+3. Setup
+========
+
+Full-2's two failing endpoints were S-box registers of the key expansion,
+at -8.6 ps. The path starts at ``key_start``, a free-running register whose
+QN drives an INVx6 with 69 loads and a BUFx3 with 23, through 16 stages. Its
+clock came through the builder's delay buffers and arrived at 424 ps, while
+the key group's gated clock reached the S-box registers at 339 ps, so 85 ps
+of the period was lost to skew. The path needs no RTL change. Free
+registers more than 25 ps off the mean now get leaves of their own at the
+mean with the port registers (Section 4), and whatever remains after the
+tree goes to the ECO stage, which swaps flavours on the path.
+
+The ECO stage was tried on full-2's routed database (``make eco`` on a copy):
+
+.. table:: ECO stage on run full-2's routed database
+
+   =====================  ========  ========
+   Figure                 Before    After
+   =====================  ========  ========
+   setup WNS, SS (ps)     -8.6      +15.1
+   setup TNS, SS (ps)     -11.8     0.0
+   hold WNS, FF (ps)      -12.3     -0.8
+   hold TNS, FF (ps)      -106.4    -2.1
+   cells swapped                    212
+   SLVT share             14.11%    14.10%
+   =====================  ========  ========
+
+Its own extraction and SDC gave full-2's sign-off figures to 0.1 ps before
+the swaps. Three hold endpoints were left within 1 ps, on paths with no cell
+that could change flavour without giving up setup. A repair with new
+buffers was tried first on the same database and dropped: the detailed
+route that it needs reroutes every net on this OpenROAD (the router reached
+1.4 million violations and 40 GB a third of the way through with the old
+wires kept, and ran at the length of a full route with them removed).
+
+4. Clocks
+=========
+
+Port-register skew failed at ``u_slot_alloc.free_q[83]`` and seven others,
+62 ps after the mean at SS. Those were free-running port registers that the
+builder had hung on ungated leaves among gated groups, and that the flow
+then moved up onto trunk nets to bring them forward, judged by the
+placement estimate. The clock-pin slew of 73.6 ps at TT was on five pins of
+``u_return_path.r0_data_q`` hung the same way on a long trunk net. Free
+port registers, and free registers more than 25 ps off the mean, now get
+leaves of their own: clusters of at most 16 within 12 um on a BUFx8 at
+their centre, hung on the nearest ungated leaf net and moved up the tree
+while late. The free leaves arrive 25 to 65 ps ahead of the gated groups,
+which hold most registers and so set the mean, so a leaf still early gets
+BUFx4 stages in front of it until it is within half a stage. No flop hangs
+on a trunk net any more. The slot gate (Section 7) took the slot
+allocator's free vector off the free clock as well.
+
+The trials measured the leaves within 11 ps of the mean at SS by the
+placement estimate (full-2's placement: 89 leaves, 176 stages; grt-2: 25
+leaves, 58 stages). The closing run judges them after extraction with the
+project's clock-arrival check at every corner and mode.
+
+5. Electrical
+=============
+
+The data slew of 354 ps at FF was on a buffer that repair had given 43 to
+85 SE pins of the write buffer's address array on the ``scan_en`` net. The
+``scan_en`` tree is now built by region at placement (``scan_stitch.tcl``):
+leaves of at most 24 loads in 16 um squares, branches of at most 12 leaves
+in 48 um squares and trunks of at most 12 branches in 110 um squares, fed
+from the port buffer. Placement's own buffers on the net are removed first
+(476 in grt-2, for 12,370 pins through 578 leaves, 58 branches and 7
+trunks). Repair keeps a 15% slew margin and a 10% capacitance margin,
+since placement estimates read about 10% short of sign-off on full-2's
+worst net. The ``scan_out`` ports have their own buffers since a309a02, and
+the closing run is the first to take them through sign-off.
+
+6. IR drop
+==========
+
+Full-2's static drop of 2.58% on VDD (bank 6) and 2.48% on VSS (bank 2) was
+spread over the whole stack: at bank 6 on VDD 3.6 mV from M9 to M8, 5.0 mV
+from M8 to M7, 4.0 mV from M7 to M6, 3.9 mV from M6 to M5 and 1.5 mV into
+the M4 bars. ``checks/power/ir_map.py`` tables the worst nodes of a
+sign-off IR folder and draws the map (full-2's is
+``checks/power/ir_map_full-2.png``). The grid was sized for the current
+that sign-off uses (Dunedin-IME Specification, Section 9.4): M8 became a
+1.6 um mesh at 5.4 um, and every bank got four M5 straps of each net on its
+M4 bars and two M7 straps up to M8. The project's estimate with sign-off's
+currents, sources and resistances reproduced full-2's 2.58% and 2.48% on
+the old grid and gave 1.08% and 1.22% on the new one, on full-2's
+placement.
+
+7. Idle power
+=============
+
+Idle standard-cell power was broken down from full-2's per-instance power
+of the idle window, with each clock buffer's power shared over the
+registers below it. The largest groups are in the next table.
+
+.. table:: Idle power of run full-2 by group
+
+   ======================================  ======  ==========
+   Group                                   Cells   Idle (mW)
+   ======================================  ======  ==========
+   slot table flops                        923     1.234
+   slot table's share of the tree          195     1.604
+   free vector flops and tree share        160     0.408
+   R0 flops and tree share                 322     1.046
+   hold buffers                            10,830  1.206
+   input buffers                           813     0.459
+   cfg_clk flops and tree                  226     0.252
+   other                                           1.495
+   total                                           7.704
+   ======================================  ======  ==========
+
+The slot table and the free vector were moved behind a seventh root gate,
+``u_slot_gate`` (Dunedin-IME Specification, Section 13.1), an estimated 3.2
+mW. R0 stays free, because ``rr_valid`` arrives too late for a root gate. R0
+and the input buffers draw power in idle because the workload keeps
+``rr_data`` toggling. The change went through a review of its own (design
+review, Section 3), and the gating rule is judged on the RTL by the
+project's gating check.
