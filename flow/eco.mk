@@ -7,7 +7,7 @@
 # place of the copy, so the finishing stage takes the repaired database
 # unchanged, and the ECO can be run again on the same input.
 
-ECO_INPUTS := $(addprefix $(CURDIR)/flow/,eco.tcl post_cts.sdc implementation.sdc) $(CURDIR)/constraints/func.sdc
+ECO_INPUTS := $(addprefix $(CURDIR)/flow/,eco.tcl eco_apply.tcl post_cts.sdc implementation.sdc) $(CURDIR)/constraints/func.sdc
 
 .PHONY: eco
 
@@ -17,6 +17,7 @@ $(STAMPS)/eco.sha: FORCE
 	$(call stamp,$@,$(ECO_INPUTS))
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/eco.sha
-	rm -f $@
+	rm -f $@ $(RESULTS)/5_4_eco_swaps.txt
 	$(call OPENROAD_RUN,5_4_eco,eco.tcl)
+	$(call OPENROAD_RUN,5_5_eco_apply,eco_apply.tcl)
 	$(ORFS) do-5_route.sdc

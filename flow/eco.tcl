@@ -160,10 +160,14 @@ proc eco_path_cells {pins} {
     return $cells
 }
 
+set swapped [dict create]
+
 proc eco_swap {inst master} {
     set new_master [[ord::get_db] findMaster $master]
     if {$new_master eq "NULL"} { return 0 }
-    [sta::sta_to_db_inst $inst] swapMaster $new_master
+    set db_inst [sta::sta_to_db_inst $inst]
+    $db_inst swapMaster $new_master
+    dict set ::swapped [$db_inst getName] $master
     return 1
 }
 
@@ -240,5 +244,13 @@ if {100.0 * $slvt / $logic > $slvt_limit} {
     error "eco: SLVT share over $slvt_limit%"
 }
 
-write_db $::env(RESULTS_DIR)/5_route.odb
-puts "eco: [expr {[clock seconds] - $start}] s"
+# Extraction rewrites the database's wires (run full-3 lost segments of
+# every net this way, which the GDS then missed), so only the list of swaps
+# leaves this session. eco_apply.tcl makes them on the routed database as
+# ORFS wrote it.
+set swaps_file [open $::env(RESULTS_DIR)/5_4_eco_swaps.txt w]
+dict for {name master} $swapped {
+    puts $swaps_file "$name $master"
+}
+close $swaps_file
+puts "eco: [dict size $swapped] swaps written, [expr {[clock seconds] - $start}] s"

@@ -159,7 +159,7 @@ After the final report, `final_names.tcl` gives every net that shares an instanc
 
 ## ECO
 
-The ECO stage reads ORFS's routed and filled `5_3_fillcell.odb`, extracts it with the platform's rules, reads the post-tree SDC, and swaps the threshold-voltage flavour of cells on the paths that miss setup or hold by less than 3 ps to spare: one flavour faster (RVT to LVT to SLVT) on setup paths where the pin has hold slack, one slower on hold paths where it has setup slack, and never above the 28% SLVT share. The kit's three flavours share one layout, so no cell moves and no wire changes. A detailed route after a moved or added cell reroutes every net on this OpenROAD, which takes as long as the route stage. The stage prints its figures before and after on lines that begin with `eco:` and writes `5_route.odb`, which `make final` takes. Its extraction gave run full-2's sign-off slacks to 0.1 ps.
+The ECO stage reads ORFS's routed and filled `5_3_fillcell.odb`, extracts it with the platform's rules, reads the post-tree SDC, and swaps the threshold-voltage flavour of cells on the paths that miss setup or hold by less than 3 ps to spare: one flavour faster (RVT to LVT to SLVT) on setup paths where the pin has hold slack, one slower on hold paths where it has setup slack, and never above the 28% SLVT share. The kit's three flavours share one layout, so no cell moves and no wire changes. A detailed route after a moved or added cell reroutes every net on this OpenROAD, which takes as long as the route stage. The stage prints its figures before and after on lines that begin with `eco:`. Its extraction gave run full-2's sign-off slacks to 0.1 ps. Extraction rewrites the wires of the database it runs on, and run full-3's first GDS lost wire segments that way, so `eco.tcl` writes only the list of swaps (`5_4_eco_swaps.txt`), and `eco_apply.tcl` makes them on `5_3_fillcell.odb` as ORFS wrote it and writes `5_route.odb`, which `make final` takes.
 
 ## Sign-off
 
