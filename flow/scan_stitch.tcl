@@ -128,7 +128,17 @@ for {set k 0} {$k < 8} {incr k} {
     if {![llength $chain]} {
         error "scan_stitch: chain $k is empty"
     }
-    set previous [[$block findBTerm "scan_in\[$k\]"] getNet]
+    # The port gets a buffer of its own, as every other input has from
+    # buffer_ports, which skips ports without loads. Run full-3 left
+    # scan_in[7] on the first flop's SI pin with no buffer between.
+    set port_net [[$block findBTerm "scan_in\[$k\]"] getNet]
+    set in_buffer [odb::dbInst_create $block $port_buffer "scan_in_buffer_$k"]
+    set previous [odb::dbNet_create $block "scan_in_${k}_buffered"]
+    lassign [[lindex $chain 0] getLocation] x y
+    $in_buffer setLocation $x $y
+    $in_buffer setPlacementStatus PLACED
+    [$in_buffer findITerm A] connect $port_net
+    [$in_buffer findITerm Y] connect $previous
     foreach flop $chain {
         set si [$flop findITerm SI]
         if {[$si getNet] ne "NULL"} {
