@@ -465,6 +465,42 @@ grid blocks the same M5 to M7 tracks as before (7%, 14% and 12%). Over the
 banks it blocks 17% of the M5 tracks and 28% of the M7 tracks, against 7% and
 13% before, and M6 is unchanged.
 
+9.5 Floorplan as built
+----------------------
+
+The floorplan of release 1.0 (run full-3) is shown below, with the cells of
+the routed database and no wires. Flops are coloured by unit: round units
+blue, key path purple, slot table orange, return path green, write ingress
+pink and write buffer cyan. Logic cells are grey.
+
+.. image:: layout_routed.png
+   :width: 60%
+
+The die is 147.204 by 219.780 um and the core 145.044 by 217.620 um, 1.08 um
+inside it. The regions are those of Section 9.1 and the pins those of
+Section 9.2. The macros are placed as the next table gives, in um from the
+die's lower left corner.
+
+.. table:: Macro placement
+
+   ==================  ====================  ===========  ======================
+   Instance            Master                Orientation  Lower left, upper right
+   ==================  ====================  ===========  ======================
+   bank 0              fakeregfile_128x64    R0           70.684 167.136, 79.044 200.736
+   bank 1              fakeregfile_128x64    R0           70.684 132.432, 79.044 166.032
+   bank 2              fakeregfile_128x64    R0           89.044 167.136, 97.404 200.736
+   bank 3              fakeregfile_128x64    R0           89.044 132.432, 97.404 166.032
+   bank 4              fakeregfile_128x64    R0           107.404 167.136, 115.764 200.736
+   bank 5              fakeregfile_128x64    R0           107.404 132.432, 115.764 166.032
+   bank 6              fakeregfile_128x64    R0           125.764 167.136, 134.124 200.736
+   bank 7              fakeregfile_128x64    R0           125.764 132.432, 134.124 166.032
+   write buffer 0      fakeram7_64x256       MY           52.624 1.104, 85.874 47.904
+   write buffer 1      fakeram7_64x256       R0           100.874 1.104, 134.124 47.904
+   ==================  ====================  ===========  ======================
+
+The seven root clock gates stand in one row at the clock entry on the north
+edge, between x = 69.98 and 77.06 um at y = 218.43 um.
+
 10. Size
 ========
 

@@ -38,6 +38,7 @@ standard-cell area without macros.
    cts-7       b6f2bd1  clock tree   +4.4       0           +11.6      n/a       n/a  n/r         closure.rst
    grt-2       07f073d  global rte   +5.3       0           n/r        0         n/a  n/r         closure.rst
    eco-1       7b85397  ECO          +15.1      0           -0.8       n/a       n/a  n/r         closure.rst
+   full-3      6aa0d6d  sign-off     +13.3      0           +3.3       0         0    12,542      closure.rst
    ==========  =======  ===========  =========  ==========  =========  ========  ===  ==========  =====================
 
 Runs cts-3 to cts-7 ran the clock-tree stage alone on full-2's placed
@@ -47,11 +48,13 @@ Run grt-2 ran the flow of cts-4 on the RTL with the slot gate to global
 route. "n/r" marks a figure that was not read.
 
 Runs full-1 and full-2 went from a clean checkout to GDS and through the
-sign-off command, full-2 with the frozen RTL. Their figures are the command's
+sign-off command, full-2 with the frozen RTL. Run full-3 went from a clean
+checkout of 7b85397 to route, and its ECO, final stage and sign-off ran
+again at 6aa0d6d after the ECO stage's fix (closure.rst, Section 8). Their figures are the command's
 own (extracted parasitics, each mode and corner in its own session). Their
 hold figure is the fast corner's, and their DRC count is of the judged rules.
 
 The function run (bench, coverage and mutants through sign-off) is recorded in
-function.rst. ``signoff.csv`` holds the main figures of run full-2, as written
+function.rst. ``signoff.csv`` holds the main figures of the last full run, as written
 by ``signoff run signoff/dunedin_ime.toml --record``, for the command's record
-check.
+check. It now holds run full-3's.

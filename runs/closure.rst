@@ -254,3 +254,108 @@ and the input buffers draw power in idle because the workload keeps
 ``rr_data`` toggling. The change went through a review of its own (design
 review, Section 3), and the gating rule is judged on the RTL by the
 project's gating check.
+
+8. Closing run full-3
+=====================
+
+Run full-3 went from a clean clone of commit 7b85397 through ``make signoff
+NUM_CORES=12 SIGNOFF_FLAGS=--record``. Its first sign-off found DRC and LVS
+failing on the GDS: 196 wires missing from it and 21,197 markers in rules
+that stock blocks keep clean (V1.M2.EN.2, M2.S.6, M3.S.6, V1.S.3). The ECO
+stage had written its database from the session that extracted it, and the
+extraction had rewritten the wires: on 3,000 nets compared, every wire had
+fewer segments and a shorter length than in ORFS's routed database. Commit
+6aa0d6d applies the swaps to the routed database as ORFS wrote it, and the
+same clone was brought to that commit and ``make signoff`` run again. Only
+the ECO stage's inputs had changed, so it restarted there (the same 33
+swaps, the wires then equal to the route's on the 3,000 nets). Before the
+sign-off step the clone was brought to commit 69f6ffa, whose pending list
+held only the ``scan_in[7]`` row. The figures below are this second
+sign-off's.
+
+.. table:: Run full-3 against run full-2
+
+   ==============================  =====================  =====================
+   Figure                          full-2                 full-3
+   ==============================  =====================  =====================
+   setup WNS SS / TT / FF (ps)     -8.6 / +154.4 / +211.7 +13.3 / +132.1 / +186.7
+   hold WNS SS / TT / FF (ps)      +14.3 / +8.0 / -12.3   +16.6 / +13.7 / +3.3
+   port-register skew SS (ps)      61.7                   122.3 (fail)
+   clock-pin slew (ps)             73.6 at TT             24.5
+   data slew                       354 ps, 85 pins over   0 pins over
+   port buffers                    5 scan_out ports       scan_in[7] (open)
+   static IR drop                  2.58% VDD, 2.48% VSS   1.64% VDD, 1.67% VSS
+   DRC, LVS, router violations     0, pass, 0             0, pass, 0
+   hold buffers                    10,830                 5,785
+   placed cells                    100,494                95,665
+   cell area (um2)                 12,880                 12,542
+   utilization                     58.3%                  57.2%
+   wire length (um)                682,016                678,050
+   sustained power (mW)            104.7                  105.4
+   SLVT share                      14.1%                  16.6%
+   ==============================  =====================  =====================
+
+The ECO stage found setup at -1.9 ps (SS) and hold at -2.1 ps (FF), one
+endpoint each, no slew or capacitance violation, and 32.5 ps of clock-pin
+slew at SS. It swapped 14 cells for setup and 19 for hold, which gave
++13.3 ps and +3.3 ps, as sign-off then read. The tree stage put in 5,649
+hold buffers and global route 136 more. The next table classes the 5,785
+hold buffers of the final database by protected pins.
+
+.. table:: Hold buffers by protected pins, full-2 and full-3
+
+   ==========================  =======  =======
+   Class                       full-2   full-3
+   ==========================  =======  =======
+   scan SI only                3,294    223
+   scan SI and logic           867      24
+   functional D only           1,832    2,934
+   macro pins only             1,752    803
+   logic and macro pins        174      20
+   other logic                 2,889    1,763
+   other                       22       18
+   total                       10,830   5,785
+   ==========================  =======  =======
+
+Shift links between two gate groups fell from 1,104 to 27 (42 buffers), and
+links between two leaves of a group from 7,198 to 1,261 (194 buffers). The
+functional D class grew, since the free port registers are no longer early
+and the input budgets' minimum delay of 0 counts from the register nearest
+the mean. Hold at FF after the ECO is +3.3 ps in both modes.
+
+The static drop now lands at a clock buffer in the pin channel west of
+bank 2 (86.6, 187.7 um), 11.7 mV, where a row is fed by one M5 strap, as the
+grid's estimate had put it, and the banks are below it. The map is
+``checks/power/ir_map_full-3.png``.
+
+Port-register skew failed. The free port registers' own leaves arrived
+122 ps after the mean at SS (``u_write_ingress.ready_q`` at 485 ps against a
+mean of 363 ps), and 283 of 2,012 port registers were over. The sign-off
+path shows the cause::
+
+    14   48.91   89.49   60.70  364.90 ^ clkbuf_2_1_0_core_clk_regs/Y (BUFx8_ASAP7_75t_L)
+     3    9.42   23.26   70.23  435.13 ^ clkbuf_leaf_34_core_clk_regs/Y (BUFx12_ASAP7_75t_L)
+     1    0.64   11.50   30.39  465.53 ^ clkbuf_port_delay_6/Y (BUFx4_ASAP7_75t_L)
+     1    0.93   12.08   26.22  491.75 ^ clkbuf_port_delay_26/Y (BUFx4_ASAP7_75t_L)
+     2    1.17   10.96   24.61  516.36 ^ clkbuf_port_6/Y (BUFx8_ASAP7_75t_L)
+
+The upper branch ``clkbuf_2_1_0`` drives 14 loads, among them the write
+buffers' own clock buffer 140 um away, and reaches 89 ps of slew, so the
+leaves below it are late. The post-tree script judged the port leaves by
+the placement estimate with M5 wire, read them 25 to 65 ps early, and put
+two BUFx4 stages in front of this one. The fix for a next run is to tap
+the upper nets only through a buffer beside their driver, so that a long
+wire does not load a branch, and to judge the port leaves after global
+route with that route's parasitics, with no delay stage unless the routed
+estimate asks for it.
+
+The electrical check stays open on ``scan_in[7]``, which reaches the first
+flop of its chain with no buffer: after reordering, that flop sits beside
+the port, so placement repair added none, where full-2's chain heads had
+reached their ports through repair buffers. Commit 5d32912 gives every
+``scan_in`` port a buffer of its own at stitching. It has not been through
+a flow run.
+
+Not checked in this run: the first sign-off's figures other than DRC and
+LVS were read from its log only, and the clone's later commits were not
+rebuilt from synthesis.

@@ -8,16 +8,16 @@ dunedin_ime,bench_return_latency_cycles,4
 dunedin_ime,bench_round_units,3
 dunedin_ime,bench_sustained_end_ns,4609.48
 dunedin_ime,bench_sustained_start_ns,837.484
-dunedin_ime,cell_area_um2,12879.7
+dunedin_ime,cell_area_um2,12542.5
 dunedin_ime,core_area_um2,31564.5
 dunedin_ime,die_area_um2,32352.5
 dunedin_ime,excepted_endpoints,0
 dunedin_ime,exceptions,2
-dunedin_ime,hold_slack_ns,-0.012268
+dunedin_ime,hold_slack_ns,0.003255
 dunedin_ime,line_interval_x_round_units,39.99
 dunedin_ime,period_ns,0.943
-dunedin_ime,power_mw,104.722
-dunedin_ime,setup_slack_ns,-0.008599
-dunedin_ime,synth_cells,88622
-dunedin_ime,timed_endpoints,53050
-dunedin_ime,wire_length_um,682016
+dunedin_ime,power_mw,105.411
+dunedin_ime,setup_slack_ns,0.013326
+dunedin_ime,synth_cells,88694
+dunedin_ime,timed_endpoints,53056
+dunedin_ime,wire_length_um,678050
