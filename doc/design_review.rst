@@ -70,10 +70,11 @@ The findings are listed in the next table.
    11   With both buffer SRAMs facing west and the drain    medium    The west SRAM is mirrored, so both face one       global route of runs grt-1,     passes
         to the east, about 1,030 nets cross the macros on             channel that holds the write registers and the    full-1, full-2: no overflow on
         M6, against about 450 usable tracks.                          drain multiplexer, fed from the north.            any layer, M6 at 16 to 17%
-   12   At about 1.6 W/mm2, feeding the mesh at single      medium    The M9 straps are the block's supply pins, and    ir check of runs full-1 and     fails
-        points on thin M9 straps gives a drop of about                the analysis feeds the grid over them. The mesh   full-2: up to 2.58% at the
-        2.7%, over the 2% target.                                     is sized for 14 mV. The banks' views draw more    keystream banks; listed in the
-                                                                      than planned, and the mesh over them must grow.   pending list
+   12   At about 1.6 W/mm2, feeding the mesh at single      medium    The M9 straps are the block's supply pins, and    ir check of run full-3: 1.67%   passes
+        points on thin M9 straps gives a drop of about                the analysis feeds the grid over them. The grid   (full-1 and full-2 failed at
+        2.7%, over the 2% target.                                     is sized for the sign-off current, with a grid    up to 2.58%)
+                                                                      of its own over each bank (Specification,
+                                                                      Section 9.4).
    13   The flops of the plan, as scan flops, take about    medium    The outline comes from a trial synthesis that     runs synth-u3 and synth-fz      passes
         3,200 um2, which leaves too little for the logic              counts scan flops and macro hold buffers, and     (trial synthesis and RTL
         in a cell estimate of 5,500 um2.                              the crossings, pin spacing and grid are derived   freeze records)
@@ -124,21 +125,21 @@ table.
    ===  ==================================================  ========  ================================================  ==============================  =======
    No.  Failing case                                        Severity  Fix, or reason for none                           Cover                           Status
    ===  ==================================================  ========  ================================================  ==============================  =======
-   1    ``ri_valid`` reaches a second root gate through an  high      The other enable terms are registers, so          setup to ``u_slot_gate`` ENA    planned
-        OR of eight terms. Late in its budget it misses               ``ri_valid`` has the OR's last stage. The flow    at SS in the closing run
-        setup at the gate, and in a grant cycle the free              places the gate at the clock entry with the
+   1    ``ri_valid`` reaches a second root gate through an  high      The other enable terms are registers, so          setup at SS in run full-3       passes
+        OR of eight terms. Late in its budget it misses               ``ri_valid`` has the OR's last stage. The flow    (+13.3 ps worst, every gate
+        setup at the gate, and in a grant cycle the free              places the gate at the clock entry with the       enable met)
         vector and the allocated flags keep the old                   others. If the path fails, ``free_q`` goes back
-        values while the offer register moves on, so one             to the free clock.
+        values while the offer register moves on, so one              to the free clock.
         slot is offered twice.
-   2    The grant loop (``free_q`` to the offer and group   medium    The tree and the routed timing decide it. The     setup and hold of ``free_q``    planned
-        registers and back) now parts at the root, so no              loop had 47 ps of reserve.                        paths in the closing run
+   2    The grant loop (``free_q`` to the offer and group   medium    The tree and the routed timing decide it. The     setup and hold of run full-3    passes
+        registers and back) now parts at the root, so no              loop had 47 ps of reserve.                        (+13.3 and +3.3 ps worst)
         common path removes the 5% derate on the shared
         tree.
-   3    The idle-power gain is an estimate only.            medium    The idle window is measured by the closing run,   ``idle_power`` of the closing   planned
-                                                                      and Section 13.1 gets the measured figure.        run
-   4    No test isolates an enable term: a missing          medium    The testbench checks the gating rule of Section   ``test=workload`` idle window;  planned
-        software-release, write-back-release or history               11 in every cycle. A directed test of each term   term tests not written
-        term would lose a release or hold a chunk                     (release into an idle engine, two early beats,
+   3    The idle-power gain is an estimate only.            medium    The idle window is measured by the closing run,   ``idle_power`` of run full-3:   passes
+                                                                      and Section 13.1 gets the measured figure.        13.6%
+   4    No test isolates an enable term: a missing          medium    The gating check judges the rule of Section 11    gating check on the workload's  open
+        software-release, write-back-release or history               in every cycle. A directed test of each term      idle window; term tests not
+        term would lose a release or hold a chunk                     (release into an idle engine, two early beats,    written
         incomplete.                                                   software release after idle) is not written.
    5    The rule of Section 11 left out ``scan_en``: in     low       The rule now requires ``scan_en`` low and names   Section 11                      passes
         shift mode every gated clock rises with all                   the edge that ends the cycle.

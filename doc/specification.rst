@@ -281,6 +281,62 @@ enable the groups behind them one cycle later. This costs no latency on the
 east side, and delays the first write beat after an idle cycle by one cycle.
 Every clock gate takes ``scan_en`` on its test-enable pin.
 
+5.1 Clock tree as built
+-----------------------
+
+The trees of release 1.0 (run full-3) are built by the tree builder from the
+two clock pins, with the seven root gates at the top of the ``core_clk``
+tree, and are then edited by the flow as the next table lists.
+
+.. table:: Clock-tree cells of run full-3
+
+   ==============================  =====  ================================================
+   Cells                           Count  Role
+   ==============================  =====  ================================================
+   root clock gates                7      ``u_unit_gate`` to ``u_slot_gate``, at the clock
+                                          entry on the north edge (69.98 to 77.06 um)
+   upper branch buffers            213    BUFx12, BUFx8 and BUFx4, from the pins to the
+                                          leaves
+   leaf buffers                    1,082  one per cluster of registers
+   latency delay buffers           21     builder's balance between gated and free
+                                          branches
+   dummy loads                     957    builder's load balance
+   macro clock buffers             18     one per macro clock pin, moved up the tree
+   port-register leaves            25     BUFx8, free port registers in clusters of
+                                          at most 16
+   port-register delay stages      31     BUFx4 in front of early port-register leaves
+   ``cfg_clk`` balance stages      12     BUFx4 at the ``cfg_clk`` pin
+   ==============================  =====  ================================================
+
+Each keystream bank is clocked 50 ps ahead of the register mean at SS, and
+each write buffer 80 ps ahead of the mean arrival of the staging registers
+that feed it, because every macro input has a 50 ps hold time. The free port
+registers hang on leaves of their own at the mean, and the ``cfg_clk`` tree
+is balanced to the ``core_clk`` tree with whole BUFx4 stages at its pin.
+
+The insertion delay of run full-3, from the clock pin to the registers'
+clock pins midway between early and late arrival, is given in the next
+table with the spread and the worst port register, from the project's
+clock-arrival check on the final database and its extraction.
+
+.. table:: Insertion delay of run full-3, functional mode
+
+   ============  ======  ========  =========  ========  ======================
+   Clock         Corner  Min (ps)  Mean (ps)  Max (ps)  Worst port register
+   ============  ======  ========  =========  ========  ======================
+   ``core_clk``  SS      331.4     363.0      485.2     +122.3 ps (fails)
+   ``core_clk``  TT      241.7     266.3      358.2     +91.8 ps (fails)
+   ``core_clk``  FF      191.5     212.2      289.1     +76.9 ps (fails)
+   ``cfg_clk``   SS      389.5     392.9      396.2     -3.4 ps
+   ``cfg_clk``   TT      286.4     289.4      292.5     +3.1 ps
+   ``cfg_clk``   FF      224.9     228.0      231.1     +3.1 ps
+   ============  ======  ========  =========  ========  ======================
+
+The free port registers' own leaves arrive late because they hang below an
+upper branch that the macro and port-leaf taps loaded after the tree was
+built, and the flow judged them by the placement estimate. This is the open
+item of port-register skew.
+
 6. Resets
 =========
 
@@ -413,7 +469,7 @@ table lists (figures of run full-2).
    ====================  =====  =============  =======  =======  ===========
    fakeregfile_128x64    8      5.84 mW        1.2 mW   10.1 mA  36 uA/um2
    fakeram7_64x256       2      2.99 mW        1.5 mW   6.4 mA   4.1 uA/um2
-   standard cells                39.4 mW                 56.4 mA  2.2 uA/um2
+   standard cells        n/a    39.4 mW        n/a      56.4 mA  2.2 uA/um2
    ====================  =====  =============  =======  =======  ===========
 
 A keystream bank draws 16 times the current density of the standard-cell
@@ -728,13 +784,22 @@ and of the tree's loads. The free vector took 0.17 mW in its flops and about
 
 The gate's enable comes from registers and ``ri_valid``, as the other root
 gates' enables do, and the function at the ports is unchanged. From the same
-report the change is estimated to remove about 3 mW from the idle window,
-which brings the idle share to about 12%. The sustained figure is expected
-to stay as it was, since the gate is open through the sustained window. R0
-stays on the free clock, because ``rr_valid`` arrives too late for a root
-gate (Section 5).
+report the change was estimated to remove about 3 mW from the idle window.
+Run full-3 measured 5.47 mW of standard-cell power in the idle window
+against 40.14 mW in the sustained window, which is 13.6% (39.45 mW
+sustained in full-2). R0 stays on the free clock, because ``rr_valid``
+arrives too late for a root gate (Section 5).
 
 Synthesis of the changed RTL gives 88,694 cells and 11,695.1 um2 at
 scan-flop area, against 88,622 cells and 11,676.4 um2 for synth-fz. The
 difference is within the spread of ABC between runs, so the outline above
 stands.
+
+14. Release 1.0
+===============
+
+Release 1.0 is the block as built by run full-3, with its ECO stage, final
+stage and sign-off at commit 6aa0d6d, from the RTL of commit 9e89d39. It is
+not signed off: port-register skew misses its limit and one ``scan_in`` port
+has no buffer. Its contents and open items are listed in the release notes.
+

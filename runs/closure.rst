@@ -275,25 +275,25 @@ sign-off's.
 
 .. table:: Run full-3 against run full-2
 
-   ==============================  =====================  =====================
-   Figure                          full-2                 full-3
-   ==============================  =====================  =====================
-   setup WNS SS / TT / FF (ps)     -8.6 / +154.4 / +211.7 +13.3 / +132.1 / +186.7
-   hold WNS SS / TT / FF (ps)      +14.3 / +8.0 / -12.3   +16.6 / +13.7 / +3.3
-   port-register skew SS (ps)      61.7                   122.3 (fail)
-   clock-pin slew (ps)             73.6 at TT             24.5
-   data slew                       354 ps, 85 pins over   0 pins over
-   port buffers                    5 scan_out ports       scan_in[7] (open)
-   static IR drop                  2.58% VDD, 2.48% VSS   1.64% VDD, 1.67% VSS
-   DRC, LVS, router violations     0, pass, 0             0, pass, 0
-   hold buffers                    10,830                 5,785
-   placed cells                    100,494                95,665
-   cell area (um2)                 12,880                 12,542
-   utilization                     58.3%                  57.2%
-   wire length (um)                682,016                678,050
-   sustained power (mW)            104.7                  105.4
-   SLVT share                      14.1%                  16.6%
-   ==============================  =====================  =====================
+   ==============================  ========================  ========================
+   Figure                          full-2                    full-3
+   ==============================  ========================  ========================
+   setup WNS SS / TT / FF (ps)     -8.6 / +154.4 / +211.7    +13.3 / +132.1 / +186.7
+   hold WNS SS / TT / FF (ps)      +14.3 / +8.0 / -12.3      +16.6 / +13.7 / +3.3
+   port-register skew SS (ps)      61.7                      122.3 (fail)
+   clock-pin slew (ps)             73.6 at TT                24.5
+   data slew                       354 ps, 85 pins over      0 pins over
+   port buffers                    5 scan_out ports          scan_in[7] (open)
+   static IR drop                  2.58% VDD, 2.48% VSS      1.64% VDD, 1.67% VSS
+   DRC, LVS, router violations     0, pass, 0                0, pass, 0
+   hold buffers                    10,830                    5,785
+   placed cells                    100,494                   95,665
+   cell area (um2)                 12,880                    12,542
+   utilization                     58.3%                     57.2%
+   wire length (um)                682,016                   678,050
+   sustained power (mW)            104.7                     105.4
+   SLVT share                      14.1%                     16.6%
+   ==============================  ========================  ========================
 
 The ECO stage found setup at -1.9 ps (SS) and hold at -2.1 ps (FF), one
 endpoint each, no slew or capacitance violation, and 32.5 ps of clock-pin
