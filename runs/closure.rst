@@ -359,3 +359,42 @@ a flow run.
 Not checked in this run: the first sign-off's figures other than DRC and
 LVS were read from its log only, and the clone's later commits were not
 rebuilt from synthesis.
+
+9. Own checks of run full-3
+===========================
+
+The project's own checks ran after the sign-off command in the same
+``make signoff`` invocation, except the views (below). Their results are in
+the next table.
+
+.. table:: Own checks of run full-3
+
+   ==============================  =======  =========================================
+   Check                           Result   Figure
+   ==============================  =======  =========================================
+   scan shift                      pass     8 chains flushed, 156 s
+   scan shift self-test            pass     5 broken cases refused
+   four-state reset                pass     RTL and final netlist
+   four-state reset self-test      pass
+   SLVT share                      pass     16.6% of 95,665 cells (limit 28%)
+   floorplan utilization           pass     clean
+   idle power                      pass     13.6% (5.47 of 40.14 mW, limit 15%)
+   clock arrival, func SS/TT/FF    fail     +122.3 / +91.8 / +76.9 ps (bound 47.2)
+   clock arrival, shift SS/TT/FF   pass
+   ==============================  =======  =========================================
+
+The views step of that invocation began to rebuild placement and was
+stopped: the checkout had been brought to commit 69f6ffa for the pending
+list, which also holds commit 5d32912's change to ``scan_stitch.tcl``, and
+``make views`` follows the flow's stamps back to placement. The final
+database and GDS were untouched. The views were then built from copies of
+run full-3's ``6_final.odb`` and ``6_final.gds`` with ``make views
+check-views check-views-self-test VIEWS_RESULTS=...``, which does not follow
+the stamps.
+
+All eleven views passed their read-back (``VIEWS PASS``, 68 s): the LEF with
+1,452 signal pins on the outline and VDD and VSS on M9, both netlists linked
+at three corners, three SPEF files, both mode SDCs, and the SS and FF models,
+whose twelve arcs each were within 5 ps of the block's own timing (worst
+1.5 ps at SS and 1.3 ps at FF). The self-test refused the truncated SS
+model, the LEF without ``ri_valid`` and the FF model moved by 30 ps.
