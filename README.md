@@ -33,7 +33,11 @@ drop and power. Port-register skew failed (122.3 ps at SS against 47.2 ps),
 and the electrical check stayed open on one `scan_in` port without a buffer.
 Both stand in `signoff/pending` with their causes. The verdict is FAIL rather
 than OPEN because the port-skew row had been taken out of the pending list
-before the run, on the strength of the placement estimate.
+before the run, on the strength of the placement estimate. The project's own
+checks passed except clock arrival in functional mode, which fails with the
+same figure. The hand-off views were built and read back from copies of the
+run's final database after the `make signoff` invocation was stopped in its
+views step (runs/closure.rst, Section 9).
 
 ### RTL
 
@@ -79,6 +83,7 @@ sign-off at 6aa0d6d, pending list of 69f6ffa).
 | Planned size | about 100,000 placed cells (specification section 10.3) | 95,665 placed, 88,694 from synthesis | full-3 |
 | Idle power / sustained power | <= 15% of cell power | 13.6% (5.47 of 40.14 mW) | full-3 |
 | Sustained power | | 105.4 mW, 65.3 mW of it the macros | full-3 |
+| Hand-off views read back | every view, model arcs within 5 ps | 11 of 11, worst arc 1.5 ps | full-3 |
 
 The throughput of the block is one 64-byte line every 13.33 `core_clk`
 cycles at three round units, which at 1.06 GHz is 79.5 million lines or
