@@ -20,9 +20,9 @@ given in the Dunedin-IME Interface, and the design in the Dunedin-IME
 Specification. These notes give what the chip needs to place, supply, clock,
 reset, time and test the block.
 
-The figures in these notes are from run full-2, the last full run of the
-frozen RTL. The release run will replace them, and every figure that comes
-from a run names it.
+The figures in these notes are from run full-3, the release run of the
+block, and every figure that comes from a run names it. The block is not
+signed off, and the items that keep it open are listed in Section 12.
 
 The main figures of the block are listed in the next table.
 
@@ -33,7 +33,7 @@ The main figures of the block are listed in the next table.
    =========================  ===============================================
    Outline                    147.204 x 219.780 um (32,352.5 um2)
    Core                       145.044 x 217.620 um, 1.08 um inside the outline
-   Placed cells               100,494 and ten SRAM macros (run full-2)
+   Placed cells               95,665 and ten SRAM macros (run full-3)
    Signal pins                1,452 on the west, east and north edges
    Supply pins                VDD and VSS, seven M9 straps each
    Layers used                M1 to M7 for signals, M1 to M9 for the supply grid
@@ -66,7 +66,7 @@ The pins of each edge are spread over a fixed span in the order of the next
 table, buses from the most significant bit down. Consecutive pins alternate
 between the two layers of their edge. Positions are measured along the edge
 from the south-west corner of the outline, and are those of the placed
-database of run full-2.
+database of run full-3.
 
 .. table:: Pin plan
 
@@ -125,28 +125,28 @@ The port budgets of Section 6 count from the mean clock arrival at the
 block's own registers. The chip's tree must therefore clock the neighbours'
 registers at the same time as the block's registers, which means that it
 reaches the block's clock pins earlier by the block's insertion delay. The
-insertion delay measured by sign-off timing in run full-2 is given in the
+insertion delay measured on the final database of run full-3 is given in the
 next table, midway between early and late arrival at each register's clock
-pin.
+pin. The ``shift`` mode gives the same figures.
 
-.. table:: Insertion delay from the clock pin to the registers (run full-2)
+.. table:: Insertion delay from the clock pin to the registers (run full-3)
 
    ============  =========  ======  =====================  =====================  =====================
    Clock         Registers  Corner  Minimum (ps)           Mean (ps)              Maximum (ps)
    ============  =========  ======  =====================  =====================  =====================
-   ``core_clk``  12,180     SS      344.2                  370.8                  449.5
-   ``core_clk``  12,180     TT      251.3                  274.6                  338.9
-   ``core_clk``  12,180     FF      199.5                  220.6                  277.0
-   ``cfg_clk``   182        SS      391.6                  394.8                  399.9
-   ``cfg_clk``   182        TT      288.0                  291.0                  295.5
-   ``cfg_clk``   182        FF      226.5                  229.6                  233.8
+   ``core_clk``  12,181     SS      331.4                  363.0                  485.2
+   ``core_clk``  12,181     TT      241.7                  266.3                  358.2
+   ``core_clk``  12,181     FF      191.5                  212.2                  289.1
+   ``cfg_clk``   182        SS      389.5                  392.9                  396.2
+   ``cfg_clk``   182        TT      286.4                  289.4                  292.5
+   ``cfg_clk``   182        FF      224.9                  228.0                  231.1
    ============  =========  ======  =====================  =====================  =====================
 
-The mean is the figure to balance. The ``cfg_clk`` tree ends 24 ps later than
-the ``core_clk`` tree at SS, and 9 ps later at FF, because it is balanced to
-``core_clk`` with whole buffer stages at its pin, to within half a stage at
-SS. The spread of ``core_clk`` includes the registers next to
-the ports, which are up to 61.7 ps from the mean at SS (Section 12).
+The mean is the figure to balance. The ``cfg_clk`` tree ends 30 ps later than
+the ``core_clk`` tree at SS, and 16 ps later at FF, because it is balanced to
+``core_clk`` with whole buffer stages at its pin. The spread of ``core_clk``
+includes the registers next to the ports, which are up to 122.3 ps from the
+mean at SS (Section 12).
 
 5. Resets
 =========
@@ -256,9 +256,10 @@ to 6.
 9.1 Supply pins
 ---------------
 
-The supply pins are the block's M9 straps, 1.6 um wide and running from
-y = 1.071 um to y = 218.709 um. The chip's bump grid must feed each strap
-along its length. Their positions are listed in the next table.
+The supply pins are the block's M9 straps, 1.6 um wide. In run full-3 they
+run from y = 1.071 um to y = 219.180 um for VDD and to y = 218.709 um for
+VSS. The chip's bump grid must feed each strap along its length. Their
+positions are listed in the next table.
 
 .. table:: M9 supply straps, left edges (um)
 
@@ -275,19 +276,19 @@ along its length. Their positions are listed in the next table.
 The static drop inside the block was analysed at 0.7 V with every M9 strap
 held at the supply along its whole length, so the chip's own drop to the
 straps comes on top of it. The limit for the block is 2% of each rail. The
-results of run full-2 are given in the next table.
+results of run full-3 are given in the next table.
 
-.. table:: Static drop inside the block (run full-2)
+.. table:: Static drop inside the block (run full-3)
 
-   =====  ====================  ===========  ====================
+   =====  ====================  ===========  ====================================================
    Rail   Drop                  Limit        Worst place
-   =====  ====================  ===========  ====================
-   VDD    2.58% (18.1 mV)       2% (14 mV)   over keystream bank 6
-   VSS    2.48% (17.4 mV)       2% (14 mV)   over keystream bank 2
-   =====  ====================  ===========  ====================
+   =====  ====================  ===========  ====================================================
+   VDD    1.64% (11.5 mV)       2% (14 mV)   ``clkbuf_2_0_0_core_clk_regs``, beside keystream bank 2
+   VSS    1.67% (11.7 mV)       2% (14 mV)   ``clkbuf_2_0_0_core_clk_regs``, beside keystream bank 2
+   =====  ====================  ===========  ====================================================
 
-The analysis takes the power of the sustained workload at TT, 104.7 mW in
-run full-2. The standard cells drew 39.45 mW of it, and 7.70 mW when idle
+The analysis takes the power of the sustained workload at TT, 105.4 mW in
+run full-3. The standard cells drew 40.1 mW of it, and 5.5 mW when idle
 with the key loaded. The macros drew 65.3 mW, which is the power of their
 Liberty with 1.2 mW added for each of the eight keystream banks
 (``fakeregfile_128x64``) and 1.5 mW for each of the two write-buffer SRAMs
@@ -298,27 +299,33 @@ rate. The macros are the kit's abstract views, so their share is an estimate.
 ========
 
 Every flop is a scan flop, and the flops are stitched into eight chains by
-placement. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. In the
-current flow each chain's last flop drives its port through a buffer of its
-own (Section 12). The chains are listed in the next table.
+placement. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Each chain's
+last flop drives its port through a buffer of its own. The current flow also
+puts a buffer behind each ``scan_in`` port, which run full-3 still lacks on
+``scan_in[7]`` (Section 12). The chains of run full-3, as traced in its final
+netlist, are listed in the next table.
 
-.. table:: Scan chains (run full-2)
+.. table:: Scan chains (run full-3)
 
    ======  ============  ==========
    Chain   Clock         Flops
    ======  ============  ==========
    0       ``cfg_clk``   182
-   1 to 7  ``core_clk``  1,740 each
+   1 to 6  ``core_clk``  1,740 each
+   7       ``core_clk``  1,741
    ======  ============  ==========
 
 The kit's scan flop (SDFH) has only an inverted output, so the data inverts at
 each flop of a chain. A bit read at ``scan_out[k]`` has been inverted once
-for each flop it has passed.
+for each flop it has passed. Chain 7 has an odd number of flops, and a
+pattern shifted through it whole comes out inverted. A shift simulation of
+the final netlist of run full-3 (1,997 cycles at 10 ns) passed on all eight
+chains.
 
 In ``func`` mode ``scan_en`` must be held low. In ``shift`` mode it is held
 high, every flop takes its scan input, every clock gate is open, and both
-clock pins run at 100 MHz in phase. A full load of the longest chains takes
-1,740 shifts, 17.4 us at 100 MHz. The mode is timed with its own SDC
+clock pins run at 100 MHz in phase. A full load of the longest chain takes
+1,741 shifts, 17.41 us at 100 MHz. The mode is timed with its own SDC
 (Section 11.1).
 
 11. Views
@@ -354,11 +361,15 @@ port budget at the mean register arrival through the sign-off command's SDC
 helper (``at_mean_arrival``). Without it they must be read with ``-clock``
 alone in its place, and the budgets then count from the clock pin.
 
+The views of run full-3 were written and read back from copies of its final
+database and GDS (``make views`` with ``VIEWS_RESULTS``).
+
 11.2 Timing models
 ------------------
 
 The Liberty models are written by OpenROAD's ``write_timing_model`` from the
-database of run full-2, each in a session of its own with one corner loaded.
+final database of run full-3, each in a session of its own with one corner
+loaded.
 With two corners loaded, the fast model takes the slow corner's
 clock-to-output and hides hold misses at the top. Their conditions are
 given in the next table.
@@ -375,7 +386,7 @@ given in the next table.
    Clocks                  propagated through the block's tree
    Parasitics              the SPEF of the same corner
    Derates, uncertainty    none, the chip applies its own
-   Source                  final database of run full-2
+   Source                  final database of run full-3
    ======================  =====================================================================
 
 ``write_timing_model`` counts the driving cell of the clock port into every
@@ -391,20 +402,21 @@ registered output a clock-to-output table against its load. The clock pins
 carry the tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs,
 as listed in the next table for a rising edge.
 
-.. table:: Clock-tree arcs of the models (run full-2)
+.. table:: Clock-tree arcs of the models (run full-3)
 
    ============  ======  ============  ============
    Clock         Model   Minimum (ps)  Maximum (ps)
    ============  ======  ============  ============
-   ``core_clk``  SS      320.7         444.6
-   ``core_clk``  FF      188.7         280.4
-   ``cfg_clk``   SS      380.0         398.1
-   ``cfg_clk``   FF      221.2         233.1
+   ``core_clk``  SS      278.6         472.3
+   ``core_clk``  FF      174.9         285.1
+   ``cfg_clk``   SS      377.8         394.0
+   ``cfg_clk``   FF      219.5         230.3
    ============  ======  ============  ============
 
 These arcs carry no derate and are the tool's own summary of the tree. The
-register figures of Section 4.2 are the ones to balance to, and the models'
-minimum lies 24 ps below them at SS.
+register figures of Section 4.2 are the ones to balance to. In run full-3 the
+models' minimum lay 53 ps below the registers' minimum at SS for
+``core_clk``.
 
 11.3 Read-back check
 --------------------
@@ -427,8 +439,8 @@ delay, derate or driving cell. The slacks of setup and hold from
 Input constraints agree exactly. The outputs differ by the wire resistance of
 the port net, which the model leaves out, and the 5 ps still catch a driving
 cell, a double-counted load or the other corner's delays. On the views of
-run full-2 the worst difference was 1.4 ps at SS and 1.2 ps at FF, and every
-view passed in 98 s. ``run.sh --self-test`` truncates the SS model, removes
+run full-3 the worst difference was 1.5 ps at SS and 1.3 ps at FF, and every
+view passed in 68 s. ``run.sh --self-test`` truncates the SS model, removes
 ``ri_valid`` from the LEF and moves the FF model's ``ri_valid`` setup by
 30 ps, and passes only when the check fails on those three views and on no
 other.
@@ -436,34 +448,38 @@ other.
 12. Limitations and Open Items
 ==============================
 
-The block is not signed off. The open items of run full-2 are listed in the
-next table. The release run will replace these figures.
+The block is not signed off. Run full-3 met setup and hold at every corner
+(+13.3 ps setup at SS, +3.3 ps hold at FF) and the limits on static drop and
+idle power, and failed on the two items in the next table.
 
-.. table:: Open items (run full-2)
+.. table:: Open items (run full-3)
 
-   =======================  =====================================  ===================  ============================================
-   Item                     Measured                               Limit                Note
-   =======================  =====================================  ===================  ============================================
-   setup                    -8.6 ps at SS, key start to the key    0                    an ECO on the routed database is planned
-                            expansion S-boxes, 2 endpoints
-   hold                     -12.3 ps at FF, round-unit results to  0                    an ECO on the routed database is planned
-                            the write data of banks 0 and 1,
-                            36 endpoints
-   port-register skew       61.7 ps at SS, 54.4 ps at TT,          47.2 ps              ``u_slot_alloc.free_q[83]`` and 7 others of
-                            50.3 ps at FF on ``core_clk``                               2,011 port registers
-   clock-pin slew           73.6 ps at TT on 5 pins of the         60 ps
-                            return path's R0 registers
-   data slew                354 ps on SE pins of the write         320 ps               long nets that the flow's estimate misses
-                            buffer's address array
-   static drop              2.58% VDD, 2.48% VSS                   2%                   the metal over the keystream banks must grow
-   idle power               19.5% of sustained cell power          15%                  slot table behind a new root gate since the
-                                                                                        freeze, not yet in a layout
-   =======================  =====================================  ===================  ============================================
+   ====================  =========================================  ==================  ==========================================
+   Item                  Measured                                   Limit               Note
+   ====================  =========================================  ==================  ==========================================
+   port-register skew    122.3 ps at SS, 91.8 ps at TT, 76.9 ps     47.2 ps             farthest ``u_write_ingress.ready_q`` (SS,
+                         at FF on ``core_clk``, 283 of 2,012 port                       TT) and ``u_return_path.r0_data_q[133]``
+                         registers over                                                 (FF), both late
+   scan port buffer      ``scan_in[7]`` drives the first flop of    a buffer behind     the current flow buffers every
+                         its chain with no buffer between           every port          ``scan_in`` port, not yet through a run
+   ====================  =========================================  ==================  ==========================================
+
+The port registers that are over hang their own leaves on leaf nets of an
+upper branch of the ``core_clk`` tree. The macro and port-leaf taps loaded
+that branch after the tree was built, which left
+``clkbuf_2_1_0_core_clk_regs`` with 14 loads and 89 ps of slew. The flow
+judged these leaves by the placement estimate, and it added BUFx4 delay stages
+in front of those that the estimate read as early. Both leave the port
+registers late in the routed block.
+
+The head of chain 7 was placed beside its port after the chains were
+reordered, so repair added no buffer in front of it.
 
 The following limitations apply to the views themselves:
 
-* The ``scan_out`` ports are buffered in the current flow, which has not been
-  through sign-off yet. Run full-2 drove five of them without a buffer.
+* Run full-3 buffers every ``scan_out`` port, but ``scan_in[7]`` drives the
+  first flop of its chain directly (see above). Run full-2 also drove five
+  ``scan_out`` ports without a buffer.
 * The macros have a typical view only. The block is signed off with their
   arcs derated by 10% each way at every corner, but the models carry no
   derate, so that margin is not in them.
