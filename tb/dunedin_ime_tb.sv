@@ -2829,6 +2829,291 @@ module dunedin_ime_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Slot table from idle: shared sequences
+  // --------------------------------------------------------------------------
+
+  // Quiet gaps are longer than the 100 quiet cycles of the clock-gating rule,
+  // so the gating check judges the end of every gap as well.
+  localparam int IDLE_GAP    = 120;
+  localparam int GRANT_LIMIT = 200;
+  localparam int FILL_LIMIT  = 3000;
+
+  // Waits until every beat has left and STATUS.IDLE is set, then keeps the
+  // inputs quiet for IDLE_GAP cycles.
+  task automatic quiet_gap();
+    while (read_queue.size() > 0 || read_active || returns.size() > 0 || in_flight.size() > 0)
+      tick();
+    wait_idle(200);
+    ticks(IDLE_GAP);
+  endtask
+
+  task automatic wait_cycle(input longint cycle);
+    while (cur < cycle)
+      tick();
+  endtask
+
+  // Offers reads and fails unless every one is granted within the limit.
+  task automatic expect_granted(input int count, input int limit, input string what);
+    int     target = grants_total + count;
+    longint start  = cur;
+    for (int i = 0; i < count; i++)
+      queue_read(pool_addr(4096 + random_below(4096)), random64(), 1, 0, 0, 0, 1);
+    while (grants_total < target) begin
+      tick();
+      if (cur - start > limit)
+        fail($sformatf("%s: only %0d of %0d reads granted within %0d cycles",
+                       what, count - (target - grants_total), count, limit));
+    end
+  endtask
+
+  task automatic single_read(input string what, output grant_t grant);
+    expect_granted(1, GRANT_LIMIT, what);
+    grant = grants.pop_back();
+  endtask
+
+  task automatic expect_slot(input grant_t grant, input int slot);
+    if (grant.slot != slot)
+      fail($sformatf("slot %0d granted, the only free slot is %0d", grant.slot, slot));
+  endtask
+
+  // Two reads into the two slots that the held reads leave free
+  task automatic expect_reuse(input string what);
+    expect_granted(2, GRANT_LIMIT, {what, ", reads into both free slots"});
+    return_held(8);
+    drain(400);
+  endtask
+
+  task automatic software_release(input int slot, input string what);
+    logic [31:0] status;
+    command(32'h2 | (32'(slot) << 8), status);
+    if (status[S_REL_REFUSED])
+      fail($sformatf("%s: release of slot %0d refused with the engine disabled and idle", what, slot));
+    slot_alloc[slot]   = 0;
+    slot_free_lo[slot] = cur;
+  endtask
+
+  // Grants every slot once more and returns them. Every read granted in the
+  // run must have completed, except those released by software or dropped
+  // by a core reset.
+  task automatic expect_all_slots(input int abandoned, input string what);
+    expect_granted(SLOTS, FILL_LIMIT, {what, ", every slot once more"});
+    return_held(60);
+    drain(1500);
+    expect_counts(what);
+    expect_quiet_status(what);
+    if (reads_done != grants_total - abandoned)
+      fail($sformatf("%s: %0d reads granted, %0d completed, %0d released or reset",
+                     what, grants_total, reads_done, abandoned));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Slot release: each way a slot is freed, into an idle engine
+  // --------------------------------------------------------------------------
+
+  // Every other slot is held, so a release that the table misses leaves a
+  // single free slot and the second of the two reads that follow waits.
+  task automatic test_slot_release();
+    grant_t held [$];
+    grant_t lost;
+    grant_t grant;
+    watchdog = 20000;
+    bring_up(random128());
+    fill_slots(SLOTS - 2, FILL_LIMIT);
+    held = grants;
+    grants.delete();
+
+    // software release of a slot whose beat 1 was lost
+    quiet_gap();
+    single_read("lost read", lost);
+    return_beat(lost.issue + DEADLINE, 1, lost.slot, 1'b0, lost.addr);
+    quiet_gap();
+    set_enable(0);
+    quiet_gap();
+    software_release(lost.slot, "software release");
+    quiet_gap();
+    set_enable(1);
+    expect_reuse($sformatf("software release of slot %0d", lost.slot));
+
+    // return release, beats far apart
+    quiet_gap();
+    single_read("read for beats far apart", grant);
+    quiet_gap();
+    return_beat(cur + 1, 1, grant.slot, 1'b0, grant.addr);
+    quiet_gap();
+    return_beat(cur + 1, 1, grant.slot, 1'b1, grant.addr);
+    quiet_gap();
+    expect_reuse($sformatf("return release of slot %0d, beats far apart", grant.slot));
+
+    // return release, beats together
+    quiet_gap();
+    single_read("read for beats together", grant);
+    quiet_gap();
+    return_beat(cur + 1, 1, grant.slot, 1'b1, grant.addr);
+    return_beat(cur + 2, 1, grant.slot, 1'b0, grant.addr);
+    quiet_gap();
+    expect_reuse($sformatf("return release of slot %0d, beats together", grant.slot));
+
+    // both beats early, release after the last chunk write
+    quiet_gap();
+    single_read("read for two early beats", grant);
+    return_beat(grant.issue + 2, 1, grant.slot, 1'b0, grant.addr);
+    return_beat(grant.issue + 3, 1, grant.slot, 1'b1, grant.addr);
+    wait_cycle(grant.issue + DEADLINE);
+    quiet_gap();
+    expect_reuse($sformatf("release of slot %0d after two early beats", grant.slot));
+
+    // beat 1 early, beat 0 after the keystream
+    quiet_gap();
+    single_read("read for one early beat", grant);
+    return_beat(grant.issue + 2, 1, grant.slot, 1'b1, grant.addr);
+    quiet_gap();
+    return_beat(cur + 1, 1, grant.slot, 1'b0, grant.addr);
+    quiet_gap();
+    expect_reuse($sformatf("return release of slot %0d after one early beat", grant.slot));
+
+    // both beats around the last chunk write
+    quiet_gap();
+    single_read("read for beats around the chunk writes", grant);
+    return_beat(grant.issue + IDLE_KEYSTREAM,     1, grant.slot, 1'b0, grant.addr);
+    return_beat(grant.issue + IDLE_KEYSTREAM + 1, 1, grant.slot, 1'b1, grant.addr);
+    wait_cycle(grant.issue + DEADLINE);
+    quiet_gap();
+    expect_reuse($sformatf("release of slot %0d, beats at %0d and %0d cycles after issue",
+                           grant.slot, IDLE_KEYSTREAM, IDLE_KEYSTREAM + 1));
+
+    quiet_gap();
+    grants = held;
+    return_held(200);
+    drain(1500);
+    expect_all_slots(1, "end of slot_release");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Slot events: grants, beats, a full table and a core reset from idle
+  // --------------------------------------------------------------------------
+
+  task automatic test_slot_events();
+    logic [127:0] key;
+    grant_t       held [$];
+    grant_t       grant;
+    grant_t       freed;
+    bit           early_last [SLOTS];
+    int           abandoned = 0;
+    int           pick;
+    watchdog = 30000;
+    key = random128();
+    bring_up(key);
+
+    // single grants from idle, then the rest of the table
+    // A grant that the table misses leaves its slot on offer, so the fill
+    // either grants a slot in use or raises ri_ready with none free.
+    for (int k = 0; k < 4; k++) begin
+      quiet_gap();
+      single_read($sformatf("grant %0d from idle", k), grant);
+      held.push_back(grant);
+    end
+    quiet_gap();
+    expect_counts("four grants from idle");
+    expect_granted(SLOTS - 4, FILL_LIMIT, "table filled after four grants from idle");
+    while (grants.size() > 0)
+      held.push_back(grants.pop_front());
+
+    // full table, one slot freed by its returns
+    quiet_gap();
+    pick  = random_below(held.size());
+    freed = held[pick];
+    release_held(freed, cur + 1, 1);
+    quiet_gap();
+    single_read($sformatf("full table, slot %0d returned", freed.slot), grant);
+    expect_slot(grant, freed.slot);
+    held[pick] = grant;
+
+    // full table, the same slot freed after two early beats
+    quiet_gap();
+    release_held(held[pick], cur + 1, 1);
+    quiet_gap();
+    single_read($sformatf("full table, slot %0d returned again", freed.slot), grant);
+    expect_slot(grant, freed.slot);
+    return_beat(grant.issue + 2, 1, grant.slot, 1'b1, grant.addr);
+    return_beat(grant.issue + 3, 1, grant.slot, 1'b0, grant.addr);
+    wait_cycle(grant.issue + DEADLINE);
+    quiet_gap();
+    single_read($sformatf("full table, slot %0d after two early beats", freed.slot), grant);
+    expect_slot(grant, freed.slot);
+    held[pick] = grant;
+
+    // full table, one slot released by software
+    set_enable(0);
+    quiet_gap();
+    pick  = random_below(held.size());
+    freed = held[pick];
+    held.delete(pick);
+    software_release(freed.slot, "full table");
+    abandoned++;
+    quiet_gap();
+    set_enable(1);
+    single_read($sformatf("full table, slot %0d released by software", freed.slot), grant);
+    expect_slot(grant, freed.slot);
+    held.push_back(grant);
+
+    quiet_gap();
+    grants = held;
+    held.delete();
+    return_held(200);
+    drain(2000);
+
+    // beats from idle: first beat, repeat, free slot, second beat
+    quiet_gap();
+    single_read("read for beats from idle", grant);
+    quiet_gap();
+    return_beat(cur + 1, 1, grant.slot, 1'b0, grant.addr);
+    quiet_gap();
+    return_beat(cur + 1, 1, grant.slot, 1'b0, grant.addr);
+    quiet_gap();
+    inject_beat(cur + 1, (grant.slot + 1) % SLOTS, 1'b1, 0);
+    quiet_gap();
+    return_beat(cur + 1, 1, grant.slot, 1'b1, grant.addr);
+    quiet_gap();
+    expect_counts("beats from idle");
+
+    // slot state renewed at each grant, two free slots
+    // Each slot takes early and late beats in turn, so a chunk or beat flag
+    // left from the previous read shows as a wrong pt_error.
+    fill_slots(SLOTS - 2, FILL_LIMIT);
+    held = grants;
+    grants.delete();
+    foreach (early_last[s])
+      early_last[s] = 0;
+    for (int k = 0; k < 8; k++) begin
+      quiet_gap();
+      single_read($sformatf("read %0d into two free slots", k), grant);
+      if (!early_last[grant.slot]) begin
+        return_beat(grant.issue + 2, 1, grant.slot, 1'b0, grant.addr);
+        return_beat(grant.issue + 3, 1, grant.slot, 1'b1, grant.addr);
+        wait_cycle(grant.issue + DEADLINE);
+      end else begin
+        quiet_gap();
+        return_beat(cur + 1, 1, grant.slot, 1'b1, grant.addr);
+        return_beat(cur + 2, 1, grant.slot, 1'b0, grant.addr);
+      end
+      early_last[grant.slot] = !early_last[grant.slot];
+    end
+
+    // core reset with the other slots held
+    quiet_gap();
+    abandoned += held.size();
+    held.delete();
+    core_pulse(16);
+    quiet_gap();
+    set_enable(0);
+    load_key(key);
+    write_reg(A_STATUS, 32'(1) << S_KEY_LOST);
+    set_enable(1);
+    quiet_gap();
+    expect_all_slots(abandoned, "end of slot_events");
+  endtask
+
+  // --------------------------------------------------------------------------
   // Random mix with ordering and register polling
   // --------------------------------------------------------------------------
 
@@ -2905,6 +3190,8 @@ module dunedin_ime_tb;
       "cfg_reset":     test_cfg_reset();
       "resets":        test_resets();
       "registers":     test_registers();
+      "slot_release":  test_slot_release();
+      "slot_events":   test_slot_events();
       "random":        test_random();
       default:         fail({"unknown test ", test_name});
     endcase

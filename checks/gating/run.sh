@@ -41,6 +41,8 @@ runs=(
   "+test=cfg_reset"
   "+test=resets"
   "+test=registers"
+  "+test=slot_release"
+  "+test=slot_events"
   "+test=random +seed=1"
   "+test=random +seed=2"
 )
