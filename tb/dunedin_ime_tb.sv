@@ -2918,7 +2918,7 @@ module dunedin_ime_tb;
     grant_t grant;
     watchdog = 20000;
     bring_up(random128());
-    fill_slots(SLOTS - 2, FILL_LIMIT);
+    expect_granted(SLOTS - 2, FILL_LIMIT, "126 slots held at the start");
     held = grants;
     grants.delete();
 
@@ -3079,7 +3079,7 @@ module dunedin_ime_tb;
     // slot state renewed at each grant, two free slots
     // Each slot takes early and late beats in turn, so a chunk or beat flag
     // left from the previous read shows as a wrong pt_error.
-    fill_slots(SLOTS - 2, FILL_LIMIT);
+    expect_granted(SLOTS - 2, FILL_LIMIT, "126 slots held for the renewal reads");
     held = grants;
     grants.delete();
     foreach (early_last[s])
