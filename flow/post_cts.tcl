@@ -5,7 +5,7 @@
 
 # ORFS sources this file inside a procedure, and the balance procedures
 # below share these variables.
-global block dbu bx by port_net balance_master added delay_master delay_count
+global block dbu bx by port_net balance_master added delay_master delay_count branch_master tap_net tap_x tap_y
 
 set block [ord::get_db_block]
 write_db $::env(RESULTS_DIR)/4_0_tree.odb
@@ -44,162 +44,229 @@ set ::clock_tree_built 1
 source /opt/signoff/sdc.tcl
 
 # ------------------------------------------------------------------------------
-# Macro clock pins onto the register tree
+# Arrival at the slow corner
 # ------------------------------------------------------------------------------
-# Leaf nets are tree nets that reach register clock pins and hang from the
-# port without a gate between. Every macro clock pin gets a buffer of its own
-# beside it, of the leaves' size and fed from a net that feeds leaves, and is
-# then moved up or down the tree to arrive ahead of the registers (below).
-
-set leaves {}
-set leaf_nets {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} continue
-    set driver [ime_driver $net]
-    if {$driver eq ""} continue
-    set sinks 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [ime_is_register [$iterm getInst]]} { incr sinks }
+# A pin's arrival is taken midway between its early and late rise, as the
+# mean is, since the 5% derates set the two about 40 ps apart. Both come from
+# the slow corner's own paths. The pin properties arrival_min_rise and
+# arrival_max_rise take the fast corner's early and the slow corner's late
+# rise, and their midpoint read run full-3's port leaves 100 ps early.
+proc ime_arrival {pin} {
+    set vertex [lindex [$pin vertices] 0]
+    set times {}
+    foreach side {min max} {
+        set paths [$vertex path_iterator rise $side]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {[lindex [$path tag] 1] eq "slow"} { lappend times [$path arrival] }
+        }
+        $paths finish
     }
-    if {!$sinks} continue
-    set port [ime_tree_port $net]
-    if {$port eq ""} continue
-    lassign [[$driver getInst] getLocation] x y
-    dict lappend leaves $port [list $net $x $y]
-    dict set leaf_nets [$net getName] $port
-}
-foreach port [dict keys $leaves] {
-    puts "post_cts: $port has [llength [dict get $leaves $port]] ungated leaf nets"
+    if {![llength $times]} { error "post_cts: no slow-corner clock arrival at [get_full_name $pin]" }
+    return [sta::time_sta_ui [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]]
 }
 
-# Nets that feed leaf buffers, with the place of each leaf buffer
-set feeders {}
-foreach port [dict keys $leaves] {
-    foreach leaf [dict get $leaves $port] {
-        lassign $leaf net x y
-        set buffer [[ime_driver $net] getInst]
-        foreach iterm [$buffer getITerms] {
-            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-                dict lappend feeders $port [list [$iterm getNet] $x $y [[$buffer getMaster] getName]]
-            }
+# The first arrival query after an edit reads the tree as it stood before
+# it, so it is made once and not used.
+proc ime_mean {} {
+    estimate_parasitics -placement
+    mean_clock_arrival core_clk slow
+    return [mean_clock_arrival core_clk slow]
+}
+
+# ------------------------------------------------------------------------------
+# Own branches
+# ------------------------------------------------------------------------------
+# The macros and the free port registers get branches of their own. Each
+# branch is fed by a tap buffer beside the driver of the register tree's
+# trunk, on the trunk's input net, so that its leaves arrive ahead of the
+# registers' mean. Delay stages beside each leaf then bring it to its target.
+# In run full-3 these leaves hung on the register tree's upper nets instead,
+# which carried 14 loads and 89 ps of slew and put the port registers 122 ps
+# after the mean.
+
+set dbu [$block getDbUnitsPerMicron]
+set trunk_net [$block findNet core_clk_regs]
+if {$trunk_net eq "NULL"} { error "post_cts: the register tree's trunk core_clk_regs is missing" }
+set trunk_driver [[ime_driver $trunk_net] getInst]
+set tap_net [[$trunk_driver findITerm A] getNet]
+lassign [$trunk_driver getLocation] tap_x tap_y
+puts "post_cts: branches tap [$tap_net getName] beside [$trunk_driver getName]"
+
+set branch_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set delay_master  [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set delay_count 0
+
+proc ime_buffer {name master input x y} {
+    global block
+    set buffer [odb::dbInst_create $block $master $name]
+    set net    [odb::dbNet_create $block "clknet_$name"]
+    $net setSigType CLOCK
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $net
+    return $net
+}
+
+# One branch a quadrant of the core, at the centre of the leaves it feeds
+proc ime_branches {prefix leaves} {
+    global block branch_master tap_net tap_x tap_y
+    set core [$block getCoreArea]
+    set mid_x [expr {([$core xMin] + [$core xMax]) / 2}]
+    set mid_y [expr {([$core yMin] + [$core yMax]) / 2}]
+    set tap [ime_buffer "clkbuf_${prefix}_tap" $branch_master $tap_net $tap_x $tap_y]
+    set groups {}
+    foreach leaf $leaves {
+        lassign $leaf iterm x y
+        set quadrant [expr {$x < $mid_x ? "w" : "e"}][expr {$y < $mid_y ? "s" : "n"}]
+        dict lappend groups $quadrant $leaf
+    }
+    dict for {quadrant members} $groups {
+        set sx 0
+        set sy 0
+        foreach leaf $members {
+            incr sx [lindex $leaf 1]
+            incr sy [lindex $leaf 2]
+        }
+        set n [llength $members]
+        set branch [ime_buffer "clkbuf_${prefix}_branch_$quadrant" $branch_master $tap [expr {$sx / $n}] [expr {$sy / $n}]]
+        foreach leaf $members {
+            set iterm [lindex $leaf 0]
+            if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+            $iterm connect $branch
+        }
+        puts "post_cts: $prefix branch $quadrant feeds $n leaves"
+    }
+    return $tap
+}
+
+proc ime_delay_stage {iterm} {
+    global block delay_master delay_count
+    lassign [[$iterm getInst] getLocation] x y
+    set net [ime_buffer "clkbuf_delay_$delay_count" $delay_master [$iterm getNet] $x $y]
+    $iterm disconnect
+    $iterm connect $net
+    incr delay_count
+}
+
+proc ime_remove_stage {iterm} {
+    set net    [$iterm getNet]
+    set buffer [[ime_driver $net] getInst]
+    set upper  [[$buffer findITerm A] getNet]
+    $iterm disconnect
+    $iterm connect $upper
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+}
+
+# Items are {A pin of the leaf buffer, its output pin, ps ahead of the mean}.
+# A leaf late by more than 12 ps moves from its branch to the tap. Then each
+# early leaf gets BUFx4 stages of about 26 ps at the slow corner, measured
+# again after each round, and a stage comes out where a leaf overshoots.
+proc ime_balance {label items tap} {
+    global delay_count
+    set mean [ime_mean]
+    set gaps {}
+    foreach item $items {
+        lassign $item iterm probe ahead
+        lappend gaps [expr {$mean - $ahead - [ime_arrival $probe]}]
+    }
+    foreach item $items gap $gaps {
+        lassign $item iterm probe ahead
+        if {$gap < -12.0} {
+            $iterm disconnect
+            $iterm connect $tap
+            puts [format "post_cts: %s %.1f ps late on its branch, moved to the tap" [get_full_name $probe] [expr {-$gap}]]
         }
     }
+    set stages [dict create]
+    for {set round 0} {$round < 5} {incr round} {
+        set mean [ime_mean]
+        set changed 0
+        set gaps {}
+        foreach item $items {
+            lassign $item iterm probe ahead
+            lappend gaps [expr {$mean - $ahead - [ime_arrival $probe]}]
+        }
+        foreach item $items gap $gaps {
+            lassign $item iterm probe ahead
+            set own [expr {[dict exists $stages $iterm] ? [dict get $stages $iterm] : 0}]
+            if {$gap > 13.0} {
+                set more [expr {min(4, max(1, int(round($gap / 26.0))))}]
+                for {set i 0} {$i < $more} {incr i} { ime_delay_stage $iterm }
+                dict set stages $iterm [expr {$own + $more}]
+                set changed 1
+            } elseif {$gap < -13.0 && $own > 0} {
+                ime_remove_stage $iterm
+                dict set stages $iterm [expr {$own - 1}]
+                set changed 1
+            }
+        }
+        if {!$changed} break
+    }
+    set mean [ime_mean]
+    set worst 0.0
+    foreach item $items {
+        lassign $item iterm probe ahead
+        set off [expr {[ime_arrival $probe] - ($mean - $ahead)}]
+        if {abs($off) > abs($worst)} { set worst $off }
+        puts [format "post_cts: %s %+.1f ps from its target, %d stages" [get_full_name $probe] $off \
+                  [expr {[dict exists $stages $iterm] ? [dict get $stages $iterm] : 0}]]
+    }
+    puts [format "post_cts: %d %s leaves balanced, %d delay stages in all, worst %+.1f ps from target, mean %.1f ps" \
+              [llength $items] $label $delay_count $worst $mean]
 }
 
-set dbu        [$block getDbUnitsPerMicron]
-set own_buffer 0
-set own_buffers {}
-set own_macro {}
+# ------------------------------------------------------------------------------
+# Macro clock pins
+# ------------------------------------------------------------------------------
+# Every macro clock pin gets a BUFx12 of its own beside it. Every macro input
+# has a hold time of 50 ps at every corner in the macros' Liberty, and in run
+# full-3 the banks were clocked 28 to 45 ps after the registers' mean, which
+# left 823 hold buffers on macro pins. A bank is placed 20 ps ahead of the
+# mean, which keeps most of its write data's setup reserve (98 ps in run
+# full-2, with the banks late). A write buffer is fed by the write ingress's
+# staging registers, whose group is early, so it is placed 80 ps ahead of the
+# mean arrival of the registers in the fan-in of its inputs (every fourth
+# input sampled). Its data inputs had 471 ps of setup in run full-2.
+
+set macro_leaves {}
+set macro_of {}
+set index 0
 foreach entry $::ime_macro_clock_pins {
     lassign $entry inst_name pin_name port
+    if {$port ne "core_clk"} { error "post_cts: $inst_name/$pin_name is on $port, not core_clk" }
     set inst  [$block findInst $inst_name]
     set iterm [$inst findITerm $pin_name]
     set box   [$iterm getBBox]
     set px [expr {([$box xMin] + [$box xMax]) / 2}]
     set py [expr {([$box yMin] + [$box yMax]) / 2}]
-    if {![dict exists $leaves $port]} { error "post_cts: no ungated leaf net of $port for $inst_name/$pin_name" }
-
-    set best ""
-    foreach feeder [dict get $feeders $port] {
-        lassign $feeder net x y master
-        set d [expr {abs($x - $px) + abs($y - $py)}]
-        if {$best eq "" || $d < $best_d} { set best $net; set best_d $d; set best_master $master }
-    }
-    set name   "clkbuf_macro_$own_buffer"
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $best_master] $name]
-    set leaf   [odb::dbNet_create $block "clknet_macro_$own_buffer"]
-    $leaf setSigType CLOCK
     set mbox [$inst getBBox]
     set side [expr {$px < ([$mbox xMin] + [$mbox xMax]) / 2 ? -3 : 3}]
+    set name "clkbuf_macro_$index"
+    set buffer [odb::dbInst_create $block $branch_master $name]
+    set leaf   [odb::dbNet_create $block "clknet_macro_$index"]
+    $leaf setSigType CLOCK
     $buffer setLocation [expr {$px + $side * $dbu}] $py
     $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $best
     [$buffer findITerm Y] connect $leaf
     $iterm connect $leaf
-    incr own_buffer
-    lappend own_buffers $name
-    dict set own_macro $name [[$inst getMaster] getName]
-    puts [format "post_cts: %s/%s on its own %s fed from %s, whose nearest leaf buffer is %.1f um off" \
-              $inst_name $pin_name $best_master [$best getName] [expr {$best_d / double($dbu)}]]
+    lassign [$buffer getLocation] x y
+    lappend macro_leaves [list [$buffer findITerm A] $x $y]
+    dict set macro_of $name $inst
+    incr index
 }
+set macro_tap [ime_branches macro $macro_leaves]
 
-# Every macro input has a hold time of 50 ps at every corner in the macros'
-# Liberty, and in run full-2 the macros were clocked 30 to 60 ps after the
-# registers that feed them, so about 1,900 of the 10,830 hold buffers drove
-# macro pins alone. Their outputs launch 218 ps after the clock. So each own
-# buffer's input moves up the tree a level at a time, about 40 ps each, until
-# the buffer arrives ahead of the registers' mean at the slow corner, and
-# then stays on the level that came nearest.
-# The first arrival query after the edits reads the tree as it stood before
-# them, so it is made once and not used.
-# A pin's arrival is taken midway between its early and late rise, as the
-# mean is, since the 5% derates set the two about 40 ps apart.
-proc ime_arrival {pin} {
-    return [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
-}
-
-proc ime_climb {items clock {ahead 0.0}} {
-    set active $items
-    set tried [dict create]
-    for {set level 0} {$level < 6 && [llength $active]} {incr level} {
-        estimate_parasitics -placement
-        set target [expr {[mean_clock_arrival $clock slow] - $ahead}]
-        set next {}
-        foreach item $active {
-            lassign $item iterm probe item_ahead
-            if {$item_ahead ne ""} {
-                set target [expr {[mean_clock_arrival $clock slow] - $item_ahead}]
-            } else {
-                set target [expr {[mean_clock_arrival $clock slow] - $ahead}]
-            }
-            set arrival [ime_arrival $probe]
-            set net     [$iterm getNet]
-            puts [format "post_cts: %s on %s arrives at %.1f ps, target %.1f ps" [get_full_name $probe] \
-                      [$net getName] $arrival $target]
-            dict lappend tried $iterm [list [expr {abs($arrival - $target)}] $net]
-            if {$arrival <= $target} continue
-            set driver [ime_driver $net]
-            if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-            set upper ""
-            foreach input [[$driver getInst] getITerms] {
-                if {[$input isInputSignal] && [$input getNet] ne "NULL"} { set upper [$input getNet] }
-            }
-            if {$upper eq "" || [llength [$upper getBTerms]]} continue
-            $iterm disconnect
-            $iterm connect $upper
-            lappend next $item
-        }
-        set active $next
-    }
-    foreach item $items {
-        lassign $item iterm probe
-        set best [lindex [lsort -real -index 0 [dict get $tried $iterm]] 0 1]
-        if {[$iterm getNet] ne $best} {
-            $iterm disconnect
-            $iterm connect $best
-        }
-        puts "post_cts: [get_full_name $probe] stays on [$best getName]"
-    }
-}
-
-# The registers that feed a write buffer are not at the mean. They are the
-# write ingress's staging registers, on an early gated branch, and a trial
-# at 50 ps ahead of the mean still left 2,363 hold buffers on the two write
-# buffers' 512 data inputs. So a write buffer is placed 80 ps ahead of the
-# mean arrival of the registers in the fan-in of its inputs (every fourth
-# input sampled); its data inputs had 471 ps of setup in full-2. A bank stays
-# 50 ps ahead of the mean, since its write data had 98 ps.
 estimate_parasitics -placement
+mean_clock_arrival core_clk slow
 set core_mean [mean_clock_arrival core_clk slow]
 set items {}
-foreach name $own_buffers {
-    if {[dict get $own_macro $name] eq "fakeregfile_128x64"} {
-        lappend items [list [[$block findInst $name] findITerm A] [get_pins $name/Y] 50.0]
+dict for {name macro_inst} $macro_of {
+    if {[[$macro_inst getMaster] getName] eq "fakeregfile_128x64"} {
+        lappend items [list [[$block findInst $name] findITerm A] [get_pins $name/Y] 20.0]
         continue
-    }
-    set macro_inst ""
-    foreach iterm [[[[$block findInst $name] findITerm Y] getNet] getITerms] {
-        if {[$iterm isInputSignal]} { set macro_inst [$iterm getInst] }
     }
     set inputs {}
     set index 0
@@ -210,29 +277,29 @@ foreach name $own_buffers {
         lappend inputs {*}[get_pins "[$macro_inst getName]/$pin_name"]
     }
     if {![llength $inputs]} { error "post_cts: no data inputs found on [$macro_inst getName]" }
-    set total 0.0
-    set count 0
-    set seen {}
+    set registers {}
     foreach start [get_fanin -to $inputs -startpoints_only -flat] {
         if {[get_property $start is_port]} continue
         set register [get_cells -of_objects $start]
         if {![regexp {^(SDF|DFF)} [get_property $register ref_name]]} continue
-        if {[dict exists $seen [get_full_name $register]]} continue
-        dict set seen [get_full_name $register] 1
+        dict set registers [get_full_name $register] $register
+    }
+    set clock_pins {}
+    dict for {register_name register} $registers {
         foreach register_pin [get_pins -of_objects $register] {
-            if {[get_property $register_pin lib_pin_name] ne "CLK"} continue
-            set total [expr {$total + [ime_arrival $register_pin]}]
-            incr count
+            if {[get_property $register_pin lib_pin_name] eq "CLK"} { lappend clock_pins $register_pin }
         }
     }
+    set total 0.0
+    foreach register_pin $clock_pins { set total [expr {$total + [ime_arrival $register_pin]}] }
+    set count [llength $clock_pins]
     set fan_in [expr {$count ? $total / $count : $core_mean}]
     set ahead  [expr {$core_mean - $fan_in + 80.0}]
-    puts [format "post_cts: %s feeds %s, whose %d fan-in registers arrive at %.1f ps, %.1f ps from the mean" \
+    puts [format "post_cts: %s feeds %s, whose %d fan-in registers arrive at %.1f ps, %+.1f ps from the mean" \
               $name [$macro_inst getName] $count $fan_in [expr {$fan_in - $core_mean}]]
     lappend items [list [[$block findInst $name] findITerm A] [get_pins $name/Y] $ahead]
 }
-mean_clock_arrival core_clk slow
-ime_climb $items core_clk
+ime_balance macro $items $macro_tap
 
 # ------------------------------------------------------------------------------
 # cfg_clk balanced to core_clk
@@ -305,13 +372,10 @@ if {abs($gap) > $step} {
 # The port registers that run on a free clock sit among gated groups, and the
 # builder hangs them on whatever ungated leaf is near. In run full-2 they
 # arrived up to 62 ps after the mean at SS (u_slot_alloc.free_q[83]), against
-# 47 ps allowed, and registers moved onto trunk nets had 74 ps of clock slew.
-# They get leaves of their own instead: clusters of at most 16 within 12 um,
-# each on a buffer at its centre. The buffer hangs on the nearest ungated
-# leaf net, which makes it about 20 ps late, and moves up the tree while it
-# is late, keeping the level nearest the mean. A level up is about 65 ps
-# earlier. A gated port register stays in its group's tree, and the scan
-# ports, whose paths reach every flop, are left out.
+# 47 ps allowed. They get leaves of their own instead, clusters of at most 16
+# within 12 um, each on a BUFx8 at its centre, fed by the port branches. A
+# gated port register stays in its group's tree, and the scan ports, whose
+# paths reach every flop, are left out.
 
 set port_clock_pins {}
 foreach port [get_ports *] {
@@ -336,8 +400,7 @@ foreach port [get_ports *] {
 # Other free registers more than 25 ps off the mean join them. Run full-2's
 # worst setup path started at key_start, 85 ps after the key group that it
 # drives, behind the builder's delay buffers.
-estimate_parasitics -placement
-set core_mean [mean_clock_arrival core_clk slow]
+set core_mean [ime_mean]
 set cluster_reach [expr {12 * $dbu}]
 set cluster_size  16
 set free_registers {}
@@ -392,19 +455,12 @@ foreach members $clusters {
     set cx [expr {$sx / [llength $members]}]
     set cy [expr {$sy / [llength $members]}]
 
-    set best ""
-    foreach leaf [dict get $leaves core_clk] {
-        lassign $leaf net x y
-        set d [expr {abs($x - $cx) + abs($y - $cy)}]
-        if {$best eq "" || $d < $best_d} { set best $net; set best_d $d }
-    }
     set name   "clkbuf_port_$index"
     set buffer [odb::dbInst_create $block $port_master $name]
     set leaf   [odb::dbNet_create $block "clknet_port_$index"]
     $leaf setSigType CLOCK
     $buffer setLocation $cx $cy
     $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $best
     [$buffer findITerm Y] connect $leaf
     foreach entry $members {
         set clock_pin [[lindex $entry 2] findITerm CLK]
@@ -430,89 +486,20 @@ while {$emptied} {
     }
 }
 
+# The routed tree read run full-3's port leaves 16 to 25 ps later than the
+# estimate after the tree, so the port leaves aim 10 ps ahead of the mean.
+set port_leaves {}
+foreach name $port_buffers {
+    set buffer [$block findInst $name]
+    lassign [$buffer getLocation] x y
+    lappend port_leaves [list [$buffer findITerm A] $x $y]
+}
+set port_tap [ime_branches port $port_leaves]
 set items {}
 foreach name $port_buffers {
-    lappend items [list [[$block findInst $name] findITerm A] [get_pins $name/Y]]
+    lappend items [list [[$block findInst $name] findITerm A] [get_pins $name/Y] 10.0]
 }
-mean_clock_arrival core_clk slow
-ime_climb $items core_clk
-
-# The free leaves arrive 25 to 65 ps ahead of the gated groups, which hold
-# most registers and so set the mean. A leaf that is still early after the
-# climb gets BUFx4 stages in front of its buffer, as cfg_clk does at its
-# port: one stage gives the step, the rest go in at once, and the last is
-# taken out again where it overshoots.
-set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set delay_count 0
-
-proc ime_delay_stage {iterm} {
-    global block delay_master delay_count
-    set inst [$iterm getInst]
-    lassign [$inst getLocation] x y
-    set buffer [odb::dbInst_create $block $delay_master "clkbuf_port_delay_$delay_count"]
-    set net    [odb::dbNet_create $block "clknet_port_delay_$delay_count"]
-    $net setSigType CLOCK
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect [$iterm getNet]
-    $iterm disconnect
-    $iterm connect $net
-    [$buffer findITerm Y] connect $net
-    incr delay_count
-    return $buffer
-}
-
-proc ime_remove_stage {iterm} {
-    set net    [$iterm getNet]
-    set buffer [[ime_driver $net] getInst]
-    set upper  [[$buffer findITerm A] getNet]
-    $iterm disconnect
-    $iterm connect $upper
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $net
-}
-
-proc ime_gap {probe target} {
-    return [expr {$target - [ime_arrival $probe]}]
-}
-
-estimate_parasitics -placement
-set target [mean_clock_arrival core_clk slow]
-set early {}
-foreach item $items {
-    lassign $item iterm probe
-    set gap [ime_gap $probe $target]
-    if {$gap > 12.0} { lappend early [list $iterm $probe $gap] }
-}
-foreach entry $early { ime_delay_stage [lindex $entry 0] }
-estimate_parasitics -placement
-set target [mean_clock_arrival core_clk slow]
-set measured {}
-foreach entry $early {
-    lassign $entry iterm probe before
-    set gap  [ime_gap $probe $target]
-    set step [expr {max($before - $gap, 5.0)}]
-    set more [expr {int(round($gap / $step))}]
-    for {set i 0} {$i < $more && $i < 4} {incr i} { ime_delay_stage $iterm }
-    lappend measured [list $iterm $probe $step]
-}
-estimate_parasitics -placement
-set target [mean_clock_arrival core_clk slow]
-foreach entry $measured {
-    lassign $entry iterm probe step
-    set gap [ime_gap $probe $target]
-    if {$gap < -$step / 2.0} { ime_remove_stage $iterm }
-}
-estimate_parasitics -placement
-set target [mean_clock_arrival core_clk slow]
-set worst 0.0
-foreach item $items {
-    lassign $item iterm probe
-    set gap [ime_gap $probe $target]
-    if {abs($gap) > abs($worst)} { set worst $gap }
-}
-puts [format "post_cts: %d port-register leaves delayed by %d BUFx4 stages, worst %.1f ps from the mean %.1f ps" \
-          [llength $early] $delay_count [expr {-$worst}] $target]
+ime_balance port $items $port_tap
 
 # ------------------------------------------------------------------------------
 # Scan chains by clock leaf
