@@ -137,10 +137,12 @@ table.
         tree.
    3    The idle-power gain is an estimate only.            medium    The idle window is measured by the closing run,   ``idle_power`` of run full-3:   passes
                                                                       and Section 13.1 gets the measured figure.        13.6%
-   4    No test isolates an enable term: a missing          medium    The gating check judges the rule of Section 11    gating check on the workload's  open
-        software-release, write-back-release or history               in every cycle. A directed test of each term      idle window; term tests not
-        term would lose a release or hold a chunk                     (release into an idle engine, two early beats,    written
-        incomplete.                                                   software release after idle) is not written.
+   4    No test isolates an enable term: a missing          medium    Two directed runs judge each release from an      ``test=slot_release`` and       passes
+        software-release, write-back-release or history               idle engine with 120 quiet cycles around it.      ``test=slot_events``, 14 of 14
+        term would lose a release or hold a chunk                     Dropping one enable term at a time, 7 of 8 drops  runs pass
+        incomplete.                                                   fail. A dropped core_reset term passes every
+                                                                      run, because slot_searching is high from the
+                                                                      second cycle of any reset of legal length.
    5    The rule of Section 11 left out ``scan_en``: in     low       The rule now requires ``scan_en`` low and names   Section 11                      passes
         shift mode every gated clock rises with all                   the edge that ends the cycle.
         enables low.
@@ -154,3 +156,30 @@ table.
    9    ``ri_valid`` held high while ``ri_ready`` is low    low       None. It costs power only, as for                 none                            open
         keeps the gate open.                                          ``u_queue_gate``.
    ===  ==================================================  ========  ================================================  ==============================  =======
+
+The cover of finding 4 was judged by dropping one term at a time from the
+enable of ``u_slot_gate`` in a copy of the RTL, with the full list of bench
+runs. The results are given in the next table. The copies are not kept.
+
+.. table:: Enable terms of the slot gate dropped one at a time
+
+   ====================  ================================================================
+   Term dropped          Runs that fail
+   ====================  ================================================================
+   ``ri_valid``          13 of 14 (all but writes)
+   ``slot_searching``    12 of 14 (all but writes and buffered_read)
+   ``table_busy``        errors, deadline, buffered_read, resets, slot_release, slot_events
+   ``lookup_valid``      12 of 14 (all but writes and random seed 2)
+   ``keystream_valid``   13 of 14 (all but writes)
+   ``software_release``  errors, slot_release
+   ``return_release``    reads, errors, deadline, slot_release, slot_events
+   ``core_reset``        none
+   ====================  ================================================================
+
+Two weaknesses remain. The ``core_reset`` term cannot be caught at the
+ports, because ``slot_searching`` keeps the clock running through any core
+reset of two cycles or more, and the minimum is 16. A copy of slot_events
+with a one-cycle reset caught it, but that reset is outside the
+specification, so the run was not added. Inside ``table_busy``, the
+write-back release register alone can also be dropped without a failure,
+since the chunk-write history is still high in that cycle.
