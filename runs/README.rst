@@ -39,13 +39,17 @@ standard-cell area without macros.
    grt-2       07f073d  global rte   +5.3       0           n/r        0         n/a  n/r         closure.rst
    eco-1       7b85397  ECO          +15.1      0           -0.8       n/a       n/a  n/r         closure.rst
    full-3      6aa0d6d  sign-off     +13.3      0           +3.3       0         0    12,542      closure.rst
+   cts-8       38d6ad2  clock tree   n/r        n/r         n/r        n/a       n/a  n/r         closure.rst
+   cts-9       e8bb160  clock tree   +5.1       0           +10.4      n/a       n/a  n/r         closure.rst
    ==========  =======  ===========  =========  ==========  =========  ========  ===  ==========  =====================
 
 Runs cts-3 to cts-7 ran the clock-tree stage alone on full-2's placed
 database, and eco-1 ran the ECO stage on a copy of full-2's routed database
 with the ECO's own extraction, which gave full-2's sign-off slacks to 0.1 ps.
 Run grt-2 ran the flow of cts-4 on the RTL with the slot gate to global
-route. "n/r" marks a figure that was not read.
+route. Runs cts-8 and cts-9 ran the clock-tree stage on the placement of
+commit 38d6ad2, cts-8 with the slow-corner arrival alone and cts-9 with the
+own branches of commit e8bb160. "n/r" marks a figure that was not read.
 
 Runs full-1 and full-2 went from a clean checkout to GDS and through the
 sign-off command, full-2 with the frozen RTL. Run full-3 went from a clean

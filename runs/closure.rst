@@ -398,3 +398,62 @@ at three corners, three SPEF files, both mode SDCs, and the SS and FF models,
 whose twelve arcs each were within 5 ps of the block's own timing (worst
 1.5 ps at SS and 1.3 ps at FF). The self-test refused the truncated SS
 model, the LEF without ``ri_valid`` and the FF model moved by 30 ps.
+
+10. Port-register skew after run full-3
+=======================================
+
+Run full-3's own leaves for the free port registers were judged at the mean
+by ``post_cts.tcl`` and came out 97 to 122 ps after it at sign-off. A fresh
+session on full-3's clock-tree database (placement estimate, slow corner
+alone) read them 72 to 106 ps after the mean, which is close to sign-off, so
+the estimate was not the cause. The script read a pin's arrival as the
+midpoint of ``arrival_min_rise`` and ``arrival_max_rise``. With both corners
+loaded these properties take the fast corner's early rise and the slow
+corner's late rise, and for ``clkbuf_port_5`` the midpoint was 403.8 ps
+where the slow corner alone gave 499.8 ps (fast 294.2 ps). Every decision of
+the climb and of the delay stages had been taken on that mixed figure. The
+banks, meant to be 50 ps ahead of the mean, were 28 to 45 ps after it.
+
+With the arrival taken from the slow corner's own paths (run cts-8), the
+same climb moved leaves onto upper nets all at once, and the nets that they
+loaded then slowed. The final choice of level per leaf was made from
+figures taken with other leaves elsewhere, and left 196 port registers up to
+87 ps late and banks from 89 ps ahead to 80 ps after.
+
+Run cts-9 gives the macros and the port leaves branches of their own. A tap
+buffer beside the driver of the register trunk (``clkbuf_regs_0_core_clk``)
+feeds one branch buffer a quadrant, placed at the centre of its leaves, and
+every leaf hangs on its quadrant's branch. The tap sits one stage ahead of
+the register tree, so every leaf starts early, and BUFx4 delay stages beside
+each leaf (about 26 ps each at SS) bring it to its target, measured again
+after each round. The register tree's upper nets carry no new load. Banks
+aim 20 ps ahead of the mean, which keeps most of their write data's setup
+reserve, write buffers 80 ps ahead of their fan-in registers, and port
+leaves 10 ps ahead, since run full-3's routed tree read its port leaves 3 to
+16 ps later than the estimate after the tree.
+
+Runs cts-8 and cts-9 ran the clock-tree stage on the placement of commit
+38d6ad2 at 8 threads, with ``post_cts.tcl`` as changed. The next table gives
+their figures from a fresh session on each tree-stage database (placement
+estimate, slow corner, signoff's mean).
+
+.. table:: Port registers and macros after the tree, SS
+
+   ===============================  ==============  ==============  ==============
+   Figure                           full-3          cts-8           cts-9
+   ===============================  ==============  ==============  ==============
+   port registers over 47.2 ps      283 of 2,010    196 of 2,010    0 of 2,010
+   port registers from the mean     -22.0 / +106.1  -18.8 / +87.4   -17.5 / +43.8
+   own port leaves from the mean    +72.3 / +106.1  -10.7 / +87.4   -17.5 / -0.1
+   banks from the mean (ps)         +28 / +45       -89 / +80       -21 / -17
+   write buffers from the mean      -84 / -9        +5              -45
+   hold buffers at the tree stage   5,649           n/r             3,980
+   setup WNS after repair (ps)      -2.9            n/r             +5.1
+   ===============================  ==============  ==============  ==============
+
+The worst port register of cts-9 is ``u_write_buffer.credits[1]`` at
++43.8 ps, on a leaf of the buffer group's gated tree, not on an own leaf. On
+run full-3 the same register went from +42.3 ps after the tree to +28.6 ps
+at sign-off, and the buffer group's leaves moved 6 to 21 ps earlier. The
+return group's leaves moved up to 40 ps later, and its port registers stand
+at -16.7 to -1.9 ps in cts-9.
