@@ -65,8 +65,6 @@
       "+test=cfg_reset",
       "+test=resets",
       "+test=registers",
-      "+test=slot_release",
-      "+test=slot_events",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

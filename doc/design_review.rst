@@ -138,9 +138,9 @@ table.
    3    The idle-power gain is an estimate only.            medium    The idle window is measured by the closing run,   ``idle_power`` of run full-3:   passes
                                                                       and Section 13.1 gets the measured figure.        13.6%
    4    No test isolates an enable term: a missing          medium    Two directed runs judge each release from an      ``test=slot_release`` and       passes
-        software-release, write-back-release or history               idle engine with 120 quiet cycles around it.      ``test=slot_events``, 14 of 14
-        term would lose a release or hold a chunk                     Dropping one enable term at a time, 7 of 8 drops  runs pass
-        incomplete.                                                   fail. A dropped core_reset term passes every
+        software-release, write-back-release or history               idle engine with 120 quiet cycles around it.      ``test=slot_events`` in the
+        term would lose a release or hold a chunk                     Dropping one enable term at a time, 7 of 8 drops  gating check of ``make ci``,
+        incomplete.                                                   fail. A dropped core_reset term passes every      14 of 14 runs pass
                                                                       run, because slot_searching is high from the
                                                                       second cycle of any reset of legal length.
    5    The rule of Section 11 left out ``scan_en``: in     low       The rule now requires ``scan_en`` low and names   Section 11                      passes
@@ -157,9 +157,12 @@ table.
         keeps the gate open.                                          ``u_queue_gate``.
    ===  ==================================================  ========  ================================================  ==============================  =======
 
-The cover of finding 4 was judged by dropping one term at a time from the
-enable of ``u_slot_gate`` in a copy of the RTL, with the full list of bench
-runs. The results are given in the next table. The copies are not kept.
+The sign-off command takes at most 12 bench runs, so the two slot runs are
+run by ``tb/run.sh`` and by the gating check of ``make ci``, and not by the
+sign-off's bench, coverage or mutant scores. The cover of finding 4 was
+judged by dropping one term at a time from the enable of ``u_slot_gate`` in
+a copy of the RTL, with the 14 runs of ``tb/run.sh``. The results are given
+in the next table. The copies are not kept.
 
 .. table:: Enable terms of the slot gate dropped one at a time
 
