@@ -20,9 +20,9 @@ given in the Dunedin-IME Interface, and the design in the Dunedin-IME
 Specification. These notes give what the chip needs to place, supply, clock,
 reset, time and test the block.
 
-The figures in these notes are from run full-3, the release run of the
+The figures in these notes are from run full-4, the release run of the
 block, and every figure that comes from a run names it. The block is not
-signed off, and the items that keep it open are listed in Section 12.
+signed off, and the item that keeps it open is listed in Section 12.
 
 The main figures of the block are listed in the next table.
 
@@ -33,7 +33,7 @@ The main figures of the block are listed in the next table.
    =========================  ===============================================
    Outline                    147.204 x 219.780 um (32,352.5 um2)
    Core                       145.044 x 217.620 um, 1.08 um inside the outline
-   Placed cells               95,665 and ten SRAM macros (run full-3)
+   Placed cells               93,960 and ten SRAM macros (run full-4)
    Signal pins                1,452 on the west, east and north edges
    Supply pins                VDD and VSS, seven M9 straps each
    Layers used                M1 to M7 for signals, M1 to M9 for the supply grid
@@ -66,7 +66,7 @@ The pins of each edge are spread over a fixed span in the order of the next
 table, buses from the most significant bit down. Consecutive pins alternate
 between the two layers of their edge. Positions are measured along the edge
 from the south-west corner of the outline, and are those of the placed
-database of run full-3.
+database of run full-4.
 
 .. table:: Pin plan
 
@@ -125,28 +125,27 @@ The port budgets of Section 6 count from the mean clock arrival at the
 block's own registers. The chip's tree must therefore clock the neighbours'
 registers at the same time as the block's registers, which means that it
 reaches the block's clock pins earlier by the block's insertion delay. The
-insertion delay measured on the final database of run full-3 is given in the
+insertion delay measured on the final database of run full-4 is given in the
 next table, midway between early and late arrival at each register's clock
 pin. The ``shift`` mode gives the same figures.
 
-.. table:: Insertion delay from the clock pin to the registers (run full-3)
+.. table:: Insertion delay from the clock pin to the registers (run full-4)
 
    ============  =========  ======  =====================  =====================  =====================
    Clock         Registers  Corner  Minimum (ps)           Mean (ps)              Maximum (ps)
    ============  =========  ======  =====================  =====================  =====================
-   ``core_clk``  12,181     SS      331.4                  363.0                  485.2
-   ``core_clk``  12,181     TT      241.7                  266.3                  358.2
-   ``core_clk``  12,181     FF      191.5                  212.2                  289.1
-   ``cfg_clk``   182        SS      389.5                  392.9                  396.2
-   ``cfg_clk``   182        TT      286.4                  289.4                  292.5
-   ``cfg_clk``   182        FF      224.9                  228.0                  231.1
+   ``core_clk``  12,181     SS      332.8                  360.1                  398.2
+   ``core_clk``  12,181     TT      242.5                  264.3                  299.6
+   ``core_clk``  12,181     FF      191.8                  210.6                  243.6
+   ``cfg_clk``   182        SS      389.4                  392.0                  394.0
+   ``cfg_clk``   182        TT      286.0                  288.8                  290.4
+   ``cfg_clk``   182        FF      224.7                  227.7                  229.1
    ============  =========  ======  =====================  =====================  =====================
 
-The mean is the figure to balance. The ``cfg_clk`` tree ends 30 ps later than
-the ``core_clk`` tree at SS, and 16 ps later at FF, because it is balanced to
-``core_clk`` with whole buffer stages at its pin. The spread of ``core_clk``
-includes the registers next to the ports, which are up to 122.3 ps from the
-mean at SS (Section 12).
+The mean is the figure to balance. The ``cfg_clk`` tree ends 32 ps later than
+the ``core_clk`` tree at SS, and 17 ps later at FF, because it is balanced to
+``core_clk`` with whole buffer stages at its pin. The registers next to the
+ports are within 38.0 ps of the mean at SS, 35.3 ps at TT and 33.0 ps at FF.
 
 5. Resets
 =========
@@ -256,7 +255,7 @@ to 6.
 9.1 Supply pins
 ---------------
 
-The supply pins are the block's M9 straps, 1.6 um wide. In run full-3 they
+The supply pins are the block's M9 straps, 1.6 um wide. In run full-4 they
 run from y = 1.071 um to y = 219.180 um for VDD and to y = 218.709 um for
 VSS. The chip's bump grid must feed each strap along its length. Their
 positions are listed in the next table.
@@ -276,19 +275,19 @@ positions are listed in the next table.
 The static drop inside the block was analysed at 0.7 V with every M9 strap
 held at the supply along its whole length, so the chip's own drop to the
 straps comes on top of it. The limit for the block is 2% of each rail. The
-results of run full-3 are given in the next table.
+results of run full-4 are given in the next table.
 
-.. table:: Static drop inside the block (run full-3)
+.. table:: Static drop inside the block (run full-4)
 
    =====  ====================  ===========  ====================================================
    Rail   Drop                  Limit        Worst place
    =====  ====================  ===========  ====================================================
-   VDD    1.64% (11.5 mV)       2% (14 mV)   ``clkbuf_2_0_0_core_clk_regs``, beside keystream bank 2
-   VSS    1.67% (11.7 mV)       2% (14 mV)   ``clkbuf_2_0_0_core_clk_regs``, beside keystream bank 2
+   VDD    1.38% (9.6 mV)        2% (14 mV)   ``clkbuf_macro_5``, beside keystream bank 2
+   VSS    1.82% (12.7 mV)       2% (14 mV)   ``clkbuf_port_tap``, west of keystream bank 3
    =====  ====================  ===========  ====================================================
 
-The analysis takes the power of the sustained workload at TT, 105.4 mW in
-run full-3. The standard cells drew 40.1 mW of it, and 5.5 mW when idle
+The analysis takes the power of the sustained workload at TT, 104.9 mW in
+run full-4. The standard cells drew 39.6 mW of it, and 4.9 mW when idle
 with the key loaded. The macros drew 65.3 mW, which is the power of their
 Liberty with 1.2 mW added for each of the eight keystream banks
 (``fakeregfile_128x64``) and 1.5 mW for each of the two write-buffer SRAMs
@@ -300,12 +299,11 @@ rate. The macros are the kit's abstract views, so their share is an estimate.
 
 Every flop is a scan flop, and the flops are stitched into eight chains by
 placement. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Each chain's
-last flop drives its port through a buffer of its own. The current flow also
-puts a buffer behind each ``scan_in`` port, which run full-3 still lacks on
-``scan_in[7]`` (Section 12). The chains of run full-3, as traced in its final
-netlist, are listed in the next table.
+last flop drives its port through a buffer of its own, and each
+``scan_in`` port drives a buffer of its own. The chains of run full-4, as
+traced in its final netlist, are listed in the next table.
 
-.. table:: Scan chains (run full-3)
+.. table:: Scan chains (run full-4)
 
    ======  ============  ==========
    Chain   Clock         Flops
@@ -319,7 +317,7 @@ The kit's scan flop (SDFH) has only an inverted output, so the data inverts at
 each flop of a chain. A bit read at ``scan_out[k]`` has been inverted once
 for each flop it has passed. Chain 7 has an odd number of flops, and a
 pattern shifted through it whole comes out inverted. A shift simulation of
-the final netlist of run full-3 (1,997 cycles at 10 ns) passed on all eight
+the final netlist of run full-4 (1,997 cycles at 10 ns) passed on all eight
 chains.
 
 In ``func`` mode ``scan_en`` must be held low. In ``shift`` mode it is held
@@ -361,14 +359,14 @@ port budget at the mean register arrival through the sign-off command's SDC
 helper (``at_mean_arrival``). Without it they must be read with ``-clock``
 alone in its place, and the budgets then count from the clock pin.
 
-The views of run full-3 were written and read back from copies of its final
-database and GDS (``make views`` with ``VIEWS_RESULTS``).
+The views of run full-4 were written from its final database and GDS and
+read back by the same ``make signoff`` invocation.
 
 11.2 Timing models
 ------------------
 
 The Liberty models are written by OpenROAD's ``write_timing_model`` from the
-final database of run full-3, each in a session of its own with one corner
+final database of run full-4, each in a session of its own with one corner
 loaded.
 With two corners loaded, the fast model takes the slow corner's
 clock-to-output and hides hold misses at the top. Their conditions are
@@ -386,7 +384,7 @@ given in the next table.
    Clocks                  propagated through the block's tree
    Parasitics              the SPEF of the same corner
    Derates, uncertainty    none, the chip applies its own
-   Source                  final database of run full-3
+   Source                  final database of run full-4
    ======================  =====================================================================
 
 ``write_timing_model`` counts the driving cell of the clock port into every
@@ -402,21 +400,21 @@ registered output a clock-to-output table against its load. The clock pins
 carry the tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs,
 as listed in the next table for a rising edge.
 
-.. table:: Clock-tree arcs of the models (run full-3)
+.. table:: Clock-tree arcs of the models (run full-4)
 
    ============  ======  ============  ============
    Clock         Model   Minimum (ps)  Maximum (ps)
    ============  ======  ============  ============
-   ``core_clk``  SS      278.6         472.3
-   ``core_clk``  FF      174.9         285.1
-   ``cfg_clk``   SS      377.8         394.0
-   ``cfg_clk``   FF      219.5         230.3
+   ``core_clk``  SS      309.9         384.6
+   ``core_clk``  FF      181.1         238.0
+   ``cfg_clk``   SS      377.5         391.6
+   ``cfg_clk``   FF      219.2         228.1
    ============  ======  ============  ============
 
 These arcs carry no derate and are the tool's own summary of the tree. The
-register figures of Section 4.2 are the ones to balance to. In run full-3 the
-models' minimum lay 53 ps below the registers' minimum at SS for
-``core_clk``.
+register figures of Section 4.2 are the ones to balance to. In run full-4 the
+models' minimum lay 23 ps below the registers' minimum at SS for
+``core_clk``, and their maximum 14 ps below the registers' maximum.
 
 11.3 Read-back check
 --------------------
@@ -439,8 +437,8 @@ delay, derate or driving cell. The slacks of setup and hold from
 Input constraints agree exactly. The outputs differ by the wire resistance of
 the port net, which the model leaves out, and the 5 ps still catch a driving
 cell, a double-counted load or the other corner's delays. On the views of
-run full-3 the worst difference was 1.5 ps at SS and 1.3 ps at FF, and every
-view passed in 68 s. ``run.sh --self-test`` truncates the SS model, removes
+run full-4 the worst difference was 1.5 ps at SS and 1.3 ps at FF, and every
+view passed in 70 s. ``run.sh --self-test`` truncates the SS model, removes
 ``ri_valid`` from the LEF and moves the FF model's ``ri_valid`` setup by
 30 ps, and passes only when the check fails on those three views and on no
 other.
@@ -448,38 +446,29 @@ other.
 12. Limitations and Open Items
 ==============================
 
-The block is not signed off. Run full-3 met setup and hold at every corner
-(+13.3 ps setup at SS, +3.3 ps hold at FF) and the limits on static drop and
-idle power, and failed on the two items in the next table.
+The block is not signed off. Run full-4 met setup and hold at every corner
+(+18.3 ps setup at SS, +1.7 ps hold at FF), port-register skew (38.0 ps at
+SS) and the limits on static drop and idle power, and failed on the item in
+the next table.
 
-.. table:: Open items (run full-3)
+.. table:: Open items (run full-4)
 
    ====================  =========================================  ==================  ==========================================
    Item                  Measured                                   Limit               Note
    ====================  =========================================  ==================  ==========================================
-   port-register skew    122.3 ps at SS, 91.8 ps at TT, 76.9 ps     47.2 ps             farthest ``u_write_ingress.ready_q`` (SS,
-                         at FF on ``core_clk``, 283 of 2,012 port                       TT) and ``u_return_path.r0_data_q[133]``
-                         registers over                                                 (FF), both late
-   scan port buffer      ``scan_in[7]`` drives the first flop of    a buffer behind     the current flow buffers every
-                         its chain with no buffer between           every port          ``scan_in`` port, not yet through a run
+   data slew             327.3 ps at FF on 12 load pins of          320 ps              AND3 inputs of the write ingress's data
+                         ``net13099``                                                   path
    ====================  =========================================  ==================  ==========================================
 
-The port registers that are over hang their own leaves on leaf nets of an
-upper branch of the ``core_clk`` tree. The macro and port-leaf taps loaded
-that branch after the tree was built, which left
-``clkbuf_2_1_0_core_clk_regs`` with 14 loads and 89 ps of slew. The flow
-judged these leaves by the placement estimate, and it added BUFx4 delay stages
-in front of those that the estimate read as early. Both leave the port
-registers late in the routed block.
-
-The head of chain 7 was placed beside its port after the chains were
-reordered, so repair added no buffer in front of it.
+A placement repair buffer drives ``net13099`` to 71 loads over 120 um of M2
+to M4 with 301 vias, and the slew at its far loads comes from that wire. No
+threshold-voltage swap on the routed database brings it under the limit.
+The block's setup and hold pass at every corner with that slew, and the
+worst path through the farthest load had 436 ps of setup slack at FF. The
+net is to be split at placement in the next run of the flow.
 
 The following limitations apply to the views themselves:
 
-* Run full-3 buffers every ``scan_out`` port, but ``scan_in[7]`` drives the
-  first flop of its chain directly (see above). Run full-2 also drove five
-  ``scan_out`` ports without a buffer.
 * The macros have a typical view only. The block is signed off with their
   arcs derated by 10% each way at every corner, but the models carry no
   derate, so that margin is not in them.

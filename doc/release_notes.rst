@@ -10,15 +10,15 @@ Dunedin-IME Release Notes
 1. Release 1.0
 ==============
 
-Release 1.0 of ``dunedin_ime`` is the block as built by run full-3. The run
-went from a clean checkout of commit 7b85397 to the routed database at 12
-threads, and its ECO stage, final stage and ``make signoff`` ran again in the
-same checkout at commit 6aa0d6d after a fix of the ECO stage. Its figures are
-those of the README's target table and of the run record of the closure.
-The block is not signed off: the sign-off command ended with SIGNOFF FAIL on
-port-register skew, and the electrical check stayed open on one port buffer.
-The release goes on from run full-3's routed database with these items open,
-and ``signoff run --release`` was not run, since items are open.
+Release 1.0 of ``dunedin_ime`` is the block as built by run full-4, one
+``make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record`` from a clean checkout
+of commit 668c1ad. That invocation ran the flow with its ECO stage, the
+sign-off command, the project's own checks and the views, and its figures
+are those of the README's target table and of the run record of the
+closure. The block is not signed off: the sign-off command ended with
+SIGNOFF FAIL on data slew at FF, on 12 loads of one net. The release goes on
+from run full-4's routed database with this item open, and ``signoff run
+--release`` was not run, since an item is open.
 
 2. Contents
 ===========
@@ -56,39 +56,38 @@ records.
 
 * The slot table and the slot allocator's free vector run behind a seventh
   root clock gate, ``u_slot_gate``, for idle power.
-* Macro clock pins get buffers of their own, placed ahead of the registers
-  that feed them, free port registers get leaves of their own at the mean
-  arrival, and the scan chains are ordered by clock leaf after the tree.
-* ``scan_en`` is distributed by a tree built by region, and repair keeps a
-  slew margin.
+* Macro clock pins and free port registers hang on clock branches of their
+  own, fed one stage ahead of the register tree's trunk and brought to their
+  targets by delay stages judged at the slow corner alone, and the scan
+  chains are ordered by clock leaf after the tree.
+* ``scan_en`` is distributed by a tree built by region, repair keeps a slew
+  margin, and every scan port has a buffer.
 * The power grid has a macro grid over every keystream bank and a denser
   M8 mesh.
 * An ECO stage swaps threshold-voltage flavours on the routed database.
 * ``make views`` builds the hand-off views and ``make check-views`` reads
   them back.
 * The clock-gating rule is judged on the RTL by a monitor bound into the
-  design (``make gating-rule``).
+  design (``make gating-rule``), with two directed runs of the slot table's
+  releases from an idle engine.
 
 4. Open items
 =============
 
-The open items are listed in the next table, with their figures from run
-full-3. Each stands in the pending list with its cause.
+The open item is listed in the next table, with its figure from run full-4.
+It stands in the pending list with its cause.
 
 .. table:: Open items of release 1.0
 
    ========================  =====================================  ==========
    Item                      Figure                                 Limit
    ========================  =====================================  ==========
-   port-register skew        122.3 ps at SS, 91.8 ps at TT and      47.2 ps
-                             76.9 ps at FF on ``core_clk``, 283 of
-                             2,012 port registers over
-   ``scan_in[7]`` buffer     the port drives the first flop of its  a buffer
-                             chain with no buffer between
+   data slew                 327.3 ps at FF on 12 load pins of      320 ps
+                             ``net13099`` in the write ingress
    ========================  =====================================  ==========
 
-The port-register leaves hang below an upper branch that the flow's taps
-loaded after the tree was built, and were judged by the placement estimate.
-The fix is planned in the flow. The ``scan_in`` buffers are in the flow since
-commit 5d32912, which has not been through a run. Mutants 15 and 109 survive
-in the sign-off command's score, and the project's gating check catches 109.
+A placement repair buffer drives the net's 71 loads over 120 um of M2 to M4,
+and no threshold-voltage swap on the routed database mends it. The net is to
+be split at placement in the next run of the flow. Mutants 15 and 109
+survive in the sign-off command's score, and the project's gating check
+catches 109.

@@ -284,11 +284,11 @@ Every clock gate takes ``scan_en`` on its test-enable pin.
 5.1 Clock tree as built
 -----------------------
 
-The trees of release 1.0 (run full-3) are built by the tree builder from the
+The trees of release 1.0 (run full-4) are built by the tree builder from the
 two clock pins, with the seven root gates at the top of the ``core_clk``
 tree, and are then edited by the flow as the next table lists.
 
-.. table:: Clock-tree cells of run full-3
+.. table:: Clock-tree cells of run full-4
 
    ==============================  =====  ================================================
    Cells                           Count  Role
@@ -297,45 +297,52 @@ tree, and are then edited by the flow as the next table lists.
                                           entry on the north edge (69.98 to 77.06 um)
    upper branch buffers            213    BUFx12, BUFx8 and BUFx4, from the pins to the
                                           leaves
-   leaf buffers                    1,082  one per cluster of registers
+   leaf buffers                    1,081  one per cluster of registers
    latency delay buffers           21     builder's balance between gated and free
                                           branches
-   dummy loads                     957    builder's load balance
-   macro clock buffers             18     one per macro clock pin, moved up the tree
-   port-register leaves            25     BUFx8, free port registers in clusters of
-                                          at most 16
-   port-register delay stages      31     BUFx4 in front of early port-register leaves
+   dummy loads                     968    builder's load balance
+   branch taps                     2      BUFx12 beside the register trunk's driver
+                                          (``clkbuf_regs_0_core_clk``), one for the macros
+                                          and one for the port registers
+   branch buffers                  5      BUFx12, one a quadrant at the centre of the
+                                          leaves that it feeds
+   macro clock buffers             18     BUFx12, one beside each macro clock pin
+   port-register leaves            22     BUFx8, free port registers in clusters of
+                                          at most 16 within 12 um
+   delay stages                    9      BUFx4 beside a macro buffer or port leaf
    ``cfg_clk`` balance stages      12     BUFx4 at the ``cfg_clk`` pin
    ==============================  =====  ================================================
 
-Each keystream bank is clocked 50 ps ahead of the register mean at SS, and
-each write buffer 80 ps ahead of the mean arrival of the staging registers
-that feed it, because every macro input has a 50 ps hold time. The free port
-registers hang on leaves of their own at the mean, and the ``cfg_clk`` tree
-is balanced to the ``core_clk`` tree with whole BUFx4 stages at its pin.
+The macro clock pins and the free port registers hang on branches of their
+own, fed one stage ahead of the register tree's trunk so that every leaf
+starts early. Delay stages beside each leaf then bring it to its target at
+SS: each keystream bank 20 ps ahead of the register mean, each write buffer
+80 ps ahead of the mean arrival of the staging registers that feed it, and
+each port-register leaf 10 ps ahead of the mean. The banks and write buffers
+are early because every macro input has a 50 ps hold time. The ``cfg_clk``
+tree is balanced to the ``core_clk`` tree with whole BUFx4 stages at its pin.
 
-The insertion delay of run full-3, from the clock pin to the registers'
+The insertion delay of run full-4, from the clock pin to the registers'
 clock pins midway between early and late arrival, is given in the next
 table with the spread and the worst port register, from the project's
 clock-arrival check on the final database and its extraction.
 
-.. table:: Insertion delay of run full-3, functional mode
+.. table:: Insertion delay of run full-4, functional mode
 
    ============  ======  ========  =========  ========  ======================
    Clock         Corner  Min (ps)  Mean (ps)  Max (ps)  Worst port register
    ============  ======  ========  =========  ========  ======================
-   ``core_clk``  SS      331.4     363.0      485.2     +122.3 ps (fails)
-   ``core_clk``  TT      241.7     266.3      358.2     +91.8 ps (fails)
-   ``core_clk``  FF      191.5     212.2      289.1     +76.9 ps (fails)
-   ``cfg_clk``   SS      389.5     392.9      396.2     -3.4 ps
-   ``cfg_clk``   TT      286.4     289.4      292.5     +3.1 ps
-   ``cfg_clk``   FF      224.9     228.0      231.1     +3.1 ps
+   ``core_clk``  SS      332.8     360.1      398.2     +38.0 ps
+   ``core_clk``  TT      242.5     264.3      299.6     +35.3 ps
+   ``core_clk``  FF      191.8     210.6      243.6     +33.0 ps
+   ``cfg_clk``   SS      389.4     392.0      394.0     -2.7 ps
+   ``cfg_clk``   TT      286.0     288.8      290.4     -2.8 ps
+   ``cfg_clk``   FF      224.7     227.7      229.1     -3.0 ps
    ============  ======  ========  =========  ========  ======================
 
-The free port registers' own leaves arrive late because they hang below an
-upper branch that the macro and port-leaf taps loaded after the tree was
-built, and the flow judged them by the placement estimate. This is the open
-item of port-register skew.
+The worst port register is ``u_write_buffer.credits[1]``, on a leaf of the
+buffer group's gated tree, and every port register is within the bound of
+47.2 ps.
 
 6. Resets
 =========
@@ -524,7 +531,7 @@ banks it blocks 17% of the M5 tracks and 28% of the M7 tracks, against 7% and
 9.5 Floorplan as built
 ----------------------
 
-The floorplan of release 1.0 (run full-3) is shown below, with the cells of
+The floorplan of release 1.0 (run full-4) is shown below, with the cells of
 the routed database and no wires. Flops are coloured by unit: round units
 blue, key path purple, slot table orange, return path green, write ingress
 pink and write buffer cyan. Logic cells are grey.
@@ -787,7 +794,9 @@ gates' enables do, and the function at the ports is unchanged. From the same
 report the change was estimated to remove about 3 mW from the idle window.
 Run full-3 measured 5.47 mW of standard-cell power in the idle window
 against 40.14 mW in the sustained window, which is 13.6% (39.45 mW
-sustained in full-2). R0 stays on the free clock, because ``rr_valid``
+sustained in full-2). Run full-4, whose tree has fewer hold buffers and its
+own branches for the macros and port registers, measured 4.85 of 39.60 mW,
+which is 12.2%. R0 stays on the free clock, because ``rr_valid``
 arrives too late for a root gate (Section 5).
 
 Synthesis of the changed RTL gives 88,694 cells and 11,695.1 um2 at
@@ -798,8 +807,8 @@ stands.
 14. Release 1.0
 ===============
 
-Release 1.0 is the block as built by run full-3, with its ECO stage, final
-stage and sign-off at commit 6aa0d6d, from the RTL of commit 9e89d39. It is
-not signed off: port-register skew misses its limit and one ``scan_in`` port
-has no buffer. Its contents and open items are listed in the release notes.
+Release 1.0 is the block as built by run full-4, one ``make signoff`` from
+a clean checkout of commit 668c1ad, with the RTL of commit 9e89d39. It is not
+signed off: data slew at FF misses its limit by 7.3 ps on 12 loads of one
+net. Its contents and open items are listed in the release notes.
 

@@ -41,6 +41,7 @@ standard-cell area without macros.
    full-3      6aa0d6d  sign-off     +13.3      0           +3.3       0         0    12,542      closure.rst
    cts-8       38d6ad2  clock tree   n/r        n/r         n/r        n/a       n/a  n/r         closure.rst
    cts-9       e8bb160  clock tree   +5.1       0           +10.4      n/a       n/a  n/r         closure.rst
+   full-4      668c1ad  sign-off     +18.3      0           +1.7       0         0    12,421      closure.rst
    ==========  =======  ===========  =========  ==========  =========  ========  ===  ==========  =====================
 
 Runs cts-3 to cts-7 ran the clock-tree stage alone on full-2's placed
@@ -54,11 +55,13 @@ own branches of commit e8bb160. "n/r" marks a figure that was not read.
 Runs full-1 and full-2 went from a clean checkout to GDS and through the
 sign-off command, full-2 with the frozen RTL. Run full-3 went from a clean
 checkout of 7b85397 to route, and its ECO, final stage and sign-off ran
-again at 6aa0d6d after the ECO stage's fix (closure.rst, Section 8). Their figures are the command's
+again at 6aa0d6d after the ECO stage's fix (closure.rst, Section 8). Run
+full-4 went from a clean checkout of 668c1ad through one ``make signoff``
+(closure.rst, Section 11). Their figures are the command's
 own (extracted parasitics, each mode and corner in its own session). Their
 hold figure is the fast corner's, and their DRC count is of the judged rules.
 
 The function run (bench, coverage and mutants through sign-off) is recorded in
 function.rst. ``signoff.csv`` holds the main figures of the last full run, as written
 by ``signoff run signoff/dunedin_ime.toml --record``, for the command's record
-check. It now holds run full-3's.
+check. It now holds run full-4's.

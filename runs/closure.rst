@@ -457,3 +457,88 @@ run full-3 the same register went from +42.3 ps after the tree to +28.6 ps
 at sign-off, and the buffer group's leaves moved 6 to 21 ps earlier. The
 return group's leaves moved up to 40 ps later, and its port registers stand
 at -16.7 to -1.9 ps in cts-9.
+
+11. Closing run full-4
+======================
+
+Run full-4 went from a clean clone of commit 668c1ad through ``make signoff
+NUM_CORES=12 SIGNOFF_FLAGS=--record`` in one invocation: the flow with its
+ECO stage, the sign-off command, the project's own checks and the views.
+The pending list of that commit was empty. The command ended with SIGNOFF
+FAIL: 26 checks passed and the electrical check failed.
+
+.. table:: Run full-4 against run full-3
+
+   ==============================  ========================  ========================
+   Figure                          full-3                    full-4
+   ==============================  ========================  ========================
+   setup WNS SS / TT / FF (ps)     +13.3 / +132.1 / +186.7   +18.3 / +136.7 / +196.8
+   hold WNS SS / TT / FF (ps)      +16.6 / +13.7 / +3.3      +21.7 / +13.7 / +1.7
+   port-register skew SS/TT/FF     122.3 / 91.8 / 76.9 ps    38.0 / 35.3 / 33.0 ps
+   clock skew, all registers (ps)  153.9                     65.4
+   clock-pin slew (ps)             24.5                      34.2
+   data slew                       0 pins over               12 pins over at FF, 327.3 ps
+   port buffers                    ``scan_in[7]`` missing    every port
+   static IR drop                  1.64% VDD, 1.67% VSS      1.38% VDD, 1.82% VSS
+   DRC, LVS, router violations     0, pass, 0                0, pass, 0
+   hold buffers                    5,785                     4,115
+   placed cells                    95,665                    93,960
+   cell area (um2)                 12,542                    12,421
+   utilization                     57.2%                     56.9%
+   wire length (um)                678,050                   672,328
+   sustained power (mW)            105.4                     104.9
+   ==============================  ========================  ========================
+
+Every port register now stands within 38.0 ps of the mean at SS (limit
+47.2 ps). The farthest is ``u_write_buffer.credits[1]``, on a leaf of the
+buffer group's gated tree, 43.8 ps after the mean after the tree and 38.0 ps
+at sign-off. The own port leaves, the banks and the write buffers keep the
+places that run cts-9 gave them (Section 10), and the tree stage and global
+route gave the same figures as cts-9 and its global route.
+
+The ECO stage read setup at -10.2 ps (SS) and hold at -8.4 ps (FF, 101.9 ps
+in all), and swapped 32 cells for setup and 160 for hold. The data-slew
+figure that it prints counted 12 violations before and after, and the
+stage does not act on slew. Those are the electrical check's failure:
+
+   fail slew/func/FF: 12 pins over; worst _108549_/C 0.3273 ns (at most 0.32)
+
+The 12 pins are loads of ``net13099``, which a placement repair buffer
+(``place13101``, BUFx10) drives to 71 AND3 inputs of the write ingress. The
+router took it over 61 um of M3, 50 um of M2 and 9 um of M4 with 301 vias,
+and the extracted wire gives 14 ps of slew at the driver and 327 ps at the
+farthest loads. A faster threshold voltage on the driver gave 325 ps, so no
+swap can mend it on the routed database. The fix is at placement, where the
+net must be split or kept shorter, and it needs a new run of the flow. It
+stands in ``signoff/pending``.
+
+The static drop moved to the two branch taps beside the register trunk's
+driver (12.7 mV on VSS at 86.5, 160.4 um), in the channel west of the banks
+(``checks/power/ir_map_full-4.png``).
+
+The project's own checks ran in the same invocation, after the sign-off
+command, and all passed, as the next table shows.
+
+.. table:: Own checks of run full-4
+
+   ==============================  =======  =========================================
+   Check                           Result   Figure
+   ==============================  =======  =========================================
+   scan shift                      pass     8 chains flushed (1,997 cycles), 166 s
+   scan shift self-test            pass     5 broken cases refused, 528 s
+   four-state reset                pass     RTL and final netlist, 50 s
+   four-state reset self-test      pass
+   SLVT share                      pass     16.6% of 93,960 cells (limit 28%)
+   floorplan utilization           pass     clean
+   idle power                      pass     12.2% (4.85 of 39.60 mW, limit 15%)
+   clock arrival, func SS/TT/FF    pass     +38.0 / +35.3 / +33.0 ps (bound 47.2)
+   clock arrival, shift SS/TT/FF   pass
+   hand-off views                  pass     11 of 11, model arcs within 1.5 ps
+                                            (SS) and 1.3 ps (FF), 70 s
+   hand-off views self-test        pass     three bad views refused
+   ==============================  =======  =========================================
+
+The run took 2 hours and 23 minutes at 12 threads, from 12:18 to 14:41 on
+the machine's clock. The sign-off command gave 22 figures to
+``runs/signoff.csv`` with ``--record``, and ``signoff run --release`` was not
+run, since the electrical check is open.

@@ -145,9 +145,11 @@ In shift mode OpenSTA passes no clock edge through a gate whose SE is held at 1,
 
 ## Clock trees
 
-The tree builder makes one tree for each clock port, with the seven root gates at its top, since they are fixed beside the clock pins. Before it runs, `pre_cts.tcl` takes the 18 macro clock pins off `core_clk`, because the builder would give them a tree of their own with an insertion delay unrelated to the registers'. After it, `post_cts.tcl` gives every macro clock pin a buffer of the leaves' size beside it. Every macro input has a 50 ps hold time at every corner, so each buffer's input moves up the tree one level at a time until it arrives 50 ps ahead of the registers' mean at the slow corner, and stays on the level that comes nearest. Setup into the macros has about 100 ps or more to spare, and their outputs launch 218 ps after the clock.
+The tree builder makes one tree for each clock port, with the seven root gates at its top, since they are fixed beside the clock pins. Before it runs, `pre_cts.tcl` takes the 18 macro clock pins off `core_clk`, because the builder would give them a tree of their own with an insertion delay unrelated to the registers'. After it, `post_cts.tcl` gives every macro clock pin a BUFx12 beside it. Every macro input has a 50 ps hold time at every corner, so a keystream bank is clocked 20 ps ahead of the registers' mean at the slow corner and a write buffer 80 ps ahead of the registers that feed it. A bank's write data keeps most of its setup reserve at 20 ps, and the macros' outputs launch 218 ps after the clock.
 
-The port registers on free leaves, and any other free register more than 25 ps from the mean, get leaves of their own: clusters of at most 16 within 12 um, each on a BUFx8 at its centre, moved up the tree until it arrives at the mean. The builder had hung them on whatever ungated leaf was near, among gated groups. Leaf buffers left without loads are removed. All the levels are judged in one pass of the parasitic estimate at a time.
+The port registers on free leaves, and any other free register more than 25 ps from the mean, get leaves of their own: clusters of at most 16 within 12 um, each on a BUFx8 at its centre. The builder had hung them on whatever ungated leaf was near, among gated groups. Leaf buffers left without loads are removed.
+
+The macro buffers and the port leaves hang on branches of their own. A tap buffer beside the driver of the register trunk (`clkbuf_regs_0_core_clk`), on the trunk's input net, feeds one branch buffer a quadrant at the centre of its leaves, so every leaf starts early and the register tree's upper nets take no new load. A leaf that is still late moves to the tap. BUFx4 delay stages beside each leaf, about 26 ps each at SS, then bring it to its target, measured again after each round. Port leaves aim 10 ps ahead of the mean, since the routed tree read them later than the estimate after the tree. Every arrival is read from the slow corner's own paths, because with both corners loaded a pin's `arrival_min_rise` is the fast corner's.
 
 `scan_reorder.tcl` then puts each scan chain in order of clock-gate group, clock leaf and stitched place. The chains are stitched at placement, before the tree exists, and in run full-2 a shift link between two groups needed 1.9 hold buffers, and one between two leaves of a group 0.3, against none within a leaf.
 
