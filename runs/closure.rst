@@ -507,10 +507,14 @@ The 12 pins are loads of ``net13099``, which a placement repair buffer
 (``place13101``, BUFx10) drives to 71 AND3 inputs of the write ingress. The
 router took it over 61 um of M3, 50 um of M2 and 9 um of M4 with 301 vias,
 and the extracted wire gives 14 ps of slew at the driver and 327 ps at the
-farthest loads. A faster threshold voltage on the driver gave 325 ps, so no
-swap can mend it on the routed database. The fix is at placement, where the
-net must be split or kept shorter, and it needs a new run of the flow. It
-stands in ``signoff/pending``.
+farthest loads. The placement estimate of the same net on the final
+database, with the same wire capacitance (19.6 fF against 20.6 fF), reads
+175 ps at those loads, far under the 272 ps that repair aims for with its
+15% margin, so the resistance of the routed net (M2 and M3 with 301 vias)
+is what the flow did not see. A faster threshold voltage on the driver gave
+325 ps, so no swap can mend it on the routed database. The fix is at
+placement, where a fanout bound would have split the net's 71 loads, and it
+needs a new run of the flow. It stands in ``signoff/pending``.
 
 The static drop moved to the two branch taps beside the register trunk's
 driver (12.7 mV on VSS at 86.5, 160.4 um), in the channel west of the banks
