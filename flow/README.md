@@ -126,6 +126,8 @@ The M6-M7 vias are laid at a cut pitch of 0.34 x 0.08 um and the M8-M9 vias at 0
 
 Sign-off reads `constraints/func.sdc` and `constraints/shift.sdc`, one for each mode. The flow reads `implementation.sdc`, which sources `func.sdc` and then releases the case analysis on `scan_en`. Held at 0, `scan_en` would be a constant net that repair never buffers, although it reaches every SE pin, and the shift paths would get no hold repair after the clock tree is built. Both mode files are read unchanged by the CI checks, by `make report-place` and by `signoff run --early`.
 
+`implementation.sdc` also bounds every net at 48 loads (`set_max_fanout`), so that repair splits long high-fanout nets at placement. Run full-4 missed the data-slew limit on one net of 71 loads, whose routed resistance the placement estimate did not see (175 ps estimated, 327 ps extracted at FF); `runs/closure.rst` gives the diagnosis. Sign-off's mode files set no fanout limit.
+
 ### Scan
 
 ORFS's `scan_replace` fails on this kit, so `scan_swap.tcl` replaces every `DFFHQNxN` by `SDFHxN` of the same flavour and ties SE to `scan_en`. After global placement `scan_stitch.tcl` builds eight chains: chain 0 holds the `cfg_clk` flops, and chains 1 to 7 take equal west-to-east strips of the `core_clk` flops, so no chain crosses a clock. Each chain runs down the west half of its strip and back up the east half in 10 um bands, so that both of its ends lie at the north edge beside the scan pins, where the functional-mode budget of `scan_in` and `scan_out` is met. The ties that hold `scan_out` low in the RTL are removed as each chain reaches its port, and each port gets a BUFx2 of its own, because the last flop of a chain also drives logic and the sign-off command wants a buffer at every switching port. SDFH has only QN, so data inverts at each flop of a chain.
