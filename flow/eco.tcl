@@ -234,6 +234,83 @@ for {set round 1} {$round <= 8} {incr round} {
 puts "eco: swaps setup=$swaps_setup hold=$swaps_hold"
 
 # ------------------------------------------------------------------------------
+# Hold by the capture clock
+# ------------------------------------------------------------------------------
+# A hold miss whose data path has no cell left to slow is mended by capturing
+# earlier. In run full-5 five return-path registers missed hold at FF by up
+# to 1.0 ps from rr_data through four buffers that were all RVT already. The
+# leaf buffer that clocks such an endpoint goes one flavour faster, but only
+# where it drives registers alone and every register on it has setup slack
+# at its inputs and hold slack at its outputs to give, since the edit moves
+# the capture of the paths that end there and the launch of those that start
+# there. A leaf buffer is swapped once.
+
+proc eco_leaf_driver {end_pin} {
+    set reg [get_cells -of_objects $end_pin]
+    if {![regexp {^(SDF|DFF)} [get_property $reg ref_name]]} { return "" }
+    set clock_pin [get_pins -quiet [get_full_name $reg]/CLK]
+    if {$clock_pin eq ""} { return "" }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]
+    if {[llength $driver] != 1} { return "" }
+    set leaf [get_cells -of_objects $driver]
+    if {![string match BUF* [get_property $leaf ref_name]]} { return "" }
+    return [list $leaf [get_nets -of_objects $clock_pin]]
+}
+
+proc eco_leaf_slack_ok {net} {
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+        set reg [get_cells -of_objects $load]
+        if {![regexp {^(SDF|DFF)} [get_property $reg ref_name]]} { return 0 }
+        foreach pin [get_pins -of_objects $reg] {
+            if {[get_full_name $pin] eq [get_full_name $load]} continue
+            set direction [get_property $pin direction]
+            if {$direction eq "input" && [get_property $pin slack_max] < 2 * $::setup_margin + 10.0} { return 0 }
+            if {$direction eq "output" && [get_property $pin slack_min] < 2 * $::hold_margin + 5.0} { return 0 }
+        }
+    }
+    return 1
+}
+
+set swaps_clock 0
+set tried_leaves [dict create]
+for {set round 1} {$round <= 4} {incr round} {
+    lassign [eco_slvt_share] slvt logic
+    set planned [dict create]
+    set refused 0
+    set ends {}
+    foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 100000 -endpoint_path_count 1 -slack_max $hold_margin] {
+        lappend ends [get_property $path endpoint]
+    }
+    foreach end $ends {
+        set found [eco_leaf_driver $end]
+        if {$found eq ""} { incr refused; continue }
+        lassign $found leaf net
+        set name [get_full_name $leaf]
+        if {[dict exists $planned $name] || [dict exists $tried_leaves $name]} continue
+        dict set tried_leaves $name 1
+        set next [eco_flavour [get_property $leaf ref_name] $faster]
+        if {$next eq "" || ([string match *_SL $next] && $slvt >= $slvt_cap) || ![eco_leaf_slack_ok $net]} {
+            incr refused
+            continue
+        }
+        dict set planned $name [list $leaf $next]
+        if {[string match *_SL $next]} { incr slvt }
+    }
+    dict for {name swap} $planned {
+        if {[eco_swap {*}$swap]} {
+            incr swaps_clock
+            puts "eco: clock leaf $name to [lindex $swap 1]"
+        }
+    }
+    foreach corner $corners {
+        read_spef -corner $corner $spef_dir/5_4_eco_before.spef
+    }
+    puts "eco: clock round $round swapped [dict size $planned] leaf buffers, $refused endpoints without a leaf to give"
+    if {![dict size $planned]} break
+}
+puts "eco: swaps clock=$swaps_clock"
+
+# ------------------------------------------------------------------------------
 # Timing after
 # ------------------------------------------------------------------------------
 
