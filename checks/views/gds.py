@@ -5,6 +5,7 @@
 
 import os
 import re
+import sys
 
 import pya
 
@@ -54,4 +55,8 @@ try:
 except Exception as error:
     result("FAIL", str(error).splitlines()[0] if str(error) else type(error).__name__)
     status = 1
+# os._exit skips Python's own flush, and with stdout on a file and
+# PYTHONUNBUFFERED unset the RESULT line was lost (run full-5), so the
+# check reported no result.
+sys.stdout.flush()
 os._exit(status)
