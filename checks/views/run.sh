@@ -190,7 +190,7 @@ self_test() {
   for file in "$views"/*; do
     [[ -f $file ]] && ln -s "$(cd "$(dirname "$file")" && pwd)/$(basename "$file")" "$bad/"
   done
-  for file in dunedin_ime_func_SS.lib dunedin_ime.lef dunedin_ime_func_FF.lib; do
+  for file in dunedin_ime_func_SS.lib dunedin_ime.lef dunedin_ime_func_FF.lib dunedin_ime.gds; do
     if [[ ! -s $views/$file ]]; then
       echo "SELF-TEST FAIL  $views/$file is missing, so no bad copy can be made"
       return 1
@@ -198,6 +198,7 @@ self_test() {
     rm -f "$bad/$file"
   done
   head -c $(( $(stat -c %s "$views/dunedin_ime_func_SS.lib") / 2 )) "$views/dunedin_ime_func_SS.lib" > "$bad/dunedin_ime_func_SS.lib"
+  head -c $(( $(stat -c %s "$views/dunedin_ime.gds") / 2 )) "$views/dunedin_ime.gds" > "$bad/dunedin_ime.gds"
   awk '/^  PIN ri_valid$/ { skip = 1 } !skip { print } /^  END ri_valid$/ { skip = 0 }' \
     "$views/dunedin_ime.lef" > "$bad/dunedin_ime.lef"
   cp "$views/dunedin_ime_func_FF.lib" "$bad/dunedin_ime_func_FF.lib"
@@ -211,15 +212,16 @@ self_test() {
   local status=${PIPESTATUS[0]} missed=()
   grep -q '^VIEW liberty_SS  *FAIL' "$out/check.log" || missed+=("truncated SS model")
   grep -q '^VIEW lef  *FAIL.*ri_valid' "$out/check.log" || missed+=("LEF without ri_valid")
+  grep '^VIEW gds  *FAIL' "$out/check.log" | grep -qv 'no result' || missed+=("truncated GDS")
   grep -q '^VIEW liberty_FF  *FAIL.*ri_valid setup' "$out/check.log" || missed+=("FF model 30 ps off")
   local others
-  others=$(grep '^VIEW .* FAIL' "$out/check.log" | grep -vE '^VIEW (liberty_SS|liberty_FF|lef) ')
+  others=$(grep '^VIEW .* FAIL' "$out/check.log" | grep -vE '^VIEW (liberty_SS|liberty_FF|lef|gds) ')
   [[ -n $others ]] && missed+=("other views failed: $(awk '{print $2}' <<< "$others" | xargs)")
   if (( status == 0 )) || (( ${#missed[@]} )); then
     echo "SELF-TEST FAIL  the check exited with $status; not as expected: $(IFS=,; echo "${missed[*]}")"
     return 1
   fi
-  echo "SELF-TEST PASS  the check failed on the truncated SS model, the LEF without ri_valid and the FF model 30 ps off, and on nothing else"
+  echo "SELF-TEST PASS  the check failed on the truncated SS model, the LEF without ri_valid, the FF model 30 ps off and the truncated GDS, and on nothing else"
   return 0
 }
 
