@@ -70,7 +70,7 @@ The findings are listed in the next table.
    11   With both buffer SRAMs facing west and the drain    medium    The west SRAM is mirrored, so both face one       global route of runs grt-1,     passes
         to the east, about 1,030 nets cross the macros on             channel that holds the write registers and the    full-1, full-2: no overflow on
         M6, against about 450 usable tracks.                          drain multiplexer, fed from the north.            any layer, M6 at 16 to 17%
-   12   At about 1.6 W/mm2, feeding the mesh at single      medium    The M9 straps are the block's supply pins, and    ir check of run full-4: 1.82%   passes
+   12   At about 1.6 W/mm2, feeding the mesh at single      medium    The M9 straps are the block's supply pins, and    ir check of run full-6: 1.58%   passes
         points on thin M9 straps gives a drop of about                the analysis feeds the grid over them. The grid   (full-1 and full-2 failed at
         2.7%, over the 2% target.                                     is sized for the sign-off current, with a grid    up to 2.58%)
                                                                       of its own over each bank (Specification,
@@ -125,18 +125,18 @@ table.
    ===  ==================================================  ========  ================================================  ==============================  =======
    No.  Failing case                                        Severity  Fix, or reason for none                           Cover                           Status
    ===  ==================================================  ========  ================================================  ==============================  =======
-   1    ``ri_valid`` reaches a second root gate through an  high      The other enable terms are registers, so          setup at SS in run full-4       passes
-        OR of eight terms. Late in its budget it misses               ``ri_valid`` has the OR's last stage. The flow    (+18.3 ps worst, every gate
+   1    ``ri_valid`` reaches a second root gate through an  high      The other enable terms are registers, so          setup at SS in run full-6       passes
+        OR of eight terms. Late in its budget it misses               ``ri_valid`` has the OR's last stage. The flow    (+5.4 ps worst, every gate
         setup at the gate, and in a grant cycle the free              places the gate at the clock entry with the       enable met)
         vector and the allocated flags keep the old                   others. If the path fails, ``free_q`` goes back
         values while the offer register moves on, so one              to the free clock.
         slot is offered twice.
-   2    The grant loop (``free_q`` to the offer and group   medium    The tree and the routed timing decide it. The     setup and hold of run full-4    passes
-        registers and back) now parts at the root, so no              loop had 47 ps of reserve.                        (+18.3 and +1.7 ps worst)
+   2    The grant loop (``free_q`` to the offer and group   medium    The tree and the routed timing decide it. The     setup and hold of run full-6    passes
+        registers and back) now parts at the root, so no              loop had 47 ps of reserve.                        (+5.4 and +1.9 ps worst)
         common path removes the 5% derate on the shared
         tree.
-   3    The idle-power gain is an estimate only.            medium    The idle window is measured by the closing run,   ``idle_power`` of run full-4:   passes
-                                                                      and Section 13.1 gets the measured figure.        12.2%
+   3    The idle-power gain is an estimate only.            medium    The idle window is measured by the closing run,   ``idle_power`` of run full-6:   passes
+                                                                      and Section 13.1 gets the measured figure.        12.8%
    4    No test isolates an enable term: a missing          medium    Two directed runs judge each release from an      ``test=slot_release`` and       passes
         software-release, write-back-release or history               idle engine with 120 quiet cycles around it.      ``test=slot_events`` in the
         term would lose a release or hold a chunk                     Dropping one enable term at a time, 7 of 8 drops  gating check of ``make ci``,

@@ -20,9 +20,9 @@ given in the Dunedin-IME Interface, and the design in the Dunedin-IME
 Specification. These notes give what the chip needs to place, supply, clock,
 reset, time and test the block.
 
-The figures in these notes are from run full-4, the release run of the
-block, and every figure that comes from a run names it. The block is not
-signed off, and the item that keeps it open is listed in Section 12.
+The figures in these notes are from run full-6, the release run of the
+block, and every figure that comes from a run names it. The block is signed
+off in that run, and Section 12 lists its limitations.
 
 The main figures of the block are listed in the next table.
 
@@ -33,7 +33,7 @@ The main figures of the block are listed in the next table.
    =========================  ===============================================
    Outline                    147.204 x 219.780 um (32,352.5 um2)
    Core                       145.044 x 217.620 um, 1.08 um inside the outline
-   Placed cells               93,960 and ten SRAM macros (run full-4)
+   Placed cells               94,881 and ten SRAM macros (run full-6)
    Signal pins                1,452 on the west, east and north edges
    Supply pins                VDD and VSS, seven M9 straps each
    Layers used                M1 to M7 for signals, M1 to M9 for the supply grid
@@ -66,7 +66,7 @@ The pins of each edge are spread over a fixed span in the order of the next
 table, buses from the most significant bit down. Consecutive pins alternate
 between the two layers of their edge. Positions are measured along the edge
 from the south-west corner of the outline, and are those of the placed
-database of run full-4.
+database of run full-6.
 
 .. table:: Pin plan
 
@@ -125,27 +125,27 @@ The port budgets of Section 6 count from the mean clock arrival at the
 block's own registers. The chip's tree must therefore clock the neighbours'
 registers at the same time as the block's registers, which means that it
 reaches the block's clock pins earlier by the block's insertion delay. The
-insertion delay measured on the final database of run full-4 is given in the
+insertion delay measured on the final database of run full-6 is given in the
 next table, midway between early and late arrival at each register's clock
 pin. The ``shift`` mode gives the same figures.
 
-.. table:: Insertion delay from the clock pin to the registers (run full-4)
+.. table:: Insertion delay from the clock pin to the registers (run full-6)
 
    ============  =========  ======  =====================  =====================  =====================
    Clock         Registers  Corner  Minimum (ps)           Mean (ps)              Maximum (ps)
    ============  =========  ======  =====================  =====================  =====================
-   ``core_clk``  12,181     SS      332.8                  360.1                  398.2
-   ``core_clk``  12,181     TT      242.5                  264.3                  299.6
-   ``core_clk``  12,181     FF      191.8                  210.6                  243.6
-   ``cfg_clk``   182        SS      389.4                  392.0                  394.0
-   ``cfg_clk``   182        TT      286.0                  288.8                  290.4
-   ``cfg_clk``   182        FF      224.7                  227.7                  229.1
+   ``core_clk``  12,181     SS      335.3                  361.5                  406.8
+   ``core_clk``  12,181     TT      244.7                  265.3                  303.3
+   ``core_clk``  12,181     FF      193.9                  211.5                  245.6
+   ``cfg_clk``   182        SS      391.2                  395.1                  400.3
+   ``cfg_clk``   182        TT      287.5                  291.2                  295.6
+   ``cfg_clk``   182        FF      226.0                  229.7                  233.7
    ============  =========  ======  =====================  =====================  =====================
 
-The mean is the figure to balance. The ``cfg_clk`` tree ends 32 ps later than
-the ``core_clk`` tree at SS, and 17 ps later at FF, because it is balanced to
+The mean is the figure to balance. The ``cfg_clk`` tree ends 34 ps later than
+the ``core_clk`` tree at SS, and 18 ps later at FF, because it is balanced to
 ``core_clk`` with whole buffer stages at its pin. The registers next to the
-ports are within 38.0 ps of the mean at SS, 35.3 ps at TT and 33.0 ps at FF.
+ports are within 36.7 ps of the mean at SS, 29.8 ps at TT and 29.9 ps at FF.
 
 5. Resets
 =========
@@ -255,7 +255,7 @@ to 6.
 9.1 Supply pins
 ---------------
 
-The supply pins are the block's M9 straps, 1.6 um wide. In run full-4 they
+The supply pins are the block's M9 straps, 1.6 um wide. In run full-6 they
 run from y = 1.071 um to y = 219.180 um for VDD and to y = 218.709 um for
 VSS. The chip's bump grid must feed each strap along its length. Their
 positions are listed in the next table.
@@ -275,19 +275,19 @@ positions are listed in the next table.
 The static drop inside the block was analysed at 0.7 V with every M9 strap
 held at the supply along its whole length, so the chip's own drop to the
 straps comes on top of it. The limit for the block is 2% of each rail. The
-results of run full-4 are given in the next table.
+results of run full-6 are given in the next table.
 
-.. table:: Static drop inside the block (run full-4)
+.. table:: Static drop inside the block (run full-6)
 
    =====  ====================  ===========  ====================================================
    Rail   Drop                  Limit        Worst place
    =====  ====================  ===========  ====================================================
-   VDD    1.38% (9.6 mV)        2% (14 mV)   ``clkbuf_macro_5``, beside keystream bank 2
-   VSS    1.82% (12.7 mV)       2% (14 mV)   ``clkbuf_port_tap``, west of keystream bank 3
+   VDD    1.42% (9.9 mV)        2% (14 mV)   ``clkbuf_macro_tap``, west of keystream bank 3
+   VSS    1.58% (11.0 mV)       2% (14 mV)   ``clkbuf_port_tap``, west of keystream bank 3
    =====  ====================  ===========  ====================================================
 
-The analysis takes the power of the sustained workload at TT, 104.9 mW in
-run full-4. The standard cells drew 39.6 mW of it, and 4.9 mW when idle
+The analysis takes the power of the sustained workload at TT, 105.3 mW in
+run full-6. The standard cells drew 40.0 mW of it, and 5.1 mW when idle
 with the key loaded. The macros drew 65.3 mW, which is the power of their
 Liberty with 1.2 mW added for each of the eight keystream banks
 (``fakeregfile_128x64``) and 1.5 mW for each of the two write-buffer SRAMs
@@ -300,10 +300,10 @@ rate. The macros are the kit's abstract views, so their share is an estimate.
 Every flop is a scan flop, and the flops are stitched into eight chains by
 placement. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Each chain's
 last flop drives its port through a buffer of its own, and each
-``scan_in`` port drives a buffer of its own. The chains of run full-4, as
+``scan_in`` port drives a buffer of its own. The chains of run full-6, as
 traced in its final netlist, are listed in the next table.
 
-.. table:: Scan chains (run full-4)
+.. table:: Scan chains (run full-6)
 
    ======  ============  ==========
    Chain   Clock         Flops
@@ -317,7 +317,7 @@ The kit's scan flop (SDFH) has only an inverted output, so the data inverts at
 each flop of a chain. A bit read at ``scan_out[k]`` has been inverted once
 for each flop it has passed. Chain 7 has an odd number of flops, and a
 pattern shifted through it whole comes out inverted. A shift simulation of
-the final netlist of run full-4 (1,997 cycles at 10 ns) passed on all eight
+the final netlist of run full-6 (1,997 cycles at 10 ns) passed on all eight
 chains.
 
 In ``func`` mode ``scan_en`` must be held low. In ``shift`` mode it is held
@@ -359,14 +359,14 @@ port budget at the mean register arrival through the sign-off command's SDC
 helper (``at_mean_arrival``). Without it they must be read with ``-clock``
 alone in its place, and the budgets then count from the clock pin.
 
-The views of run full-4 were written from its final database and GDS and
+The views of run full-6 were written from its final database and GDS and
 read back by the same ``make signoff`` invocation.
 
 11.2 Timing models
 ------------------
 
 The Liberty models are written by OpenROAD's ``write_timing_model`` from the
-final database of run full-4, each in a session of its own with one corner
+final database of run full-6, each in a session of its own with one corner
 loaded.
 With two corners loaded, the fast model takes the slow corner's
 clock-to-output and hides hold misses at the top. Their conditions are
@@ -384,7 +384,7 @@ given in the next table.
    Clocks                  propagated through the block's tree
    Parasitics              the SPEF of the same corner
    Derates, uncertainty    none, the chip applies its own
-   Source                  final database of run full-4
+   Source                  final database of run full-6
    ======================  =====================================================================
 
 ``write_timing_model`` counts the driving cell of the clock port into every
@@ -400,21 +400,21 @@ registered output a clock-to-output table against its load. The clock pins
 carry the tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs,
 as listed in the next table for a rising edge.
 
-.. table:: Clock-tree arcs of the models (run full-4)
+.. table:: Clock-tree arcs of the models (run full-6)
 
    ============  ======  ============  ============
    Clock         Model   Minimum (ps)  Maximum (ps)
    ============  ======  ============  ============
-   ``core_clk``  SS      309.9         384.6
-   ``core_clk``  FF      181.1         238.0
-   ``cfg_clk``   SS      377.5         391.6
-   ``cfg_clk``   FF      219.2         228.1
+   ``core_clk``  SS      312.3         393.7
+   ``core_clk``  FF      183.2         240.2
+   ``cfg_clk``   SS      379.4         398.0
+   ``cfg_clk``   FF      220.5         232.7
    ============  ======  ============  ============
 
 These arcs carry no derate and are the tool's own summary of the tree. The
-register figures of Section 4.2 are the ones to balance to. In run full-4 the
+register figures of Section 4.2 are the ones to balance to. In run full-6 the
 models' minimum lay 23 ps below the registers' minimum at SS for
-``core_clk``, and their maximum 14 ps below the registers' maximum.
+``core_clk``, and their maximum 13 ps below the registers' maximum.
 
 11.3 Read-back check
 --------------------
@@ -437,35 +437,27 @@ delay, derate or driving cell. The slacks of setup and hold from
 Input constraints agree exactly. The outputs differ by the wire resistance of
 the port net, which the model leaves out, and the 5 ps still catch a driving
 cell, a double-counted load or the other corner's delays. On the views of
-run full-4 the worst difference was 1.5 ps at SS and 1.3 ps at FF, and every
-view passed in 70 s. ``run.sh --self-test`` truncates the SS model, removes
-``ri_valid`` from the LEF and moves the FF model's ``ri_valid`` setup by
-30 ps, and passes only when the check fails on those three views and on no
-other.
+run full-6 the worst difference was 1.2 ps at SS and 1.1 ps at FF, and every
+view passed in 93 s. ``run.sh --self-test`` truncates the SS model, removes
+``ri_valid`` from the LEF, moves the FF model's ``ri_valid`` setup by 30 ps
+and truncates the GDS, and passes only when the check fails on those four
+views, each with its own result line, and on no other.
 
 12. Limitations and Open Items
 ==============================
 
-The block is not signed off. Run full-4 met setup and hold at every corner
-(+18.3 ps setup at SS, +1.7 ps hold at FF), port-register skew (38.0 ps at
-SS) and the limits on static drop and idle power, and failed on the item in
-the next table.
+The block is signed off. Run full-6 met setup and hold at every corner and
+mode (+5.4 ps setup at SS, +1.9 ps hold at FF), port-register skew
+(36.7 ps at SS), the slew, capacitance and static-drop limits and the
+idle-power limit, and its sign-off command ended with SIGNOFF PASS with no
+item pending. The margins that are small are these:
 
-.. table:: Open items (run full-4)
-
-   ====================  =========================================  ==================  ==========================================
-   Item                  Measured                                   Limit               Note
-   ====================  =========================================  ==================  ==========================================
-   data slew             327.3 ps at FF on 12 load pins of          320 ps              AND3 inputs of the write ingress's data
-                         ``net13099``                                                   path
-   ====================  =========================================  ==================  ==========================================
-
-A placement repair buffer drives ``net13099`` to 71 loads over 120 um of M2
-to M4 with 301 vias, and the slew at its far loads comes from that wire. No
-threshold-voltage swap on the routed database brings it under the limit.
-The block's setup and hold pass at every corner with that slew, and the
-worst path through the farthest load had 436 ps of setup slack at FF. The
-net is to be split at placement in the next run of the flow.
+* Hold at FF is +1.9 ps, on return-path registers that take ``rr_data``
+  through buffers that are all RVT already. The ECO stage swapped the leaf
+  buffers that clock them to SLVT, so they capture earlier. The chip must
+  keep the minimum delay of ``rr_data`` at 0 or more, as Section 6 states.
+* Setup at SS is +5.4 ps, from a round unit's result tag to the slot
+  table's write-back release register, inside the block.
 
 The following limitations apply to the views themselves:
 

@@ -10,15 +10,17 @@ Dunedin-IME Release Notes
 1. Release 1.0
 ==============
 
-Release 1.0 of ``dunedin_ime`` is the block as built by run full-4, one
+Release 1.0 of ``dunedin_ime`` is the block as built by run full-6, one
 ``make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record`` from a clean checkout
-of commit 668c1ad. That invocation ran the flow with its ECO stage, the
+of commit a4bdfc2, moved on to commit b5e06aa (two files of the views check)
+while its flow ran. That invocation ran the flow with its ECO stage, the
 sign-off command, the project's own checks and the views, and its figures
-are those of the README's target table and of the run record of the
-closure. The block is not signed off: the sign-off command ended with
-SIGNOFF FAIL on data slew at FF, on 12 loads of one net. The release goes on
-from run full-4's routed database with this item open, and ``signoff run
---release`` was not run, since an item is open.
+are those of the README's target table and of the run record of the closure.
+The block is signed off: the sign-off command ended with SIGNOFF PASS and no
+item pending, and every own check passed. ``signoff run --release`` on the
+same build ended with SIGNOFF PASS: 28 checks passed, the record check among
+them (its 24 items against ``runs/signoff.csv``), and lock, frozen, antenna,
+rebuilt, levels and faults were not applicable.
 
 2. Contents
 ===========
@@ -64,7 +66,11 @@ records.
   margin, and every scan port has a buffer.
 * The power grid has a macro grid over every keystream bank and a denser
   M8 mesh.
-* An ECO stage swaps threshold-voltage flavours on the routed database.
+* An ECO stage swaps threshold-voltage flavours on the routed database, on
+  the data path and, for hold that the data path cannot mend, on the leaf
+  buffer that clocks the endpoint.
+* Repair bounds every net at 48 loads, which mended run full-4's data-slew
+  miss.
 * ``make views`` builds the hand-off views and ``make check-views`` reads
   them back.
 * The clock-gating rule is judged on the RTL by a monitor bound into the
@@ -74,20 +80,7 @@ records.
 4. Open items
 =============
 
-The open item is listed in the next table, with its figure from run full-4.
-It stands in the pending list with its cause.
-
-.. table:: Open items of release 1.0
-
-   ========================  =====================================  ==========
-   Item                      Figure                                 Limit
-   ========================  =====================================  ==========
-   data slew                 327.3 ps at FF on 12 load pins of      320 ps
-                             ``net13099`` in the write ingress
-   ========================  =====================================  ==========
-
-A placement repair buffer drives the net's 71 loads over 120 um of M2 to M4,
-and no threshold-voltage swap on the routed database mends it. The net is to
-be split at placement in the next run of the flow. Mutants 15 and 109
-survive in the sign-off command's score, and the project's gating check
-catches 109.
+No item of the sign-off command is open. Mutants 15 and 109 survive in the
+sign-off command's score (runs/function.rst), and the project's gating check
+catches 109. Hold at FF passes with +1.9 ps to spare on return-path
+registers fed from ``rr_data`` (integration notes, Section 12).

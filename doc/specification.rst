@@ -284,32 +284,35 @@ Every clock gate takes ``scan_en`` on its test-enable pin.
 5.1 Clock tree as built
 -----------------------
 
-The trees of release 1.0 (run full-4) are built by the tree builder from the
+The trees of release 1.0 (run full-6) are built by the tree builder from the
 two clock pins, with the seven root gates at the top of the ``core_clk``
 tree, and are then edited by the flow as the next table lists.
 
-.. table:: Clock-tree cells of run full-4
+.. table:: Clock-tree cells of run full-6
 
    ==============================  =====  ================================================
    Cells                           Count  Role
    ==============================  =====  ================================================
    root clock gates                7      ``u_unit_gate`` to ``u_slot_gate``, at the clock
                                           entry on the north edge (69.98 to 77.06 um)
-   upper branch buffers            213    BUFx12, BUFx8 and BUFx4, from the pins to the
+   upper branch buffers            217    BUFx12, BUFx8 and BUFx4, from the pins to the
                                           leaves
-   leaf buffers                    1,081  one per cluster of registers
-   latency delay buffers           21     builder's balance between gated and free
+   leaf buffers                    1,082  one per cluster of registers
+   latency delay buffers           22     builder's balance between gated and free
                                           branches
-   dummy loads                     968    builder's load balance
+   dummy loads                     976    builder's load balance
    branch taps                     2      BUFx12 beside the register trunk's driver
                                           (``clkbuf_regs_0_core_clk``), one for the macros
                                           and one for the port registers
-   branch buffers                  5      BUFx12, one a quadrant at the centre of the
-                                          leaves that it feeds
+   branch buffers                  6      BUFx12, one a quadrant that holds macros or
+                                          port leaves, at the centre of the leaves that it
+                                          feeds (two for the macros, four for the port
+                                          registers)
    macro clock buffers             18     BUFx12, one beside each macro clock pin
-   port-register leaves            22     BUFx8, free port registers in clusters of
-                                          at most 16 within 12 um
-   delay stages                    9      BUFx4 beside a macro buffer or port leaf
+   port-register leaves            23     BUFx8, free port registers in clusters of
+                                          at most 16 within 12 um; the ECO stage made
+                                          11 of them SLVT for hold
+   delay stages                    11     BUFx4 beside a macro buffer or port leaf
    ``cfg_clk`` balance stages      12     BUFx4 at the ``cfg_clk`` pin
    ==============================  =====  ================================================
 
@@ -322,27 +325,27 @@ each port-register leaf 10 ps ahead of the mean. The banks and write buffers
 are early because every macro input has a 50 ps hold time. The ``cfg_clk``
 tree is balanced to the ``core_clk`` tree with whole BUFx4 stages at its pin.
 
-The insertion delay of run full-4, from the clock pin to the registers'
+The insertion delay of run full-6, from the clock pin to the registers'
 clock pins midway between early and late arrival, is given in the next
 table with the spread and the worst port register, from the project's
 clock-arrival check on the final database and its extraction.
 
-.. table:: Insertion delay of run full-4, functional mode
+.. table:: Insertion delay of run full-6, functional mode
 
    ============  ======  ========  =========  ========  ======================
    Clock         Corner  Min (ps)  Mean (ps)  Max (ps)  Worst port register
    ============  ======  ========  =========  ========  ======================
-   ``core_clk``  SS      332.8     360.1      398.2     +38.0 ps
-   ``core_clk``  TT      242.5     264.3      299.6     +35.3 ps
-   ``core_clk``  FF      191.8     210.6      243.6     +33.0 ps
-   ``cfg_clk``   SS      389.4     392.0      394.0     -2.7 ps
-   ``cfg_clk``   TT      286.0     288.8      290.4     -2.8 ps
-   ``cfg_clk``   FF      224.7     227.7      229.1     -3.0 ps
+   ``core_clk``  SS      335.3     361.5      406.8     +36.7 ps
+   ``core_clk``  TT      244.7     265.3      303.3     +29.8 ps
+   ``core_clk``  FF      193.9     211.5      245.6     +29.9 ps
+   ``cfg_clk``   SS      391.2     395.1      400.3     +5.2 ps
+   ``cfg_clk``   TT      287.5     291.2      295.6     +4.4 ps
+   ``cfg_clk``   FF      226.0     229.7      233.7     +4.0 ps
    ============  ======  ========  =========  ========  ======================
 
-The worst port register is ``u_write_buffer.credits[1]``, on a leaf of the
-buffer group's gated tree, and every port register is within the bound of
-47.2 ps.
+The worst port register at SS and TT is ``u_return_path.r2_error_q``, the
+last register of scan chain 4, 36.7 ps after the mean at SS, and every port
+register is within the bound of 47.2 ps.
 
 6. Resets
 =========
@@ -531,7 +534,7 @@ banks it blocks 17% of the M5 tracks and 28% of the M7 tracks, against 7% and
 9.5 Floorplan as built
 ----------------------
 
-The floorplan of release 1.0 (run full-4) is shown below, with the cells of
+The floorplan of release 1.0 (run full-6) is shown below, with the cells of
 the routed database and no wires. Flops are coloured by unit: round units
 blue, key path purple, slot table orange, return path green, write ingress
 pink and write buffer cyan. Logic cells are grey.
@@ -796,7 +799,8 @@ Run full-3 measured 5.47 mW of standard-cell power in the idle window
 against 40.14 mW in the sustained window, which is 13.6% (39.45 mW
 sustained in full-2). Run full-4, whose tree has fewer hold buffers and its
 own branches for the macros and port registers, measured 4.85 of 39.60 mW,
-which is 12.2%. R0 stays on the free clock, because ``rr_valid``
+which is 12.2%, and run full-6 (release 1.0) measured 5.11 of 40.03 mW, which is
+12.8%. R0 stays on the free clock, because ``rr_valid``
 arrives too late for a root gate (Section 5).
 
 Synthesis of the changed RTL gives 88,694 cells and 11,695.1 um2 at
@@ -807,8 +811,9 @@ stands.
 14. Release 1.0
 ===============
 
-Release 1.0 is the block as built by run full-4, one ``make signoff`` from
-a clean checkout of commit 668c1ad, with the RTL of commit 9e89d39. It is not
-signed off: data slew at FF misses its limit by 7.3 ps on 12 loads of one
-net. Its contents and open items are listed in the release notes.
+Release 1.0 is the block as built by run full-6, one ``make signoff`` from
+a clean checkout of commit a4bdfc2, with the RTL of commit 9e89d39. It is
+signed off: the sign-off command ended with SIGNOFF PASS and no item
+pending, and every check of the project passed in the same invocation. Its
+contents are listed in the release notes.
 

@@ -42,6 +42,9 @@ standard-cell area without macros.
    cts-8       38d6ad2  clock tree   n/r        n/r         n/r        n/a       n/a  n/r         closure.rst
    cts-9       e8bb160  clock tree   +5.1       0           +10.4      n/a       n/a  n/r         closure.rst
    full-4      668c1ad  sign-off     +18.3      0           +1.7       0         0    12,421      closure.rst
+   full-5      aa17086  sign-off     +5.4       0           -1.0       0         0    12,472      closure.rst
+   eco-2       a4bdfc2  ECO          +5.4       0           +1.9       n/a       n/a  n/r         closure.rst
+   full-6      a4bdfc2  sign-off     +5.4       0           +1.9       0         0    12,472      closure.rst
    ==========  =======  ===========  =========  ==========  =========  ========  ===  ==========  =====================
 
 Runs cts-3 to cts-7 ran the clock-tree stage alone on full-2's placed
@@ -50,18 +53,24 @@ with the ECO's own extraction, which gave full-2's sign-off slacks to 0.1 ps.
 Run grt-2 ran the flow of cts-4 on the RTL with the slot gate to global
 route. Runs cts-8 and cts-9 ran the clock-tree stage on the placement of
 commit 38d6ad2, cts-8 with the slow-corner arrival alone and cts-9 with the
-own branches of commit e8bb160. "n/r" marks a figure that was not read.
+own branches of commit e8bb160. Run eco-2 ran the ECO stage of commit
+a4bdfc2 and the final stage on a copy of full-5's routed database, then
+``signoff run --only slack,clocks,electrical`` with its own output folder.
+"n/r" marks a figure that was not read.
 
 Runs full-1 and full-2 went from a clean checkout to GDS and through the
 sign-off command, full-2 with the frozen RTL. Run full-3 went from a clean
 checkout of 7b85397 to route, and its ECO, final stage and sign-off ran
 again at 6aa0d6d after the ECO stage's fix (closure.rst, Section 8). Run
 full-4 went from a clean checkout of 668c1ad through one ``make signoff``
-(closure.rst, Section 11). Their figures are the command's
+(closure.rst, Section 11), full-5 from a clean checkout of aa17086 (Section
+12) and full-6 from a clean checkout of a4bdfc2 (Section 13), whose
+checkout was moved on to b5e06aa, two files of the views check, while its
+flow ran. Their figures are the command's
 own (extracted parasitics, each mode and corner in its own session). Their
 hold figure is the fast corner's, and their DRC count is of the judged rules.
 
 The function run (bench, coverage and mutants through sign-off) is recorded in
 function.rst. ``signoff.csv`` holds the main figures of the last full run, as written
 by ``signoff run signoff/dunedin_ime.toml --record``, for the command's record
-check. It now holds run full-4's.
+check. It now holds run full-6's.

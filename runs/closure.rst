@@ -546,3 +546,189 @@ The run took 2 hours and 23 minutes at 12 threads, from 12:18 to 14:41 on
 the machine's clock. The sign-off command gave 22 figures to
 ``runs/signoff.csv`` with ``--record``, and ``signoff run --release`` was not
 run, since the electrical check is open.
+
+12. Run full-5: fanout bound
+============================
+
+Run full-4's data-slew miss (Section 11) was on one net of 71 loads whose
+routed resistance the placement estimate did not see. Reading run full-4's
+final database with its FF extraction and a 240 ps bound (an own session,
+not the sign-off command) listed twelve nets over 240 ps: the two worst had
+71 and 85 loads (327.3 and 298.1 ps), and 180 nets of the design had more
+than 48 loads. Commit 229bfce sets ``set_max_fanout 48`` in the flow's
+``implementation.sdc``; sign-off's mode files set no fanout limit, and no
+other setting changed.
+
+Run full-5 went from a clean clone of commit aa17086 (the fix, with the
+pending list emptied) through ``make signoff NUM_CORES=12
+SIGNOFF_FLAGS=--record``, from 15:37 to about 18:10. Timing-driven placement
+found 415 fanout violations and inserted 3,933 buffers in 761 nets (full-4:
+4,342 in 712), and no signal net of the placed database had more than 48
+loads. The ECO stage's extraction counted 0 slew violations before its swaps
+(full-4: 12). The electrical check passed at every corner and mode: the worst
+data slew was 296.6 ps at SS on a scan input of the write buffer's address
+array, and 260.8 ps at FF.
+
+The command ended with SIGNOFF FAIL, 26 checks passed and the slack check
+failed on hold at FF in both modes::
+
+   fail hold/func/FF: -0.00104 ns (at least 0), rr_data[148] to u_return_path.r0_data_q[148]$_DFF_P_/D; 5 of 25901 endpoints miss, by 0.003013 ns in all
+
+The five endpoints are return-path registers that take ``rr_data`` through
+an input buffer and three hold buffers, all four RVT, the slowest flavour,
+so the ECO's data-path swaps had nothing left to give (its own figure: -5.4
+ps before, -0.9 ps after, 261 hold and 41 setup swaps, a second round with
+none). Their clock comes from a port leaf (``clkbuf_port_19``, BUFx8 LVT) at
+250.6 ps at FF, 53 ps after the reference register of the port budget, and
+the return-path registers are the latest port registers at TT and FF
+(``r0_data_q[57]`` +32.9 ps after the mean at FF). The fix (commit a4bdfc2)
+gives the ECO stage a step after its data-path rounds: where a hold miss
+under its 3 ps margin is left, the leaf buffer that clocks the endpoint goes
+one flavour faster, once, if it drives registers alone and every register
+on it has 16 ps of setup slack at its inputs and 11 ps of hold slack at its
+outputs. On a copy of full-5's routed database (run eco-2) the stage
+swapped 11 port leaves to SLVT, ten in its first round and one in its
+second, and its hold figure at FF went from -0.9 to +1.9 ps, with setup
++5.4 ps at SS unchanged. The final stage and ``signoff run --only
+slack,clocks,electrical`` on that database, with its own output folder,
+passed all three groups: hold +1.9 ps at FF in both modes (the same
+``rr_data[148]`` path, 2.9 ps better), setup +5.4 ps at SS, and port-register
+skew 36.7, 29.8 and 29.9 ps at SS, TT and FF, lower than full-5's at TT and
+FF, since the return-path registers were the latest port registers there.
+
+.. table:: Run full-5 against run full-4
+
+   ==============================  ========================  ========================
+   Figure                          full-4                    full-5
+   ==============================  ========================  ========================
+   setup WNS SS / TT / FF (ps)     +18.3 / +136.7 / +196.8   +5.4 / +163.9 / +223.1
+   hold WNS SS / TT / FF (ps)      +21.7 / +13.7 / +1.7      +18.3 / +11.9 / -1.0
+   port-register skew SS/TT/FF     38.0 / 35.3 / 33.0 ps     36.6 / 34.1 / 32.9 ps
+   clock skew, all registers (ps)  65.4                      71.5
+   clock-pin slew (ps)             34.2                      37.9
+   data slew, worst                327.3 ps at FF (fail)     296.6 ps at SS
+   static IR drop                  1.38% VDD, 1.82% VSS      1.42% VDD, 1.58% VSS
+   DRC, LVS, router violations     0, pass, 0                0, pass, 0
+   hold buffers                    4,115                     4,751
+   repair buffers                  3,685                     3,956
+   placed cells                    93,960                    94,881
+   cell area (um2)                 12,421                    12,472
+   utilization                     56.9%                     57.0%
+   wire length (um)                672,328                   679,257
+   sustained power (mW)            104.9                     105.3
+   ==============================  ========================  ========================
+
+Setup at SS is +5.4 ps, from a round unit's result tag to the slot table's
+write-back release register; the flow's global-route repair had ended at
++5.0 ps with its 5 ps margin, and its hold repair inserted 559 buffers
+against full-4's 135. The own checks ran in the same invocation: scan shift
+and its self-test, four-state reset and its self-test, SLVT share (16.6% of
+94,881 cells), floorplan utilization, idle power (12.7%, 5.08 of 40.01 mW)
+and clock arrival at SS, TT and FF in both modes passed. The hand-off views
+check failed on one item::
+
+   VIEW gds                FAIL  session ended with status 0 and no result, see .../views_check/gds.log
+
+The GDS session's script ends with ``os._exit``, which skips Python's own
+flush, and under the run's empty environment (no ``PYTHONUNBUFFERED``) its
+result line never reached the log. Run full-4 had been started from a shell
+that set it. Commit 922f0f2 flushes before the exit; on full-5's views the
+check then passed, 11 of 11, in the same empty environment. The self-test
+never tried a bad GDS, so commit b5e06aa adds a truncated copy, which the
+check now refuses with the reader's own error and its result line. The views
+self-test of full-5 was not reached, since ``make`` stops the pair at the
+first failure.
+
+13. Closing run full-6
+======================
+
+Run full-6 went from a clean clone of commit a4bdfc2 (the ECO stage's
+capture-leaf step, with an empty pending list) through ``make signoff
+NUM_CORES=12 SIGNOFF_FLAGS=--record`` in one invocation, from 18:03 to
+21:03 on the machine's clock. At 18:37, while its global route ran, its
+checkout was moved on to commit b5e06aa, which changes only
+``checks/views/gds.py`` and ``checks/views/run.sh`` (Section 12); the views
+check therefore ran from b5e06aa, and every other step read files equal to
+a4bdfc2's. The flow repeated run full-5 up to the ECO stage, at the same
+thread count, and the ECO stage repeated run eco-2.
+
+The ECO stage's own figures, as its log printed them::
+
+   eco: before corner=fast setup_ws=223.0 setup_tns=0.0 hold_ws=-5.4 hold_tns=-106.1
+   eco: swaps setup=41 hold=261
+   eco: clock round 1 swapped 10 leaf buffers, 0 endpoints without a leaf to give
+   eco: clock round 2 swapped 1 leaf buffers, 0 endpoints without a leaf to give
+   eco: after  corner=slow setup_ws=5.4 setup_tns=0.0 hold_ws=19.0 hold_tns=0.0
+   eco: after  corner=fast setup_ws=223.0 setup_tns=0.0 hold_ws=1.9 hold_tns=0.0
+   eco: after slvt=15785 logic=94881 share=16.64%
+
+The sign-off command's figures were within 0.1 ps of the stage's: hold
++1.9 ps at FF in both modes, on ``rr_data[148]`` to
+``u_return_path.r0_data_q[148]``, and setup +5.4 ps at SS, from a round
+unit's result tag to the slot table's write-back release register.
+
+The sign-off command ended with SIGNOFF PASS: 27 checks passed, none failed,
+and lock, frozen, antenna, rebuilt, levels, faults and record were not
+applicable to this run::
+
+   SIGNOFF PASS dunedin_ime: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+.. table:: Run full-6 against runs full-4 and full-5
+
+   ==============================  ========================  ========================  ========================
+   Figure                          full-4                    full-5                    full-6
+   ==============================  ========================  ========================  ========================
+   setup WNS SS / TT / FF (ps)     +18.3 / +136.7 / +196.8   +5.4 / +163.9 / +223.1    +5.4 / +164.5 / +222.9
+   hold WNS SS / TT / FF (ps)      +21.7 / +13.7 / +1.7      +18.3 / +11.9 / -1.0      +18.7 / +11.2 / +1.9
+   port-register skew SS/TT/FF     38.0 / 35.3 / 33.0 ps     36.6 / 34.1 / 32.9 ps     36.7 / 29.8 / 29.9 ps
+   clock skew, all registers (ps)  65.4                      71.5                      71.5
+   clock-pin slew (ps)             34.2                      37.9                      37.9
+   data slew, worst                327.3 ps at FF (fail)     296.6 ps at SS            296.6 ps at SS
+   static IR drop                  1.38% VDD, 1.82% VSS      1.42% VDD, 1.58% VSS      1.42% VDD, 1.58% VSS
+   DRC, LVS, router violations     0, pass, 0                0, pass, 0                0, pass, 0
+   hold buffers                    4,115                     4,751                     4,751
+   placed cells                    93,960                    94,881                    94,881
+   cell area (um2)                 12,421                    12,472                    12,472
+   utilization                     56.9%                     57.0%                     57.0%
+   wire length (um)                672,328                   679,257                   679,257
+   sustained power (mW)            104.9                     105.3                     105.3
+   ==============================  ========================  ========================  ========================
+
+Both data-slew and hold now pass. The electrical check's worst data slew is
+296.6 ps at SS, on a scan input of the write buffer's address array; the
+fanout bound of commit 229bfce left no net of the placed database above 48
+loads. The ECO stage's capture-leaf step swapped 11 of the 23 port-register
+leaves to SLVT, which moved the return-path registers, the latest port
+registers at TT and FF, towards the mean: port-register skew fell from 34.1
+to 29.8 ps at TT and from 32.9 to 29.9 ps at FF, and stayed at 36.7 ps at SS.
+
+The project's own checks ran in the same invocation, after the sign-off
+command, and all passed, as the next table shows.
+
+.. table:: Own checks of run full-6
+
+   ==============================  =======  =========================================
+   Check                           Result   Figure
+   ==============================  =======  =========================================
+   scan shift                      pass     8 chains flushed (1,997 cycles), 190 s
+   scan shift self-test            pass     5 broken cases refused
+   four-state reset                pass     RTL and final netlist
+   four-state reset self-test      pass
+   SLVT share                      pass     16.6% of 94,881 cells (limit 28%)
+   floorplan utilization           pass     clean
+   idle power                      pass     12.8% (5.11 of 40.03 mW, limit 15%)
+   clock arrival, func SS/TT/FF    pass     +36.7 / +29.8 / +29.9 ps (bound 47.2)
+   clock arrival, shift SS/TT/FF   pass
+   hand-off views                  pass     11 of 11, model arcs within 1.2 ps
+                                            (SS) and 1.1 ps (FF), 93 s
+   hand-off views self-test        pass     four bad views refused, the truncated
+                                            GDS among them
+   ==============================  =======  =========================================
+
+``signoff run signoff/dunedin_ime.toml --release`` then ran on the same
+build with its own output folder and ended with SIGNOFF PASS: 28 checks
+passed, the record check among them, which compared its 24 items with the
+figures that ``--record`` had just written to ``runs/signoff.csv``. The
+lock check was not applicable in the run's clone, whose folder holds no
+lock to compare; the project's checkout compares it.
+

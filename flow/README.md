@@ -14,11 +14,11 @@ Dunedin-IME is implemented as one flat block in ASAP7, from the RTL in `rtl/` to
 | `make cts` | clock trees, macro clock pins, cfg_clk balance, port budgets from the tree, timing repair | `4_cts.odb` |
 | `make grt` | global routing with repair | `5_1_grt.odb` |
 | `make route` | detailed routing and fill cells, then the ECO stage | `5_3_fillcell.odb`, `5_route.odb` |
-| `make eco` | threshold-voltage swaps on the routed database for the last setup and hold misses, with extracted parasitics | `5_route.odb`, `5_4_eco.log` |
+| `make eco` | threshold-voltage swaps on the routed database for the last setup and hold misses, data path first and then the capture leaf, with extracted parasitics | `5_route.odb`, `5_4_eco.log` |
 | `make final` | density fill, final report with extraction, net names clear of instance names, netlist, GDS | `6_final.odb`, `6_final.gds` |
 | `make signoff` | `make final`, then the sign-off command and the project's own checks, hand-off views included | `build/signoff/`, `build/checks/` |
 | `make views` | GDS, LEF abstract, netlists, SPEF at three corners, mode SDCs, Liberty models at SS and FF | `build/flow/views/` |
-| `make check-views` | every view read back and four arcs of each model against the block's own timing (`check-views-self-test` must fail on three bad views) | `build/flow/views_check/` |
+| `make check-views` | every view read back and four arcs of each model against the block's own timing (`check-views-self-test` must fail on four bad views, a truncated GDS among them) | `build/flow/views_check/` |
 | `make report-hold` | hold buffers by the pins they protect, shift links by tree position, on `REPORT_ODB` (default `6_final.odb`) | `report_hold.log` |
 | `make gating-rule` | the clock-gating rule of the specification judged on the RTL by a bound monitor, and its self-test | `build/gating/` |
 | `make ci-place` | the flow through global placement, then the gates below | `3_3_place_gp.odb` |
@@ -163,7 +163,7 @@ After the final report, `final_names.tcl` gives every net that shares an instanc
 
 ## ECO
 
-The ECO stage reads ORFS's routed and filled `5_3_fillcell.odb`, extracts it with the platform's rules, reads the post-tree SDC, and swaps the threshold-voltage flavour of cells on the paths that miss setup or hold by less than 3 ps to spare: one flavour faster (RVT to LVT to SLVT) on setup paths where the pin has hold slack, one slower on hold paths where it has setup slack, and never above the 28% SLVT share. The kit's three flavours share one layout, so no cell moves and no wire changes. A detailed route after a moved or added cell reroutes every net on this OpenROAD, which takes as long as the route stage. The stage prints its figures before and after on lines that begin with `eco:`. Its extraction gave run full-2's sign-off slacks to 0.1 ps. Extraction rewrites the wires of the database it runs on, and run full-3's first GDS lost wire segments that way, so `eco.tcl` writes only the list of swaps (`5_4_eco_swaps.txt`), and `eco_apply.tcl` makes them on `5_3_fillcell.odb` as ORFS wrote it and writes `5_route.odb`, which `make final` takes.
+The ECO stage reads ORFS's routed and filled `5_3_fillcell.odb`, extracts it with the platform's rules, reads the post-tree SDC, and swaps the threshold-voltage flavour of cells on the paths that miss setup or hold by less than 3 ps to spare: one flavour faster (RVT to LVT to SLVT) on setup paths where the pin has hold slack, one slower on hold paths where it has setup slack, and never above the 28% SLVT share. The kit's three flavours share one layout, so no cell moves and no wire changes. A detailed route after a moved or added cell reroutes every net on this OpenROAD, which takes as long as the route stage. A hold miss that is left after those rounds, on a path with no cell left to slow, is mended by capturing earlier: the leaf buffer that clocks the endpoint register goes one flavour faster, once, where it drives registers alone and every register on it has at least 16 ps of setup slack at its inputs and 11 ps of hold slack at its outputs (twice the margin plus 10 and plus 5 ps, as for the data-path swaps). Run full-5 missed hold at FF by 1.0 ps on five `rr_data` paths whose four buffers were all RVT already; on a copy of its routed database this step swapped 11 port leaves to SLVT and the stage's hold figure at FF went from -0.9 to +1.9 ps. The stage prints its figures before and after on lines that begin with `eco:`. Its extraction gave run full-2's sign-off slacks to 0.1 ps. Extraction rewrites the wires of the database it runs on, and run full-3's first GDS lost wire segments that way, so `eco.tcl` writes only the list of swaps (`5_4_eco_swaps.txt`), and `eco_apply.tcl` makes them on `5_3_fillcell.odb` as ORFS wrote it and writes `5_route.odb`, which `make final` takes.
 
 ## Sign-off
 
