@@ -5,7 +5,10 @@
 FLOW_HOME        ?= /opt/orfs/flow
 WORK             ?= $(CURDIR)/build/flow
 RTL_FILES        ?= $(sort $(wildcard $(CURDIR)/rtl/*.sv $(CURDIR)/rtl/*.v))
-NUM_CORES        ?= 4
+# The release was built at 12 threads. Placement, the clock tree and routing
+# give another database at another count, so 12 is the default, and a plain
+# make signoff rebuilds the release. The ECO stage runs on four whatever this is.
+NUM_CORES        ?= 12
 SETTINGS         ?= $(CURDIR)/flow/floorplan_settings.tcl
 
 RESULTS          := $(WORK)/results/asap7/dunedin_ime/base
@@ -270,7 +273,7 @@ $(addprefix check-,$(CLOCK_CHECKS)): check-clock_arrival_%:
 
 # The hand-off views are built from the final database and read back.
 check-handoff_views:
-	$(call own_check,handoff_views,$(MAKE) --no-print-directory views && $(MAKE) --no-print-directory check-views)
+	$(call own_check,handoff_views,$(MAKE) --no-print-directory -j3 views && $(MAKE) --no-print-directory check-views)
 
 check-handoff_views_self_test: check-handoff_views
 	$(call own_check,handoff_views_self_test,$(MAKE) --no-print-directory check-views-self-test)

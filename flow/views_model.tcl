@@ -46,3 +46,35 @@ set_propagated_clock [all_clocks]
 
 write_timing_model -library_name $::env(DESIGN_NAME)_func_$corner -cell_name $::env(DESIGN_NAME) \
     ${views}_func_$corner.lib
+
+# ------------------------------------------------------------------------------
+# Clock-to-output, latest and earliest
+# ------------------------------------------------------------------------------
+
+# The model gives each output the latest path. Hold at the chip is judged on
+# the earliest, so each output's earliest and latest arrival are written here,
+# without derate as in the model, and views_min_model.py turns the model into
+# its minimum view by moving each output's tables by the difference.
+unset_timing_derate
+set file [open ${views}_func_${corner}_c2o.txt w]
+puts $file "# port max_rise min_rise max_fall min_fall (ps, from the clock edge; ${corner}, no derate, no port load)"
+set count 0
+foreach port [lsort [lmap output [all_outputs] {get_full_name $output}]] {
+    set pin [sta::find_pin $port]
+    set values {}
+    foreach property {arrival_max_rise arrival_min_rise arrival_max_fall arrival_min_fall} {
+        set value [get_property $pin $property]
+        if {![string is double -strict $value] || abs($value) > 1e6} { set value - }
+        lappend values [expr {$value eq "-" ? "-" : [format %.4f $value]}]
+    }
+    # An output tied to a constant has no arrival, and no arc in the model.
+    if {[lsearch -exact $values -] >= 0} {
+        if {[lsort -unique $values] ne "-"} { error "$port has some arrivals but not all: $values" }
+        puts $file "$port - - - -"
+        continue
+    }
+    puts $file "$port [join $values { }]"
+    incr count
+}
+close $file
+puts "views_model: clock-to-output of $count of [llength [all_outputs]] outputs in [file tail ${views}_func_${corner}_c2o.txt]"

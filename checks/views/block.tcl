@@ -1,5 +1,5 @@
 # ==============================================================================
-# block.tcl  Parasitics on the logical netlist, and the block's arcs
+# block.tcl  Parasitics on the logical netlist, and the block's port timing
 # ==============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
@@ -11,10 +11,10 @@ judge $::env(VIEW_NAME) {
     set bits [port_bits [netlist_ports $::env(VIEW_NETLIST) dunedin_ime]]
     set unloaded [spef_annotation $::env(VIEW_SPEF)]
 
-    if {$::env(VIEW_ARCS) ne ""} {
+    if {$::env(VIEW_PORTS) ne ""} {
         set ::clock_tree_built 1
         read_measurement_sdc $::env(VIEW_SDC) $::env(VIEW_SCRATCH)/measure.sdc
-        measure_arcs $::env(VIEW_ARCS)
+        measure_ports $::env(VIEW_PORTS)
     }
     set ::summary "[llength $bits] ports, $cells cells, [file tail $::env(VIEW_SPEF)] on every driver with a load ($unloaded without)"
 }

@@ -2,15 +2,8 @@
 # common.tcl  Ports, arcs and result lines shared by the view checks
 # ==============================================================================
 
-# Arcs compared between a model and the block: port, check, clock.
-set ::arcs {
-    ri_valid       setup   core_clk
-    ri_valid       hold    core_clk
-    ri_ready       output  core_clk
-    pt_valid       output  core_clk
-    s_axi_awvalid  setup   cfg_clk
-    s_axi_rvalid   output  cfg_clk
-}
+# The clock pins, which the read-back does not time as data ports.
+set ::clock_ports {core_clk cfg_clk}
 
 set ::failures {}
 set ::summary  ""
@@ -108,37 +101,69 @@ proc read_measurement_sdc {sdc scratch} {
     set_propagated_clock [all_clocks]
 }
 
-# Worst slack of each arc and edge in ps, one line each: port check clock edge slack.
-proc measure_arcs {path} {
-    foreach {port check clock} $::arcs {
-        if {$check eq "output"} {
-            set_output_delay 0 -clock $clock [get_ports $port]
-        } else {
-            set_input_delay 0 -clock $clock [get_ports $port]
+# A figure in ps, or '-' where the timer has none (no path).
+proc ps_or_none {value} {
+    if {![string is double -strict $value] || abs($value) > 1e6} { return - }
+    return [format %.3f $value]
+}
+
+# One line a port bit but the clocks, in ps: name, clock, direction, then the
+# worst slack of a rise and of a fall at the port for max and for min, then the
+# latest and earliest arrival of a rise and of a fall. A port held by case
+# analysis reads 'const'.
+proc write_ports {out clock} {
+    set count 0
+    foreach port [get_ports *] {
+        set name [get_full_name $port]
+        if {$name in $::clock_ports} continue
+        set direction [get_property $port direction]
+        # The supply ports of the database are no signals.
+        if {$direction ni {input output}} continue
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL"} { error "no pin for port $name" }
+        if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+            puts $out "$name $clock $direction const"
+            continue
         }
+        set values {}
+        foreach property {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
+            lappend values [ps_or_none [get_property $port $property]]
+        }
+        foreach property {arrival_max_rise arrival_min_rise arrival_max_fall arrival_min_fall} {
+            lappend values [expr {$direction eq "output" ? [ps_or_none [get_property $pin $property]] : "-"}]
+        }
+        puts $out "$name $clock $direction [join $values { }]"
+        incr count
     }
+    if {!$count} { error "no port to measure" }
+    return $count
+}
+
+# Every port bit against each clock in turn, with no port delay but 0: input
+# setup and hold, output clock-to-output at its latest and earliest.
+proc measure_ports {path} {
+    set inputs [lmap port [all_inputs] {
+        if {[get_full_name $port] in $::clock_ports} continue
+        set port
+    }]
     set out [open $path w]
-    foreach {port check clock} $::arcs {
-        foreach edge {rise fall} {
-            switch $check {
-                setup  { set ends [find_timing_paths -${edge}_from [get_ports $port] -to [get_clocks $clock] -path_delay max] }
-                hold   { set ends [find_timing_paths -${edge}_from [get_ports $port] -to [get_clocks $clock] -path_delay min] }
-                output { set ends [find_timing_paths -from [get_clocks $clock] -${edge}_to [get_ports $port] -path_delay max] }
-            }
-            set worst ""
-            foreach end $ends {
-                set slack [expr {[$end slack] * 1e12}]
-                if {abs($slack) > 1e6} continue
-                if {$worst eq "" || $slack < $worst} { set worst $slack }
-            }
-            if {$worst eq ""} {
-                lappend ::failures "no $check path for $port ($edge)"
-                continue
-            }
-            puts $out [format "%s %s %s %s %.2f" $port $check $clock $edge $worst]
-        }
+    foreach clock $::clock_ports {
+        set_input_delay 0 -clock $clock $inputs
+        set_output_delay 0 -clock $clock [all_outputs]
+        set count [write_ports $out $clock]
+        unset_input_delay -clock $clock $inputs
+        unset_output_delay -clock $clock [all_outputs]
     }
     close $out
+    return $count
+}
+
+# Every port bit under the constraints as read, port budgets included.
+proc measure_constrained_ports {path} {
+    set out [open $path w]
+    set count [write_ports $out sdc]
+    close $out
+    return $count
 }
 
 # Drivers left without parasitics by read_spef, from the timer's own report.

@@ -8,7 +8,7 @@ here=$(cd "$(dirname "$0")" && pwd)
 repo=$(cd "$here/../.." && pwd)
 flow_home=${FLOW_HOME:-}
 limit=${VIEWS_CHECK_TIMEOUT:-1200}
-parallel=3
+parallel=6
 
 # Input checks match exactly. Clock-to-output differs by the wire resistance of
 # the port net, which the model leaves out (1.4 ps at most in run full-2). A
@@ -16,6 +16,10 @@ parallel=3
 # SS, a double-counted 4 fF port load moves pt_valid by 12 ps, and the other
 # corner's delays move ri_ready by 290 ps, so 5 ps catches each of them.
 tolerance=5
+# A mode SDC view writes each reference arrival to 0.001 ps, so its slacks
+# equal the sign-off SDC's to well within 0.1 ps; a wrong arrival, a budget
+# counted from the clock pin or another corner's file moves them by tens.
+sdc_tolerance=0.1
 
 usage() {
   echo "usage: run.sh VIEWS_DIR [OUTDIR]"
@@ -75,7 +79,7 @@ report() {
 }
 
 check() {
-  local views=$1 out=$2 start=$SECONDS failed=0 corner
+  local views=$1 out=$2 start=$SECONDS failed=0 corner mode
   local netlist=$views/dunedin_ime.v
   rm -rf "$out"
   mkdir -p "$out"
@@ -91,6 +95,10 @@ check() {
     echo "VIEWS FAIL  the platform's files could not be found under FLOW_HOME (${flow_home:-unset})"
     return 1
   fi
+  if [[ -z ${VIEWS_ODB:-} || ! -s ${VIEWS_ODB:-} ]]; then
+    echo "VIEWS FAIL  no final database (VIEWS_ODB=${VIEWS_ODB:-unset}) to time the sign-off SDC on"
+    return 1
+  fi
 
   # Layout
   session "$out" gds timeout "$limit" klayout -b -r "$here/gds.py" \
@@ -98,25 +106,39 @@ check() {
   session "$out" lef VIEW_LEF="$views/dunedin_ime.lef" TECH_LEF="$TECH_LEF" VIEW_NETLIST="$netlist" \
     timeout "$limit" openroad -no_splash -exit -threads 1 "$here/lef.tcl"
 
-  # Netlists and modes
+  # Netlists
   sta_session "$out" netlist_physical physical.tcl VIEW_LIBS="$LIBS_TT" VIEW_NETLIST="$views/dunedin_ime_physical.v"
-  for mode in func shift; do
-    sta_session "$out" sdc_$mode mode.tcl VIEW_LIBS="$LIBS_TT" VIEW_NETLIST="$netlist" \
-      VIEW_SDC="$views/dunedin_ime_$mode.sdc"
-  done
 
-  # Parasitics, with the block's own arcs at SS and FF
+  # Parasitics, with the block's own timing of every port at SS and FF
   for corner in SS TT FF; do
-    local libs=LIBS_$corner arcs=""
-    [[ $corner != TT ]] && arcs=$out/block_$corner.arcs
+    local libs=LIBS_$corner ports=""
+    [[ $corner != TT ]] && ports=$out/block_$corner.ports
     sta_session "$out" spef_$corner block.tcl VIEW_LIBS="${!libs}" VIEW_NETLIST="$netlist" \
-      VIEW_SPEF="$views/dunedin_ime_$corner.spef" VIEW_SDC="$repo/constraints/func.sdc" VIEW_ARCS="$arcs"
+      VIEW_SPEF="$views/dunedin_ime_$corner.spef" VIEW_SDC="$repo/constraints/func.sdc" VIEW_PORTS="$ports"
   done
 
-  # Models
+  # Models, the minimum view read for min
   for corner in SS FF; do
     sta_session "$out" liberty_$corner model.tcl VIEW_LIB="$views/dunedin_ime_func_$corner.lib" \
-      VIEW_NETLIST="$netlist" VIEW_SDC="$repo/constraints/func.sdc" VIEW_ARCS="$out/model_$corner.arcs"
+      VIEW_MIN_LIB="$views/dunedin_ime_func_${corner}_min.lib" \
+      VIEW_NETLIST="$netlist" VIEW_SDC="$repo/constraints/func.sdc" VIEW_PORTS="$out/model_$corner.ports"
+  done
+
+  # Mode SDCs: each view read alone, and the block under the sign-off SDC of
+  # constraints/ at the same corner, in OpenROAD with the final database as
+  # the sign-off command reads it
+  for mode in func shift; do
+    for corner in SS TT FF; do
+      local libs=LIBS_$corner
+      sta_session "$out" sdc_${mode}_$corner mode.tcl VIEW_LIBS="${!libs}" VIEW_NETLIST="$netlist" \
+        VIEW_SPEF="$views/dunedin_ime_$corner.spef" VIEW_SDC="$views/dunedin_ime_${mode}_$corner.sdc" \
+        VIEW_PORTS="$out/view_${mode}_$corner.ports"
+      mkdir -p "$out/signed_${mode}_$corner"
+      session "$out" signed_${mode}_$corner VIEW_LIBS="${!libs}" VIEW_ODB="$VIEWS_ODB" \
+        VIEW_SPEF="$views/dunedin_ime_$corner.spef" VIEW_SDC="$repo/constraints/$mode.sdc" \
+        VIEW_PORTS="$out/signed_${mode}_$corner.ports" \
+        timeout "$limit" openroad -no_splash -exit -threads 1 "$here/constrained.tcl"
+    done
   done
   wait
 
@@ -126,13 +148,14 @@ check() {
 
   # The logical netlist stands if it linked, every cell with a Liberty view,
   # in each session that read it.
-  local linked=() counts
-  for name in spef_SS spef_TT spef_FF sdc_func sdc_shift; do
+  local readers=(spef_SS spef_TT spef_FF sdc_func_SS sdc_func_TT sdc_func_FF sdc_shift_SS sdc_shift_TT sdc_shift_FF)
+  local linked=() counts name
+  for name in "${readers[@]}"; do
     grep -q '^LINKED [0-9]* cells, 0 without' "$out/$name.log" 2>/dev/null && linked+=("$name")
   done
-  counts=$(cat "$out"/{spef_SS,spef_TT,spef_FF,sdc_func,sdc_shift}.log 2>/dev/null | sed -n 's/^LINKED \([0-9]*\) cells.*/\1/p' | sort -u)
-  if (( ${#linked[@]} == 5 )) && [[ $(wc -l <<< "$counts") == 1 ]]; then
-    printf 'VIEW %-18s PASS  %s cells linked at SS, TT and FF, each with a Liberty view\n' netlist "$counts"
+  counts=$(for name in "${readers[@]}"; do cat "$out/$name.log" 2>/dev/null; done | sed -n 's/^LINKED \([0-9]*\) cells.*/\1/p' | sort -u)
+  if (( ${#linked[@]} == ${#readers[@]} )) && [[ $(wc -l <<< "$counts") == 1 ]]; then
+    printf 'VIEW %-18s PASS  %s cells linked at SS, TT and FF in %s sessions, each with a Liberty view\n' netlist "$counts" ${#readers[@]}
   else
     printf 'VIEW %-18s FAIL  linked cleanly only in %s, see %s\n' netlist "${linked[*]:-no session}" "$out"
     failed=1
@@ -141,33 +164,46 @@ check() {
   for corner in SS TT FF; do
     report "$out" spef_$corner || failed=1
   done
+
+  # Models: every port bit within the tolerance of the block
   for corner in SS FF; do
     if ! report "$out" liberty_$corner > "$out/liberty_$corner.result"; then
       cat "$out/liberty_$corner.result"
       failed=1
-    elif [[ ! -s $out/block_$corner.arcs ]]; then
+    elif [[ ! -s $out/block_$corner.ports ]]; then
       printf 'VIEW %-18s FAIL  no block timing to compare with (spef_%s)\n' liberty_$corner $corner
       failed=1
     else
-      python3 "$here/arcs.py" compare "$out/block_$corner.arcs" "$out/model_$corner.arcs" \
-        --tolerance $tolerance > "$out/liberty_$corner.compare" 2>&1
-      if (( $? == 0 )); then
-        printf 'VIEW %-18s PASS  %s\n' liberty_$corner "$(sed -n 's/^COMPARE PASS  //p' "$out/liberty_$corner.compare")"
-      else
-        printf 'VIEW %-18s FAIL  %s\n' liberty_$corner \
-          "$(sed -n 's/^COMPARE FAIL  //p' "$out/liberty_$corner.compare" | grep . || tail -n 1 "$out/liberty_$corner.compare")"
-        failed=1
-      fi
+      compare liberty_$corner "$out/block_$corner.ports" "$out/model_$corner.ports" $tolerance model --spread || failed=1
     fi
   done
+
+  # Mode SDCs: every port bit's slacks equal to the sign-off SDC's
   for mode in func shift; do
-    report "$out" sdc_$mode || failed=1
+    for corner in SS TT FF; do
+      local view=sdc_${mode}_$corner
+      if ! report "$out" $view > "$out/$view.result"; then
+        cat "$out/$view.result"
+        failed=1
+      elif ! report "$out" signed_${mode}_$corner > "$out/signed_${mode}_$corner.result"; then
+        printf 'VIEW %-18s FAIL  the sign-off SDC could not be timed: %s\n' $view "$(cat "$out/signed_${mode}_$corner.result")"
+        failed=1
+      else
+        compare $view "$out/signed_${mode}_$corner.ports" "$out/view_${mode}_$corner.ports" $sdc_tolerance view || failed=1
+      fi
+    done
   done
 
   echo
   for corner in SS FF; do
-    [[ -s $out/liberty_$corner.compare ]] && { echo "arcs at $corner, slack in ps"; cat "$out/liberty_$corner.compare"; echo; }
+    [[ -s $out/liberty_$corner.compare ]] && { echo "model against block at $corner, worst slack difference by port group, ps"; cat "$out/liberty_$corner.compare"; echo; }
   done
+  for mode in func shift; do
+    for corner in SS TT FF; do
+      [[ -s $out/sdc_${mode}_$corner.compare ]] && { echo "$mode SDC view against the sign-off SDC at $corner, ps"; tail -n 1 "$out/sdc_${mode}_$corner.compare"; }
+    done
+  done
+  echo
   if (( failed )); then
     echo "VIEWS FAIL  ($((SECONDS - start)) s)"
     return 1
@@ -176,13 +212,30 @@ check() {
   return 0
 }
 
+# One line for a view whose session passed: the port-by-port comparison.
+compare() {
+  local view=$1 block=$2 other=$3 within=$4 label=$5; shift 5
+  python3 "$here/ports.py" "$block" "$other" --tolerance "$within" --label "$label" "$@" > "$out/$view.compare" 2>&1
+  if (( $? == 0 )); then
+    printf 'VIEW %-18s PASS  %s; %s\n' $view "$(sed -E "s/^VIEW +$view +PASS +//" "$out/$view.result")" \
+      "$(sed -n 's/^COMPARE PASS  //p' "$out/$view.compare")"
+    return 0
+  fi
+  printf 'VIEW %-18s FAIL  %s\n' $view \
+    "$(sed -n 's/^COMPARE FAIL  //p' "$out/$view.compare" | grep . || tail -n 1 "$out/$view.compare")"
+  return 1
+}
+
 # ------------------------------------------------------------------------------
 # Self-test
 # ------------------------------------------------------------------------------
 
-# Three bad views beside the good ones: a truncated SS model, an abstract
-# without the ri_valid pin and an FF model whose ri_valid setup is 30 ps off.
-# The check must fail on exactly those three.
+# Six bad views beside the good ones: a truncated SS model, an abstract
+# without the ri_valid pin, a truncated GDS, an FF model whose ri_valid setup
+# is 30 ps off, an FF minimum view that is the FF model itself (each output's
+# latest clock-to-output in place of its earliest), and a func SDC at SS that
+# still sources the sign-off command's helper. The check must fail on exactly
+# those, each for its own reason.
 self_test() {
   local views=$1 out=$2 bad=$2/bad_views file
   rm -rf "$out"
@@ -190,19 +243,27 @@ self_test() {
   for file in "$views"/*; do
     [[ -f $file ]] && ln -s "$(cd "$(dirname "$file")" && pwd)/$(basename "$file")" "$bad/"
   done
-  for file in dunedin_ime_func_SS.lib dunedin_ime.lef dunedin_ime_func_FF.lib dunedin_ime.gds; do
+  for file in dunedin_ime_func_SS.lib dunedin_ime.lef dunedin_ime_func_FF.lib dunedin_ime_func_FF_min.lib \
+              dunedin_ime.gds dunedin_ime_func_SS.sdc; do
     if [[ ! -s $views/$file ]]; then
       echo "SELF-TEST FAIL  $views/$file is missing, so no bad copy can be made"
       return 1
     fi
     rm -f "$bad/$file"
   done
+  if ! grep -q '^source .*sdc\.tcl' "$repo/constraints/func.sdc"; then
+    echo "SELF-TEST FAIL  constraints/func.sdc sources no helper, so no bad SDC view can be made from it"
+    return 1
+  fi
   head -c $(( $(stat -c %s "$views/dunedin_ime_func_SS.lib") / 2 )) "$views/dunedin_ime_func_SS.lib" > "$bad/dunedin_ime_func_SS.lib"
   head -c $(( $(stat -c %s "$views/dunedin_ime.gds") / 2 )) "$views/dunedin_ime.gds" > "$bad/dunedin_ime.gds"
   awk '/^  PIN ri_valid$/ { skip = 1 } !skip { print } /^  END ri_valid$/ { skip = 0 }' \
     "$views/dunedin_ime.lef" > "$bad/dunedin_ime.lef"
   cp "$views/dunedin_ime_func_FF.lib" "$bad/dunedin_ime_func_FF.lib"
   python3 "$here/arcs.py" shift "$bad/dunedin_ime_func_FF.lib" ri_valid 30 || return 1
+  sed '1s/^library (dunedin_ime_func_FF) {/library (dunedin_ime_func_FF_min) {/' "$views/dunedin_ime_func_FF.lib" \
+    > "$bad/dunedin_ime_func_FF_min.lib"
+  cp "$repo/constraints/func.sdc" "$bad/dunedin_ime_func_SS.sdc"
   if cmp -s "$views/dunedin_ime.lef" "$bad/dunedin_ime.lef"; then
     echo "SELF-TEST FAIL  the abstract has no pin ri_valid to remove"
     return 1
@@ -213,15 +274,17 @@ self_test() {
   grep -q '^VIEW liberty_SS  *FAIL' "$out/check.log" || missed+=("truncated SS model")
   grep -q '^VIEW lef  *FAIL.*ri_valid' "$out/check.log" || missed+=("LEF without ri_valid")
   grep '^VIEW gds  *FAIL' "$out/check.log" | grep -qv 'no result' || missed+=("truncated GDS")
-  grep -q '^VIEW liberty_FF  *FAIL.*ri_valid setup' "$out/check.log" || missed+=("FF model 30 ps off")
+  grep -q '^VIEW liberty_FF  *FAIL.*setup: [0-9]* beyond, worst ri_valid ' "$out/check.log" || missed+=("FF model 30 ps off")
+  grep -q '^VIEW liberty_FF  *FAIL.*min: [0-9]* beyond' "$out/check.log" || missed+=("FF minimum view of the latest paths")
+  grep -q '^VIEW sdc_func_SS  *FAIL.*sdc\.tcl, which cannot be found' "$out/check.log" || missed+=("SDC view sourcing the helper")
   local others
-  others=$(grep '^VIEW .* FAIL' "$out/check.log" | grep -vE '^VIEW (liberty_SS|liberty_FF|lef|gds) ')
+  others=$(grep '^VIEW .* FAIL' "$out/check.log" | grep -vE '^VIEW (liberty_SS|liberty_FF|lef|gds|sdc_func_SS) ')
   [[ -n $others ]] && missed+=("other views failed: $(awk '{print $2}' <<< "$others" | xargs)")
   if (( status == 0 )) || (( ${#missed[@]} )); then
     echo "SELF-TEST FAIL  the check exited with $status; not as expected: $(IFS=,; echo "${missed[*]}")"
     return 1
   fi
-  echo "SELF-TEST PASS  the check failed on the truncated SS model, the LEF without ri_valid, the FF model 30 ps off and the truncated GDS, and on nothing else"
+  echo "SELF-TEST PASS  the check failed on the truncated SS model, the LEF without ri_valid, the truncated GDS, the FF model 30 ps off, the FF minimum view of the latest paths and the SDC view that sources the helper, and on nothing else"
   return 0
 }
 
