@@ -14,7 +14,7 @@ VIEWS_CORNERS  := SS TT FF
 VIEWS_MODELS   := $(addprefix $(VIEWS_STEM),_func_SS.lib _func_SS_min.lib _func_FF.lib _func_FF_min.lib)
 VIEWS_MODES    := $(foreach mode,func shift,$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_STEM)_$(mode)_$(corner).sdc))
 
-VIEWS_RUN = VIEWS_ODB=$(VIEWS_ODB) VIEWS_DIR=$(VIEWS_DIR) $(1) \
+VIEWS_RUN = VIEWS_ODB=$(VIEWS_ODB) VIEWS_DIR=$(VIEWS_DIR) VIEWS_FLOW=$(CURDIR)/flow $(1) \
             $(ORFS) run RUN_LOG_NAME_STEM=$(2) RUN_SCRIPT=$(CURDIR)/flow/$(3)
 
 .PHONY: views check-views check-views-self-test
@@ -37,7 +37,7 @@ $(VIEWS_PHYSICAL) &: $(VIEWS_ODB) $(CURDIR)/flow/views.tcl
 # earliest clock-to-output in place of the latest.
 define view_model
 $(VIEWS_STEM)_func_$(1).lib $(VIEWS_STEM)_func_$(1)_min.lib &: $(VIEWS_STEM)_$(1).spef $(VIEWS_ODB) \
-        $(CURDIR)/flow/views_model.tcl $(CURDIR)/flow/views_min_model.py $(CURDIR)/constraints/func.sdc
+        $(CURDIR)/flow/views_model.tcl $(CURDIR)/flow/views_min_model.py $(CURDIR)/flow/icg_liberty.sh $(CURDIR)/constraints/func.sdc
 	rm -f $(VIEWS_STEM)_func_$(1).lib $(VIEWS_STEM)_func_$(1)_min.lib $(VIEWS_STEM)_func_$(1)_c2o.txt
 	$$(call VIEWS_RUN,VIEWS_CORNER=$(1) VIEWS_SDC=$(CURDIR)/constraints/func.sdc,views_model_$(1),views_model.tcl)
 	python3 $(CURDIR)/flow/views_min_model.py $(VIEWS_STEM)_func_$(1).lib $(VIEWS_STEM)_func_$(1)_c2o.txt \
@@ -49,7 +49,7 @@ $(foreach corner,SS FF,$(eval $(call view_model,$(corner))))
 # the port budgets that constraints/ places through the sign-off command's
 # helper resolved to numbers, so that it reads without the helper.
 define view_sdc
-$(VIEWS_STEM)_$(1)_$(2).sdc: $(VIEWS_STEM)_$(2).spef $(VIEWS_ODB) $(CURDIR)/flow/views_sdc.tcl $(CURDIR)/constraints/$(1).sdc
+$(VIEWS_STEM)_$(1)_$(2).sdc: $(VIEWS_STEM)_$(2).spef $(VIEWS_ODB) $(CURDIR)/flow/views_sdc.tcl $(CURDIR)/flow/icg_liberty.sh $(CURDIR)/constraints/$(1).sdc
 	rm -f $$@
 	$$(call VIEWS_RUN,VIEWS_CORNER=$(2) VIEWS_MODE=$(1) VIEWS_SDC=$(CURDIR)/constraints/$(1).sdc,views_sdc_$(1)_$(2),views_sdc.tcl)
 	test -s $$@

@@ -10,7 +10,11 @@ suppress_message STA 1212
 # One corner a session. With two loaded, the fast model takes the slow
 # corner's clock-to-output and hides hold misses at the top.
 set libraries [dict get {SS WC_NLDM_LIB_FILES TT TC_NLDM_LIB_FILES FF BC_NLDM_LIB_FILES} $corner]
-foreach lib [concat $::env($libraries) $::env(ADDITIONAL_LIBS)] {
+# The clock gates' timing arcs without their enable condition, as the
+# sign-off command times them (flow/icg_liberty.sh).
+set timed [exec $::env(VIEWS_FLOW)/icg_liberty.sh $::env(VIEWS_DIR)/work/liberty_model_$corner \
+               {*}[concat $::env($libraries) $::env(ADDITIONAL_LIBS)] 2>@ stderr]
+foreach lib $timed {
     read_liberty $lib
 }
 read_db $::env(VIEWS_ODB)

@@ -40,7 +40,12 @@ platform() {
   LIBS_SS="$(sed -n 's/^WC_NLDM_LIB_FILES: //p' <<< "$text") $(sed -n 's/^ADDITIONAL_LIBS: //p' <<< "$text")"
   LIBS_TT="$(sed -n 's/^TC_NLDM_LIB_FILES: //p' <<< "$text") $(sed -n 's/^ADDITIONAL_LIBS: //p' <<< "$text")"
   LIBS_FF="$(sed -n 's/^BC_NLDM_LIB_FILES: //p' <<< "$text") $(sed -n 's/^ADDITIONAL_LIBS: //p' <<< "$text")"
-  [[ -s $TECH_LEF && -n ${LIBS_SS// } && -n ${LIBS_TT// } && -n ${LIBS_FF// } ]]
+  [[ -s $TECH_LEF && -n ${LIBS_SS// } && -n ${LIBS_TT// } && -n ${LIBS_FF// } ]] || return 1
+  # The clock gates' timing arcs without their enable condition, as the
+  # sign-off command times them and as the views were written
+  LIBS_SS=$("$repo/flow/icg_liberty.sh" "$out/liberty/SS" $LIBS_SS) &&
+  LIBS_TT=$("$repo/flow/icg_liberty.sh" "$out/liberty/TT" $LIBS_TT) &&
+  LIBS_FF=$("$repo/flow/icg_liberty.sh" "$out/liberty/FF" $LIBS_FF)
 }
 
 # ------------------------------------------------------------------------------
@@ -92,7 +97,7 @@ check() {
     fi
   done
   if [[ -z $flow_home ]] || ! platform "$out"; then
-    echo "VIEWS FAIL  the platform's files could not be found under FLOW_HOME (${flow_home:-unset})"
+    echo "VIEWS FAIL  the platform's files could not be found under FLOW_HOME, or their clock gates not prepared (${flow_home:-unset})"
     return 1
   fi
   if [[ -z ${VIEWS_ODB:-} || ! -s ${VIEWS_ODB:-} ]]; then
