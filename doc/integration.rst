@@ -20,9 +20,11 @@ given in the Dunedin-IME Interface, and the design in the Dunedin-IME
 Specification. These notes give what the chip needs to place, supply, clock,
 reset, time and test the block.
 
-The figures in these notes are from run full-6, the release run of the
-block, and every figure that comes from a run names it. The block is signed
-off in that run, and Section 12 lists its limitations.
+The figures in these notes are from run full-6, the release run of release
+1.0, and from run full-7, the release run of release 1.0.1, which rebuilt
+run full-6's database byte for byte; every figure that comes from a run
+names it. The views of Section 11 are those of run full-7. The block is
+signed off in both runs, and Section 12 lists its limitations.
 
 The main figures of the block are listed in the next table.
 
@@ -338,35 +340,83 @@ table.
 
 .. table:: Hand-off views
 
-   ===========================  ==============================================================
-   File                         Content
-   ===========================  ==============================================================
-   ``dunedin_ime.gds``          layout with fill, a copy of the flow's final GDS
-   ``dunedin_ime.lef``          abstract: outline, signal pins by edge and layer as placed,
-                                VDD and VSS on the M9 straps, obstructions on M1 to M9
-   ``dunedin_ime.v``            netlist without taps, fill and decap
-   ``dunedin_ime_physical.v``   netlist with taps, fill and decap and the supply connections
-   ``dunedin_ime_func_SS.lib``  timing model at SS, ``func`` mode
-   ``dunedin_ime_func_FF.lib``  timing model at FF, ``func`` mode
-   ``dunedin_ime_CORNER.spef``  parasitics of the final database for SS, TT and FF
-   ``dunedin_ime_MODE.sdc``     constraints of ``func`` and ``shift`` as the block was signed
-                                off, in ps and fF
-   ===========================  ==============================================================
+   ====================================  ==============================================================
+   File                                  Content
+   ====================================  ==============================================================
+   ``dunedin_ime.gds``                   layout with fill, a copy of the flow's final GDS
+   ``dunedin_ime.lef``                   abstract: outline, signal pins by edge and layer as placed,
+                                         VDD and VSS on the M9 straps, obstructions on M1 to M9
+   ``dunedin_ime.v``                     netlist without taps, fill and decap
+   ``dunedin_ime_physical.v``            netlist with taps, fill and decap and the supply connections
+   ``dunedin_ime_func_SS.lib``           timing model at SS, ``func`` mode, latest clock-to-output
+   ``dunedin_ime_func_SS_min.lib``       its minimum view, earliest clock-to-output (Section 11.3)
+   ``dunedin_ime_func_FF.lib``           timing model at FF, ``func`` mode, latest clock-to-output
+   ``dunedin_ime_func_FF_min.lib``       its minimum view, earliest clock-to-output (Section 11.3)
+   ``dunedin_ime_func_CORNER_c2o.txt``   latest and earliest clock-to-output of each output at SS and
+                                         FF, without derate or port load, in ps
+   ``dunedin_ime_CORNER.spef``           parasitics of the final database for SS, TT and FF
+   ``dunedin_ime_MODE_CORNER.sdc``       constraints of ``func`` and ``shift`` at SS, TT and FF, in ps
+                                         and fF, each reading alone (Section 11.2)
+   ====================================  ==============================================================
 
 The kit's extraction rules hold one RC corner, so the three SPEF files come
-from one extraction and differ only in name. The mode constraints place each
-port budget at the mean register arrival through the sign-off command's SDC
-helper (``at_mean_arrival``). Without it they must be read with ``-clock``
-alone in its place, and the budgets then count from the clock pin.
+from one extraction and differ only in name.
 
-The views of run full-6 were written from its final database and GDS and
-read back by the same ``make signoff`` invocation.
+11.2 Mode constraints
+---------------------
 
-11.2 Timing models
+The block was signed off with the SDCs of ``constraints/``, which count each
+port budget of Section 6 from the clock arrival at the register that lies
+nearest the block's mean register arrival, through the sign-off command's
+SDC helper (``at_mean_arrival``, which sets ``-reference_pin``). A chip team
+has no such helper, and the arrival differs by corner, so ``make views``
+writes each mode's SDC once for each corner (``flow/views_sdc.tcl``). Each
+session loads one corner, reads the final database with that corner's SPEF,
+lets the helper choose the reference register as the sign-off command does,
+and writes the mode's SDC with that register's clock arrival as a number:
+its late arrival under each ``-max`` budget and its early arrival under each
+``-min`` budget, as the timer reads a reference pin. The rest is the text of
+``constraints/``: the same clocks, uncertainty, derates, case analysis,
+driving cell and loads, with ``set_units`` for the project's
+``set_cmd_units``, the clocks propagated, and a banner that names the
+generator. The files hold for this layout only.
+
+The kit's clock gates carry the condition ``(ENA) + (!ENA * SE)`` on their
+clock arc, and OpenSTA then passes no clock through a gate whose test enable
+is held at 1, so that in ``shift`` mode every gated register would lose its
+clock and the mean would move. The sign-off command times those registers.
+The views are therefore written, and read back, with run-time copies of the
+kit's sequential libraries in which that condition is removed from the
+gates' combinational arcs (``flow/icg_liberty.sh``); nothing else in them
+changes. A chip team that reads the ``shift`` SDC in OpenSTA needs the same
+copies; a timer that passes the clock through an enabled gate does not.
+
+The reference registers and their arrivals of run full-7 are given in the
+next table, in ps with the derates of the SDC. The ``shift`` files take the
+same registers and arrivals as the ``func`` files of the same corner. In
+both modes and at each corner they are the registers that the sign-off
+command's own effective SDC of run full-7 names as reference pins (compared
+once, outside the read-back, which compares each view with the sign-off SDC
+timed in a session of its own, Section 11.4).
+
+.. table:: Reference arrivals of the mode SDCs (run full-7)
+
+   ======  ============  ================================================================  ======  =======  ======
+   Corner  Clock         Reference register (its clock pin)                                Mean    Early    Late
+   ======  ============  ================================================================  ======  =======  ======
+   SS      ``core_clk``  ``u_write_buffer.address_q[716]$_DFFE_PP_``                       361.5   335.9    387.0
+   SS      ``cfg_clk``   ``u_csr.key[42]$_SDFFE_PP0P_``                                    395.1   370.2    420.0
+   TT      ``core_clk``  ``u_write_buffer.address_q[844]$_DFFE_PP_``                       265.3   246.6    283.9
+   TT      ``cfg_clk``   ``u_csr.key[82]$_SDFFE_PP0P_``                                    291.2   273.2    309.2
+   FF      ``core_clk``  ``g_unit[1].u_round_unit.g_sub[4].u_sbox.data_out[0]$_DFF_P_``    211.5   197.4    225.5
+   FF      ``cfg_clk``   ``u_csr.key[106]$_SDFFE_PP0P_``                                   229.7   215.8    243.5
+   ======  ============  ================================================================  ======  =======  ======
+
+11.3 Timing models
 ------------------
 
 The Liberty models are written by OpenROAD's ``write_timing_model`` from the
-final database of run full-6, each in a session of its own with one corner
+final database of run full-7, each in a session of its own with one corner
 loaded.
 With two corners loaded, the fast model takes the slow corner's
 clock-to-output and hides hold misses at the top. Their conditions are
@@ -384,7 +434,7 @@ given in the next table.
    Clocks                  propagated through the block's tree
    Parasitics              the SPEF of the same corner
    Derates, uncertainty    none, the chip applies its own
-   Source                  final database of run full-6
+   Source                  final database of run full-7
    ======================  =====================================================================
 
 ``write_timing_model`` counts the driving cell of the clock port into every
@@ -400,7 +450,7 @@ registered output a clock-to-output table against its load. The clock pins
 carry the tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs,
 as listed in the next table for a rising edge.
 
-.. table:: Clock-tree arcs of the models (run full-6)
+.. table:: Clock-tree arcs of the models (run full-7)
 
    ============  ======  ============  ============
    Clock         Model   Minimum (ps)  Maximum (ps)
@@ -412,11 +462,69 @@ as listed in the next table for a rising edge.
    ============  ======  ============  ============
 
 These arcs carry no derate and are the tool's own summary of the tree. The
-register figures of Section 4.2 are the ones to balance to. In run full-6 the
-models' minimum lay 23 ps below the registers' minimum at SS for
+register figures of Section 4.2 are the ones to balance to. In run full-7,
+whose models equal run full-6's byte for byte, the models' minimum lay 23 ps below the registers' minimum at SS for
 ``core_clk``, and their maximum 13 ps below the registers' maximum.
 
-11.3 Read-back check
+Each model gives each output one ``rising_edge`` arc, the latest path at its
+corner. Hold at the chip is judged on the earliest clock-to-output, and on
+outputs fed by many registers or by logic after them the two differ by tens
+of ps. Each model therefore comes with a minimum view (``_min.lib``): the
+same cell, with the library's name ending in ``_min``, the same constraint
+and clock-tree arcs, and each output's ``cell_rise`` and ``cell_fall``
+tables moved by that output's earliest minus its latest clock-to-output,
+measured without derate on the final database at the same corner in the
+session that writes the model (``flow/views_model.tcl``,
+``flow/views_min_model.py``). The measured figures are in
+``dunedin_ime_func_CORNER_c2o.txt``.
+
+A chip reads the model for late (max) analysis and its minimum view for
+early (min) analysis at the same corner, and judges hold on the FF pair.
+In OpenSTA that is ``read_liberty -max dunedin_ime_func_FF.lib`` and
+``read_liberty -min dunedin_ime_func_FF_min.lib``; a timer with separate
+early and late libraries takes the minimum view as the early one (for
+example ``set_min_library dunedin_ime_func_FF.db -min_version
+dunedin_ime_func_FF_min.db``). Read alone, the minimum view gives setup at
+the top against the earliest paths, which is optimistic.
+
+The spread of the block's own clock-to-output, latest minus earliest of one
+output bit, is given by output group in the next table, from the read-back
+of run full-7 with the SDC's output loads and without derate. Outputs with
+a spread of 60 ps or more are driven through logic from several registers.
+
+.. table:: Clock-to-output spread by output group (run full-7)
+
+   ==================  ====  ================  ================  ========================
+   Group               Bits  Spread SS (ps)    Spread FF (ps)    Earliest, latest FF (ps)
+   ==================  ====  ================  ================  ========================
+   ``pt_beat``         1     16.0              8.4               317.7, 326.2
+   ``pt_data``         256   20.0              10.1              294.0, 382.1
+   ``pt_error``        1     16.1              8.6               326.3, 335.7
+   ``pt_slot``         7     33.3              17.7              315.3, 366.3
+   ``pt_valid``        1     167.7             104.5             318.6, 427.3
+   ``ri_ready``        1     211.4             129.9             312.0, 445.5
+   ``ri_slot``         7     31.7              14.5              316.8, 337.2
+   ``s_axi_arready``   1     169.5             83.3              298.5, 381.9
+   ``s_axi_awready``   1     153.2             79.0              308.5, 391.4
+   ``s_axi_bresp``     1     16.8              8.0               287.0, 295.1
+   ``s_axi_bvalid``    1     139.5             71.8              284.2, 359.0
+   ``s_axi_rdata``     32    17.2              7.9               283.3, 300.0
+   ``s_axi_rresp``     1     16.3              7.6               292.0, 299.7
+   ``s_axi_rvalid``    1     120.0             60.1              297.3, 360.1
+   ``s_axi_wready``    1     153.0             78.8              305.2, 387.8
+   ``scan_out``        8     18.8              9.8               278.0, 344.4
+   ``wo_addr``         46    18.8              9.7               252.0, 306.3
+   ``wo_data``         256   16.7              8.4               257.6, 351.4
+   ``wo_last``         1     21.1              10.4              316.8, 327.3
+   ``wo_valid``        1     138.7             97.6              314.3, 417.6
+   ``wq_done``         1     115.9             77.7              343.9, 430.4
+   ``wq_ready``        1     176.4             100.9             329.6, 438.4
+   ==================  ====  ================  ================  ========================
+
+The spread is the largest of the group's bits. ``s_axi_bresp[0]`` and
+``s_axi_rresp[0]`` are tied to 0 and have no arc.
+
+11.4 Read-back check
 --------------------
 
 ``checks/views/run.sh`` reads every view back and prints one PASS or FAIL
@@ -426,22 +534,48 @@ technology LEF in OpenROAD and must have every port of the netlist as a pin
 on the outline, VDD and VSS on M9 and obstructions on M1 to M9. Both
 netlists must link in OpenSTA, every cell of the logical netlist with a
 Liberty view, and every SPEF must annotate every driver that has a load.
-Each mode SDC must read without a warning.
 
-Each model is placed in a top of its own and timed in OpenSTA against the
-block itself (logical netlist, SPEF and Liberty of the same corner), both
-with the clocks, loads and case analysis of the ``func`` SDC and no port
-delay, derate or driving cell. The slacks of setup and hold from
-``ri_valid``, of the outputs ``ri_ready`` and ``pt_valid``, of setup from
-``s_axi_awvalid`` and of the output ``s_axi_rvalid`` must agree within 5 ps.
-Input constraints agree exactly. The outputs differ by the wire resistance of
-the port net, which the model leaves out, and the 5 ps still catch a driving
-cell, a double-counted load or the other corner's delays. On the views of
-run full-6 the worst difference was 1.2 ps at SS and 1.1 ps at FF, and every
-view passed in 93 s. ``run.sh --self-test`` truncates the SS model, removes
-``ri_valid`` from the LEF, moves the FF model's ``ri_valid`` setup by 30 ps
-and truncates the GDS, and passes only when the check fails on those four
-views, each with its own result line, and on no other.
+Each model is read for max with its minimum view for min, placed in a top
+of its own, and timed in OpenSTA against the block itself (logical netlist,
+SPEF and Liberty of the same corner), both with the clocks, loads and case
+analysis of the ``func`` SDC, no derate or driving cell, and a port delay of
+0 on every port against each clock in turn. For every port bit but the two
+clock pins the check compares, at SS and at FF, the slacks of input setup
+and hold and of output maximum and minimum clock-to-output, each for a rise
+and a fall, 11,576 slacks a corner. Each must agree within 5 ps, and a path
+that only one side has fails. The check prints the worst difference by port
+group and the block's clock-to-output spread (Section 11.3). Input
+constraints agree exactly. The outputs differ by the wire of the port net
+between the port buffer and the pin, whose resistance the model leaves out:
+the largest is on ``scan_out[0]``, whose port net holds 17.3 fF and 2.4 kohm
+of wire in the SPEF, 4.5 ps at FF in run full-7; at SS the largest was
+3.9 ps, on ``wo_data[236]`` with its 10 fF load. On each such output bit the
+model's latest and earliest clock-to-output fall short of the block's by the
+same amount, as a delay after the port buffer would. Inputs agreed to 0.01
+ps at both corners. The 5 ps still catch a driving cell
+counted into the model, a double-counted load, the other corner's delays or
+a minimum view that gives the latest path.
+
+Each mode SDC view is read in OpenSTA with the netlist, the Liberty and the
+SPEF of its corner, in a session that refuses to source any file, so that a
+view that still needs the helper fails. It must read without a warning,
+create the two clocks, propagate them and hold ``scan_en``. The block is
+then timed under it, and in a second session under the SDC of
+``constraints/`` with the helper, in OpenROAD on the final database as the
+sign-off command reads it. The slacks of setup and hold at every port bit
+must agree within 0.1 ps. In run full-7 the worst difference was 0.01 ps,
+over 5,788 slacks at each corner in each mode.
+
+``run.sh --self-test`` builds six bad views beside the good ones: a truncated
+SS model, an abstract without ``ri_valid``, a truncated GDS, an FF model
+whose ``ri_valid`` setup is moved by 30 ps, an FF minimum view that is the FF
+model itself (each output's latest clock-to-output in place of its
+earliest), and a ``func`` SDC at SS that still sources the helper. It passes
+only when the check fails on those views, each with its own result line and
+reason, and on no other. In run full-7 it refused all six: the minimum view
+of the latest paths with 2,458 minimum clock-to-output slacks beyond 5 ps
+(worst ``ri_ready``, 128.8 ps at FF), the SDC view with the helper not
+found.
 
 12. Limitations and Open Items
 ==============================
@@ -464,9 +598,16 @@ The following limitations apply to the views themselves:
 * The macros have a typical view only. The block is signed off with their
   arcs derated by 10% each way at every corner, but the models carry no
   derate, so that margin is not in them.
-* Each model gives one clock-to-output for each output, the latest path at
-  its corner. Hold at the chip should be judged with the FF model, whose
-  clock-to-output is the latest FF path and not the earliest.
+* Each model gives the latest clock-to-output of each output, and its
+  minimum view the earliest (Section 11.3). The minimum view moves each
+  output's whole table by one offset, measured with no port load; at the
+  SDC's loads it agreed with the block within the read-back's 5 ps on every
+  output bit in run full-7 (Section 11.4).
+* The models leave out the resistance of the port net's wire. It is largest
+  on ``scan_out[0]``, whose port buffer stands away from its pin (17.3 fF of
+  wire): 4.5 ps at FF in run full-7, within the read-back's 5 ps but close
+  to it.
 * The three SPEF files come from one RC corner.
-* The mode SDCs need the sign-off command's SDC helper for their port
-  budgets (Section 11.1).
+* Each mode SDC holds for this layout at its own corner (Section 11.2). In
+  OpenSTA the ``shift`` files need the run-time libraries of Section 11.2, in
+  which a clock gate with its test enable held passes the clock.

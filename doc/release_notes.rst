@@ -1,13 +1,62 @@
 ..
    ===========================================================================
-   release_notes.rst            Contents of release 1.0
+   release_notes.rst            Contents of releases 1.0 and 1.0.1
    ===========================================================================
 
 =============================
 Dunedin-IME Release Notes
 =============================
 
-1. Release 1.0
+1. Release 1.0.1
+================
+
+Release 1.0.1 of ``dunedin_ime`` is the block as built by run full-7, one
+plain ``make signoff`` from an untouched clean checkout of commit 267e2e5
+with an empty HOME. That invocation ran the flow with its ECO stage at the
+default of 12 threads, the sign-off command, the project's own checks and
+the views. The sign-off command ended with SIGNOFF PASS: 28 checks passed,
+the record check among them (its 24 items equal to ``runs/signoff.csv``, so
+nothing was recorded anew), and lock, frozen, antenna, rebuilt, levels and
+faults were not applicable. Every own check passed in the same invocation,
+16 of 16, the views and their self-test among them. ``signoff run
+--release`` on the same build, with its own output folder, ended with
+SIGNOFF PASS: 28 checks passed, record 24 of 24, the same six not
+applicable.
+
+What changed:
+
+* The mode SDC views stand alone. ``make views`` writes each mode's SDC for
+  SS, TT and FF from the final database, with each port budget counted from
+  the sign-off's reference register's clock arrival written as a number, in
+  place of the sign-off command's SDC helper (integration notes, Section
+  11.2). The two files of release 1.0, copies of ``constraints/``, are gone.
+* Each timing model has a minimum view, ``dunedin_ime_func_SS_min.lib`` and
+  ``dunedin_ime_func_FF_min.lib``, in which every output has its earliest
+  clock-to-output, so that hold at the chip is judged on the earliest path
+  (Section 11.3), and the latest and earliest clock-to-output of every
+  output are handed over in ``dunedin_ime_func_CORNER_c2o.txt``.
+* The read-back compares every port bit with the block at SS and FF: input
+  setup and hold, output maximum and minimum clock-to-output, within 5 ps,
+  and every SDC view with the sign-off SDC within 0.1 ps, in a session that
+  refuses the helper. Its self-test refuses six bad views, among them a
+  minimum view of the latest paths and an SDC that sources the helper
+  (Section 11.4).
+* The views and their read-back time the clock gates as the sign-off
+  command does, with run-time copies of the kit's sequential libraries
+  (Section 11.2).
+* ``make signoff`` runs at 12 threads by default, the count the release is
+  built at, so that a plain ``make signoff`` rebuilds it.
+
+What did not change: the RTL, constraints, floorplan, clock tree, power
+grid, flow scripts up to the final database, the ECO stage and the limits
+are those of release 1.0. Run full-7's routed, ECO and final databases,
+final DEF and netlist are byte for byte those of run full-6, its SPEF
+differs only in its date line and its GDS only in its time stamps, and of
+the sign-off command's 115 figures only the time of its RTL simulation
+differs. The timing models, the LEF and both netlists of the views are
+those of release 1.0, byte for byte.
+
+2. Release 1.0
 ==============
 
 Release 1.0 of ``dunedin_ime`` is the block as built by run full-6, one
@@ -22,13 +71,13 @@ same build ended with SIGNOFF PASS: 28 checks passed, the record check among
 them (its 24 items against ``runs/signoff.csv``), and lock, frozen, antenna,
 rebuilt, levels and faults were not applicable.
 
-2. Contents
+3. Contents
 ===========
 
-The release contains the sources and scripts of the repository at the
+A release contains the sources and scripts of the repository at the
 release commit, and the views that ``make views`` builds from the final
-database of the same build. The views are built, not committed, and are
-listed in the next table.
+database of the same build. The views are built, not committed. Those of
+release 1.0.1 are listed in the next table.
 
 .. table:: Views of the release
 
@@ -40,21 +89,31 @@ listed in the next table.
                                      straps as supply pins, obstructions M1 to M9
    ``dunedin_ime.v``                 netlist without taps, fill and decap
    ``dunedin_ime_physical.v``        netlist with every cell and the supply pins
-   ``dunedin_ime_func_SS.lib``       timing model, functional mode, SS
-   ``dunedin_ime_func_FF.lib``       timing model, functional mode, FF
+   ``dunedin_ime_func_SS.lib``       timing model, functional mode, SS, latest
+                                     clock-to-output
+   ``dunedin_ime_func_SS_min.lib``   its minimum view, earliest clock-to-output
+   ``dunedin_ime_func_FF.lib``       timing model, functional mode, FF, latest
+                                     clock-to-output
+   ``dunedin_ime_func_FF_min.lib``   its minimum view, earliest clock-to-output
+   ``dunedin_ime_func_SS_c2o.txt``   latest and earliest clock-to-output of each
+   ``dunedin_ime_func_FF_c2o.txt``   output, SS and FF
    ``dunedin_ime_SS.spef``           parasitics, SS
    ``dunedin_ime_TT.spef``           parasitics, TT
    ``dunedin_ime_FF.spef``           parasitics, FF
-   ``dunedin_ime_func.sdc``          constraints of functional mode
-   ``dunedin_ime_shift.sdc``         constraints of shift mode
+   ``dunedin_ime_func_SS.sdc``       constraints of functional mode at SS, TT and FF,
+   ``dunedin_ime_func_TT.sdc``       each reading alone
+   ``dunedin_ime_func_FF.sdc``
+   ``dunedin_ime_shift_SS.sdc``      constraints of shift mode at SS, TT and FF,
+   ``dunedin_ime_shift_TT.sdc``      each reading alone
+   ``dunedin_ime_shift_FF.sdc``
    ================================  ==================================================
 
 The documents of the release are the Dunedin-IME Specification, the
 Dunedin-IME Interface, the design review, the integration notes and the run
 records.
 
-3. Changes since run full-2
-===========================
+4. Changes from run full-2 to release 1.0
+=========================================
 
 * The slot table and the slot allocator's free vector run behind a seventh
   root clock gate, ``u_slot_gate``, for idle power.
@@ -77,7 +136,7 @@ records.
   design (``make gating-rule``), with two directed runs of the slot table's
   releases from an idle engine.
 
-4. Open items
+5. Open items
 =============
 
 No item of the sign-off command is open. Mutants 15 and 109 survive in the

@@ -808,12 +808,19 @@ scan-flop area, against 88,622 cells and 11,676.4 um2 for synth-fz. The
 difference is within the spread of ABC between runs, so the outline above
 stands.
 
-14. Release 1.0
-===============
+14. Releases
+============
 
 Release 1.0 is the block as built by run full-6, one ``make signoff`` from
 a clean checkout of commit a4bdfc2, with the RTL of commit 9e89d39. It is
 signed off: the sign-off command ended with SIGNOFF PASS and no item
 pending, and every check of the project passed in the same invocation. Its
 contents are listed in the release notes.
+
+Release 1.0.1 is the block as built by run full-7, one plain ``make
+signoff`` from an untouched clean checkout of commit 267e2e5. Its database
+is release 1.0's, rebuilt byte for byte; its hand-off views read alone, add
+a minimum view of each timing model, and are read back on every port bit.
+The sign-off command ended with SIGNOFF PASS and every check of the project
+passed in the same invocation.
 

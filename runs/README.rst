@@ -45,6 +45,7 @@ standard-cell area without macros.
    full-5      aa17086  sign-off     +5.4       0           -1.0       0         0    12,472      closure.rst
    eco-2       a4bdfc2  ECO          +5.4       0           +1.9       n/a       n/a  n/r         closure.rst
    full-6      a4bdfc2  sign-off     +5.4       0           +1.9       0         0    12,472      closure.rst
+   full-7      267e2e5  sign-off     +5.4       0           +1.9       0         0    12,472      closure.rst
    ==========  =======  ===========  =========  ==========  =========  ========  ===  ==========  =====================
 
 Runs cts-3 to cts-7 ran the clock-tree stage alone on full-2's placed
@@ -66,11 +67,14 @@ full-4 went from a clean checkout of 668c1ad through one ``make signoff``
 (closure.rst, Section 11), full-5 from a clean checkout of aa17086 (Section
 12) and full-6 from a clean checkout of a4bdfc2 (Section 13), whose
 checkout was moved on to b5e06aa, two files of the views check, while its
-flow ran. Their figures are the command's
+flow ran. Run full-7, release 1.0.1, went from an untouched clean checkout
+of 267e2e5 through one plain ``make signoff`` (Section 14) and rebuilt
+full-6's database byte for byte. Their figures are the command's
 own (extracted parasitics, each mode and corner in its own session). Their
 hold figure is the fast corner's, and their DRC count is of the judged rules.
 
 The function run (bench, coverage and mutants through sign-off) is recorded in
 function.rst. ``signoff.csv`` holds the main figures of the last full run, as written
 by ``signoff run signoff/dunedin_ime.toml --record``, for the command's record
-check. It now holds run full-6's.
+check. It holds run full-6's, which run full-7 repeated: its record check
+passed with nothing recorded anew.

@@ -732,3 +732,92 @@ figures that ``--record`` had just written to ``runs/signoff.csv``. The
 lock check was not applicable in the run's clone, whose folder holds no
 lock to compare; the project's checkout compares it.
 
+
+14. Release run full-7
+======================
+
+Run full-7 built release 1.0.1. It went from an untouched clean clone of
+commit 267e2e5 (the stand-alone views, their read-back of every port bit
+and 12 threads by default) with an empty HOME through one plain ``make
+signoff``, from 00:46:40 on the machine's clock. The flow, the ECO stage and
+the sign-off command ended at 03:28, 2 hours 42 minutes in, and the own
+checks at 04:26:33, 3 hours 40 minutes in. The summary printed every
+check as PASS. The machine also ran a ``make ci`` on commit d478a67 until
+01:08 and another on commit 267e2e5 from 03:29 to 04:05, and the release run
+below from 03:51.
+
+The ECO stage repeated run full-6's, as its log printed::
+
+   eco: before corner=slow setup_ws=-8.4 setup_tns=-17.8 hold_ws=18.9 hold_tns=0.0
+   eco: before corner=fast setup_ws=223.0 setup_tns=0.0 hold_ws=-5.4 hold_tns=-106.1
+   eco: swaps setup=41 hold=261
+   eco: swaps clock=11
+   eco: after  corner=slow setup_ws=5.4 setup_tns=0.0 hold_ws=19.0 hold_tns=0.0
+   eco: after  corner=fast setup_ws=223.0 setup_tns=0.0 hold_ws=1.9 hold_tns=0.0
+
+The databases of the two runs were compared file by file. The floorplan,
+placement, tree, global-route, routed, ECO and final databases, the swap
+list, the final DEF and the final netlist are equal byte for byte. The
+synthesis netlist differs only in the source paths of its attributes (the
+clones' folders), the final SPEF only in its date line, and the GDS in 1,600
+bytes of time stamps: KLayout's layout comparison found the same 201 cells
+and equal geometry. Of the sign-off command's 115 figures, only the time
+taken by its RTL simulation differs.
+
+The sign-off command ended with SIGNOFF PASS: 28 checks passed, the record
+check among them, whose 24 items equalled run full-6's figures in
+``runs/signoff.csv``, so nothing was recorded anew::
+
+   SIGNOFF PASS dunedin_ime: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Its figures are run full-6's: setup +5.4 / +164.5 / +222.9 ps and hold
++18.7 / +11.2 / +1.9 ps at SS / TT / FF, port-register skew 36.7 / 29.8 /
+29.9 ps, clock skew 71.5 ps, clock-pin slew 37.9 ps, worst data slew
+296.6 ps at SS, static drop 1.42% VDD and 1.58% VSS, DRC 0, LVS pass,
+94,881 placed cells, 12,472 um2, 105.3 mW.
+
+The project's own checks ran in the same invocation, after the sign-off
+command, and all passed, as the next table shows.
+
+.. table:: Own checks of run full-7
+
+   ==============================  =======  ===================================================
+   Check                           Result   Figure
+   ==============================  =======  ===================================================
+   scan shift                      pass     8 chains flushed, 318 s
+   scan shift self-test            pass     5 broken cases refused
+   four-state reset                pass     RTL and final netlist
+   four-state reset self-test      pass
+   SLVT share                      pass     16.6% of 94,881 cells (limit 28%)
+   floorplan utilization           pass     clean
+   idle power                      pass     12.8% (5.11 of 40.03 mW, limit 15%)
+   clock arrival, func SS/TT/FF    pass     +36.7 / +29.8 / +29.9 ps (bound 47.2)
+   clock arrival, shift SS/TT/FF   pass
+   hand-off views                  pass     16 of 16: every port bit of the models within
+                                            3.9 ps (SS) and 4.5 ps (FF) of the block, 11,576
+                                            slacks a corner; the six SDC views read without the
+                                            helper and within 0.01 ps of the sign-off SDC,
+                                            5,788 slacks each; 270 s
+   hand-off views self-test        pass     six bad views refused, each for its own reason,
+                                            and nothing else; the FF minimum view of the
+                                            latest paths with 2,458 minimum slacks beyond
+                                            5 ps (worst ``ri_ready``, 128.8 ps), the SDC
+                                            that sources the helper as not found
+   ==============================  =======  ===================================================
+
+The models and the LEF, both netlists and the GDS's geometry of run full-7
+are those of run full-6; the minimum views, the clock-to-output files and
+the six SDC views are new. The SDC views of each corner take the reference
+registers that the command's own effective SDC of the same run names, in
+both modes (integration notes, Section 11.2).
+
+``signoff run signoff/dunedin_ime.toml --release`` ran on the same build
+with its own output folder and an empty HOME of its own, from 03:51 to
+04:18 (26 minutes 40 seconds), while the invocation's own checks ran; those
+write only under ``build/checks``, ``build/signoff/idle`` and
+``build/flow/views*``. It ended with SIGNOFF PASS::
+
+   SIGNOFF PASS dunedin_ime: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+with the record check's 24 items passing. The lock check was not applicable
+in the run's clone, whose folder holds no lock to compare.

@@ -17,8 +17,8 @@ Dunedin-IME is implemented as one flat block in ASAP7, from the RTL in `rtl/` to
 | `make eco` | threshold-voltage swaps on the routed database for the last setup and hold misses, data path first and then the capture leaf, with extracted parasitics | `5_route.odb`, `5_4_eco.log` |
 | `make final` | density fill, final report with extraction, net names clear of instance names, netlist, GDS | `6_final.odb`, `6_final.gds` |
 | `make signoff` | `make final`, then the sign-off command and the project's own checks, hand-off views included | `build/signoff/`, `build/checks/` |
-| `make views` | GDS, LEF abstract, netlists, SPEF at three corners, mode SDCs, Liberty models at SS and FF | `build/flow/views/` |
-| `make check-views` | every view read back and four arcs of each model against the block's own timing (`check-views-self-test` must fail on four bad views, a truncated GDS among them) | `build/flow/views_check/` |
+| `make views` | GDS, LEF abstract, netlists, SPEF at three corners, each mode's SDC at SS, TT and FF with its port budgets resolved from the final database (`views_sdc.tcl`), Liberty models at SS and FF with their minimum views of the earliest clock-to-output (`views_model.tcl`, `views_min_model.py`) | `build/flow/views/` |
+| `make check-views` | every view read back; every port bit of each model and its minimum view against the block's own timing at SS and FF (5 ps), and every SDC view, read without the sign-off helper, against the sign-off SDC (0.1 ps) (`check-views-self-test` must fail on six bad views, each for its own reason) | `build/flow/views_check/` |
 | `make report-hold` | hold buffers by the pins they protect, shift links by tree position, on `REPORT_ODB` (default `6_final.odb`) | `report_hold.log` |
 | `make gating-rule` | the clock-gating rule of the specification judged on the RTL by a bound monitor, and its self-test | `build/gating/` |
 | `make ci-place` | the flow through global placement, then the gates below | `3_3_place_gp.odb` |
@@ -179,6 +179,8 @@ The ECO stage reads ORFS's routed and filled `5_3_fillcell.odb`, extracts it wit
 | `floorplan_utilization` | `check_floorplan.tcl` | utilization and the floorplan rules on `2_floorplan.odb` |
 | `idle_power` | `checks/power/idle_ratio.py` | idle standard-cell power at most 15% of the sustained workload's |
 | `clock_arrival_MODE_CORNER` | `checks/layout/clock_arrival.tcl` | insertion delay, and port registers within 5% of the period or 30 ps of the clock's mean |
+| `handoff_views` | `make views`, `checks/views/run.sh` | every hand-off view built from `6_final.odb` and read back: each model and its minimum view against the block on every port bit at SS and FF, each mode SDC at SS, TT and FF read without the sign-off helper and against the sign-off SDC |
+| `handoff_views_self_test` | `checks/views/run.sh --self-test` | the same check on six bad views, which must each fail for its own reason and nothing else |
 
 The idle power comes from the command's own power check, run on `signoff/dunedin_ime_idle.toml`, which differs from the block's configuration only in the window of the workload that it reads. The SDC sets no limit on clock-path slew, so no slew check of the project's own is needed; the command judges the clock pins' slew itself.
 
