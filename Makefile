@@ -137,7 +137,7 @@ report-hold:
 
 CHECK_ODB ?= $(RESULTS)/3_place.odb
 
-ci: model-tests signoff-function gating-rule ci-place ci-chains test-check-floorplan early-place
+ci: model-tests signoff-function eco-model-tests eco-function gating-rule ci-place ci-chains test-check-floorplan early-place
 
 model-tests:
 	python3 -m unittest discover -s tests -t .
@@ -205,11 +205,14 @@ clean:
 # summary fails unless the command says SIGNOFF PASS and every own check
 # passed. A check whose status file is missing counts as failed.
 
-SIGNOFF_OUT  := $(CURDIR)/build/signoff
-CHECKS       := $(CURDIR)/build/checks
-FINAL_ODB    := $(RESULTS)/6_final.odb
-FINAL_V      := $(RESULTS)/6_final.v
-FINAL_SPEF   := $(RESULTS)/6_final.spef
+SIGNOFF_OUT   := $(CURDIR)/build/signoff
+CHECKS        ?= $(CURDIR)/build/checks
+CHECK_RESULTS ?= $(RESULTS)
+SIGNOFF_NAME  ?= dunedin_ime
+IDLE_NAME     ?= dunedin_ime_idle
+FINAL_ODB     := $(CHECK_RESULTS)/6_final.odb
+FINAL_V       := $(CHECK_RESULTS)/6_final.v
+FINAL_SPEF    := $(CHECK_RESULTS)/6_final.spef
 MODES        := func shift
 CORNERS      := slow typical fast
 CLOCK_CHECKS := $(foreach m,$(MODES),$(foreach c,$(CORNERS),clock_arrival_$(m)_$(c)))
@@ -223,9 +226,19 @@ define own_check
 	 tail -n 1 $(CHECKS)/$(1).log; exit $$status
 endef
 
-.PHONY: signoff signoff-run own-checks signoff-summary $(addprefix check-,$(OWN_CHECKS))
+.PHONY: signoff signoff-release signoff-run own-checks signoff-summary $(addprefix check-,$(OWN_CHECKS))
 
-signoff: final
+# Release 1.0.1 is rebuilt and signed off beside the ECO of release 1.1, and
+# the own checks run on the ECO database (eco/eco.mk). The ECO's detailed
+# route takes over 30 GB, so it runs before the two sign-off runs start.
+# signoff-release signs off release 1.0.1 alone with its own checks.
+signoff: final eco-synth eco-route
+	-$(MAKE) --no-print-directory -j2 signoff-run eco-signoff
+	-$(MAKE) --no-print-directory check-eco_paths CHECKS=$(ECO_CHECKS)
+	$(MAKE) --no-print-directory signoff-summary SUMMARY_REPORTS="dunedin_ime $(ECO_NAME)" \
+	    CHECKS=$(ECO_CHECKS) OWN_CHECKS="$(OWN_CHECKS) eco_paths"
+
+signoff-release: final
 	-$(MAKE) --no-print-directory signoff-run
 	-$(MAKE) --no-print-directory -k own-checks
 	$(MAKE) --no-print-directory signoff-summary
@@ -247,7 +260,7 @@ check-scan_shift_self_test:
 	$(call own_check,scan_shift_self_test,checks/scan/run.sh --self-test $(FINAL_V) $(CHECKS)/scan_self_test)
 
 check-reset_four_state:
-	$(call own_check,reset_four_state,checks/reset/run.sh $(CHECKS)/reset && \
+	$(call own_check,reset_four_state,RESET_RTL_ROOT=$(RESET_RTL_ROOT) checks/reset/run.sh $(CHECKS)/reset && \
 	    checks/reset/run.sh --netlist $(FINAL_V) $(CHECKS)/reset_netlist)
 
 check-reset_four_state_self_test:
@@ -263,8 +276,8 @@ check-floorplan_utilization:
 # traffic. Its power comes from the command's power check on a configuration
 # that differs only in the window.
 check-idle_power:
-	$(call own_check,idle_power,signoff run signoff/dunedin_ime_idle.toml --only power --out $(SIGNOFF_OUT)/idle && \
-	    python3 checks/power/idle_ratio.py $(SIGNOFF_OUT)/dunedin_ime/report.json $(SIGNOFF_OUT)/idle/report.json)
+	$(call own_check,idle_power,signoff run signoff/$(IDLE_NAME).toml --only power --out $(SIGNOFF_OUT)/$(IDLE_NAME) && \
+	    python3 checks/power/idle_ratio.py $(SIGNOFF_OUT)/$(SIGNOFF_NAME)/report.json $(SIGNOFF_OUT)/$(IDLE_NAME)/report.json)
 
 $(addprefix check-,$(CLOCK_CHECKS)): check-clock_arrival_%:
 	$(call own_check,clock_arrival_$*,CHECK_MODE=$(word 1,$(subst _, ,$*)) CHECK_CORNER=$(word 2,$(subst _, ,$*)) \
@@ -278,12 +291,16 @@ check-handoff_views:
 check-handoff_views_self_test: check-handoff_views
 	$(call own_check,handoff_views_self_test,$(MAKE) --no-print-directory check-views-self-test)
 
+SUMMARY_REPORTS ?= dunedin_ime
+
 signoff-summary:
-	@verdict=$$(python3 -c "import json; print(json.load(open('$(SIGNOFF_OUT)/dunedin_ime/report.json'))['verdict'])" 2>/dev/null); \
-	 failed=0; \
+	@failed=0; \
 	 printf '%-32s %s\n' check result; \
-	 printf '%-32s %s\n' "signoff run" "$${verdict:-not run}"; \
-	 [ "$$verdict" = "PASS" ] || failed=1; \
+	 for report in $(SUMMARY_REPORTS); do \
+	     verdict=$$(python3 -c "import json; print(json.load(open('$(SIGNOFF_OUT)/'+'$$report'+'/report.json'))['verdict'])" 2>/dev/null); \
+	     printf '%-32s %s\n' "signoff $$report" "$${verdict:-not run}"; \
+	     [ "$$verdict" = "PASS" ] || failed=1; \
+	 done; \
 	 for name in $(OWN_CHECKS); do \
 	     status=$$(cat $(CHECKS)/$$name.status 2>/dev/null); \
 	     if [ "$$status" = "0" ]; then result=PASS; \
@@ -298,3 +315,4 @@ signoff-summary:
 # ------------------------------------------------------------------------------
 
 include $(CURDIR)/flow/views.mk
+include $(CURDIR)/eco/eco.mk

@@ -186,3 +186,44 @@ with a one-cycle reset caught it, but that reset is outside the
 specification, so the run was not added. Inside ``table_busy``, the
 write-back release register alone can also be dropped without a failure,
 since the chunk-write history is still high in that cycle.
+
+4. Review of the Write-Only Key ECO
+===================================
+
+The ECO plan of release 1.1 (Section 15 of the specification) was given,
+with the requirements, to a reviewer who had no part in it, before the
+patch was made. The findings are listed in the next table, each with the
+fix and the run or test that covers it.
+
+.. table:: Findings of the ECO plan review
+
+   ===  ==================================================  ========  ================================================  ==============================  =======
+   No.  Failing case                                        Severity  Fix, or reason for none                           Cover                           Status
+   ===  ==================================================  ========  ================================================  ==============================  =======
+   1    The 128 key and inverter nets are rerouted in       high      The slack through every one of them was read in   ``check-eco_paths``: every      passes
+        full. A shorter or longer wire moves hold on the              release 1.0.1 before the patch, with the sign-    net whose routing changed,
+        key registers' other loads (shift links among                 off parasitics: hold +31.5 ps at FF and setup     before and after, both modes,
+        them) against +1.9 ps at FF, and with no cell                 +1441 ps at SS at worst, in both modes, so a      SS, TT and FF; SIGNOFF PASS
+        allowed to be added or resized, a miss could not              full reroute was kept. Every rerouted net is      of the ECO configuration
+        be repaired.                                                  timed again after the ECO.
+   2    The held metal layers were to be read from the      medium    The layers were set in the configuration before   [frozen] layers of the ECO      passes
+        routed result, so the frozen check could not                  the recorded run, from the development run of     configuration in run full-8
+        fail.                                                         the script, and the recorded run is checked
+                                                                      against them.
+   3    The constants are existing tie cells whose nets     medium    None within a metal-only change. The block has    integration notes, Section      open
+        reach the block's ports or a macro pin: one                   no spare cells, and its only constants are the    13; sign-off structure,
+        TIELOx1 gets 126 loads, the net of                            two TIELO cells of the constant response bits     electrical and LVS
+        ``s_axi_bresp[0]``, and a TIEHI of an SRAM pin                and one TIEHI a macro pin. The chip must leave
+        gets 3 more. A glitch coupled onto the port net at            ``s_axi_bresp[0]`` undriven, as any output, and
+        the chip reaches every KEYn input of the read                 the sharing is stated in the integration notes.
+        multiplexer.
+   4    Antenna repair after rerouting would add diodes     medium    The kit has no antenna rules (the sign-off        ``cells_added`` goal;           passes
+        (a cell added) or leave violations.                           antenna check is not applicable), so no repair    ``check_antennas`` log of the
+                                                                      is run and no diode is added.                     ECO stage
+   5    The tests as planned do not meet a read and a       low       The patched testbench takes a read and a write    patched ``test=registers``,     passes
+        write of one KEYn in one cycle, a read during a               of one KEYn in one cycle, reads a key register    ``test=resets``,
+        key load or a read in the first cycle after a                 during every load and in the first cycle after    ``test=core_reset`` and
+        reset, and keys whose bits are rarely 1 would not             each reset, and checks each key loaded without    ``test=cfg_reset``, on the RTL
+        catch a key input tied at the wrong gate.                     new writes through the keystream, with the        and in gate simulation of the
+                                                                      FIPS-197 key, the all-zero key and random keys.   ECO's final netlist
+   ===  ==================================================  ========  ================================================  ==============================  =======

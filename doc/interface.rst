@@ -68,8 +68,8 @@ bus.
 The key is 16 bytes, numbered as in FIPS-197 (``key[0]`` to ``key[15]``).
 Register KEY0 holds bytes 0 to 3 with byte 0 in bits [31:24], KEY1 holds
 bytes 4 to 7, and so on. With the key of FIPS-197 Appendix C.1
-(000102030405060708090a0b0c0d0e0f), KEY0 reads 0x00010203 and KEY3 reads
-0x0c0d0e0f.
+(000102030405060708090a0b0c0d0e0f), KEY0 is written with 0x00010203 and KEY3
+with 0x0c0d0e0f. The key registers are write-only (Section 4.1).
 
 Ciphertext is plaintext XOR keystream, bit for bit, for every byte of the
 line.
@@ -342,6 +342,12 @@ is being staged.
 The registers are listed in the next table. Offsets are byte addresses.
 Reserved bits read as zero and ignore writes.
 
+KEY0 to KEY3 are write-only, so that no agent on the register bus can read the
+key back. They stay mapped, so a read of any of them is answered with OKAY and
+the data 0x00000000. Byte strobes, the key load and the retention of the key
+through a core reset act on the written value, which only the keystream shows.
+Release 1.0.1 and earlier returned the written value on a read.
+
 .. table:: Register map
 
    ======  ============  ======  ===========  =============================================
@@ -354,10 +360,11 @@ Reserved bits read as zero and ignore writes.
    0x008   COMMAND       WO      0            [0] KEY_LOAD, [1] SLOT_RELEASE,
                                               [14:8] SLOT; reads as zero
    0x00C   STATUS        RO/W1C  see fields   Section 4.2
-   0x010   KEY0          RW      0            key bytes 0 to 3, byte 0 in [31:24]
-   0x014   KEY1          RW      0            key bytes 4 to 7
-   0x018   KEY2          RW      0            key bytes 8 to 11
-   0x01C   KEY3          RW      0            key bytes 12 to 15
+   0x010   KEY0          WO      0            key bytes 0 to 3, byte 0 in [31:24];
+                                              reads as zero
+   0x014   KEY1          WO      0            key bytes 4 to 7; reads as zero
+   0x018   KEY2          WO      0            key bytes 8 to 11; reads as zero
+   0x01C   KEY3          WO      0            key bytes 12 to 15; reads as zero
    0x020   ERROR_COUNT   RO/WC   0            [15:0] beats that left with pt_error,
                                               saturating; any write clears it
    0x024   SLOTS_USED    RO      0            [7:0] slots allocated
@@ -490,5 +497,8 @@ two requests can meet on one address or resource.
    key load against traffic                         refused unless disabled and idle (Section 3.4)
    software release against traffic                 refused unless disabled and idle (Section 4.3)
    credit above CREDIT_MAX                          dropped, CREDIT_OVERFLOW set
+   read and write of one KEYn taken in one cycle    the read returns zero with OKAY, the write lands
+   read of KEYn during a key load                   zero with OKAY, the load goes on with the written key
+   read of KEYn in the first cycle after a reset    taken in that cycle (Section 5.1), zero with OKAY
    read and write lines waiting for round units     served line by line in turn
    ===============================================  ============================================================

@@ -229,6 +229,13 @@ Section 3.4. Dispatch is held while the expansion writes round keys 1 to 10,
 one a cycle. The key store keeps its
 contents through a ``cfg_clk`` reset and is cleared by a ``core_clk`` reset.
 
+From release 1.1 the key registers are write-only. Their arms are left out
+of the read-data multiplexer of ``ime_csr``, so a read of KEY0 to KEY3 falls
+to the default arm and returns zero with OKAY. The registers still drive the
+key expansion, so writes, byte strobes, the load and the retention through a
+core reset are unchanged, and the key is seen only in the keystream. In the
+database the change is made by rewiring (Section 15).
+
 4. Memories
 ===========
 
@@ -824,3 +831,82 @@ a minimum view of each timing model, and are read back on every port bit.
 The sign-off command ended with SIGNOFF PASS and every check of the project
 passed in the same invocation.
 
+
+15. Write-Only Key ECO
+======================
+
+Release 1.1 makes KEY0 to KEY3 write-only (Section 3.6 and the Dunedin-IME
+Interface, Section 4.1). Release 1.0.1 is signed off, so its RTL,
+testbench, model, constraints and flow stay as they are, and ``make``
+still rebuilds its database. The change is made as an ECO on that
+database.
+
+15.1 Sources
+------------
+
+The RTL, model and testbench changes are patches in ``eco/``
+(``rtl.patch``, ``model.patch``, ``tb.patch``). ``make eco-source`` applies
+them to a copy in ``build/eco/source``, and ``make eco-synth`` synthesises
+the patched RTL with the flow's own synthesis settings. That netlist is what
+the ECO's final netlist must equal, and the ECO's sign-off configuration,
+``signoff/dunedin_ime_write_only_keys.toml``, takes it as its synthesis
+netlist. The configuration includes the same limits file as release 1.0.1.
+
+15.2 Read-data cone
+-------------------
+
+The 32 ``s_axi_rdata`` registers of ``ime_csr`` are fed by a cone of 449
+cells in the release database. Its leaves are the 128 key registers, the
+other register values, ``s_axi_araddr``, ``s_axi_arvalid`` and the reset
+registers. A key bit enters the cone in one of two ways, which are listed in
+the next table.
+
+.. table:: Key bits at the read-data multiplexer of release 1.0.1
+
+   ==========  =======================================================  ==============================
+   Key bits    Path into the multiplexer                                Other loads of the path
+   ==========  =======================================================  ==============================
+   125         register QN, an INVx1, one input of an AO22, AO221 or    the INVx1 also drives the key
+               AO32 cell                                                expansion
+   3           register QN straight into one input of an OAI22 cell     the QN net also drives the key
+                                                                        expansion and the scan chain
+   ==========  =======================================================  ==============================
+
+The KEYn decode terms are shared with the arms of other registers, so no
+decode net can be tied off alone.
+
+15.3 Metal-only change
+----------------------
+
+Removing the KEYn arms is the same as reading each key bit as 0 at the
+multiplexer and nowhere else. Each of the 128 multiplexer inputs that
+carries a key bit is therefore moved from its key net to a constant net with
+the value that the net has when the bit is 0: 0 behind an inverter, 1 on a
+QN. No cell is added, removed, moved or resized, and no cell loses all its
+loads, since every inverter and key register keeps its other loads. The
+change is metal-only for that reason.
+
+The block has no spare cells, so the constants are the tie cells that are
+already placed. The zeros go to the nearest TIELOx1, which drives the
+constant response bit ``s_axi_bresp[0]`` at the north edge above the
+configuration registers, and the ones to the nearest TIEHIx1, which ties a
+pin of the bank 0 macro high. The ECO script (``eco/write_only_keys.tcl``,
+run by ``make eco-route``) finds the cone, the key registers and the tie
+cells by query, stops if a moved input's cell drives anything outside the
+read data, destroys the wires of the 130 touched nets and routes them again
+(incremental global route, then detailed route on the routed block). The
+fill cells stand. ORFS's final report and GDS steps then run on the result.
+
+15.4 Checks of the ECO
+----------------------
+
+The ECO's sign-off configuration freezes release 1.0.1's final database:
+ports, pins, pin order, outline, the clock tree, the base layers and the
+placement, and the metal layers that the change does not use. Its goals
+bound the cells added, removed, resized and moved to 0 and the rerouted
+nets to 200. Equivalence compares the ECO's final netlist with the patched
+synthesis, and the RTL check compares it with the patched RTL.
+``check-eco_paths`` times every net whose routing differs from the
+release, in both databases with each one's sign-off parasitics, in both
+modes at SS, TT and FF. The project's own checks and the hand-off views run
+on the ECO database.

@@ -204,7 +204,10 @@ fi
 # RTL
 # ------------------------------------------------------------------------------
 
-mapfile -t files < <(rtl_files "$root")
+# RESET_RTL_ROOT names a patched copy that holds rtl/ in place of this one.
+rtl_root=${RESET_RTL_ROOT:-$root}
+say "rtl      $rtl_root/rtl"
+mapfile -t files < <(rtl_files "$rtl_root")
 compile "$out/rtl" "$rtl_timeout" "${files[@]}" rtl/macros/*.sv \
   || fail_now "RTL compile failed, see $out/rtl/compile.log"
 check rtl "$out/rtl" "$rtl_timeout"

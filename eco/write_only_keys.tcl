@@ -1,0 +1,255 @@
+# ==============================================================================
+# write_only_keys.tcl  Metal-only ECO: KEY0 to KEY3 read as zero
+# ==============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_start.odb 6_0_start.sdc
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Read-data cone
+# ------------------------------------------------------------------------------
+# The cone of the s_axi_rdata registers is traced back to registers and ports.
+# Every input of a cone cell that carries a key bit, straight from a key
+# register or through one inverter, takes the value that the bit has when the
+# key is zero. That is exactly the read mux with the KEYn arms removed, and
+# the key registers keep every other load.
+
+proc is_register {master} {
+    return [regexp {^(SDF|DFF|DHL|DLL|ICG|TIE|fake)} [$master getName]]
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+# Database names keep a backslash ahead of each bracket.
+set cone {}
+set queue {}
+foreach inst [$block getInsts] {
+    if {[regexp {^u_csr\.s_axi_rdata\\?\[} [$inst getName]]} {
+        lappend queue [[$inst findITerm D] getNet]
+    }
+}
+set rdata_registers [llength $queue]
+set seen {}
+while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {[is_register [$inst getMaster]] || [dict exists $cone [$inst getName]]} continue
+    dict set cone [$inst getName] $inst
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend queue [$iterm getNet]
+        }
+    }
+}
+puts "write_only_keys: $rdata_registers read-data registers, [dict size $cone] cells in their cone"
+
+# ------------------------------------------------------------------------------
+# Key inputs of the cone
+# ------------------------------------------------------------------------------
+
+proc key_register {net} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {return ""}
+    set inst [$driver getInst]
+    if {[regexp {^u_csr\.key\\?\[} [$inst getName]]} {
+        return [list [$inst getName] [$driver getMTerm]]
+    }
+    return ""
+}
+
+# each entry: input iterm, key register, value of the input when the key is zero
+set moves {}
+foreach name [dict keys $cone] {
+    set inst [dict get $cone $name]
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set direct [key_register $net]
+        if {$direct ne "" && [string match INV* [[$inst getMaster] getName]]} {
+            # an inverter that carries the bit on, to the cone and beyond
+            continue
+        }
+        if {$direct ne ""} {
+            # SDFHx1 has only QN, so a key bit of zero reads 1 here
+            if {[[lindex $direct 1] getName] ne "QN"} {
+                error "write_only_keys: [lindex $direct 0] drives the cone from [[lindex $direct 1] getName]"
+            }
+            lappend moves [list $iterm [lindex $direct 0] 1]
+            continue
+        }
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} continue
+        set inverter [$driver getInst]
+        if {![string match INV* [[$inverter getMaster] getName]]} continue
+        set through [key_register [[$inverter findITerm A] getNet]]
+        if {$through ne ""} {
+            if {![dict exists $cone [$inverter getName]]} {
+                error "write_only_keys: inverter [$inverter getName] is outside the cone"
+            }
+            lappend moves [list $iterm [lindex $through 0] 0]
+        }
+    }
+}
+
+# A cell that loses a key input must feed the read data alone, or the change
+# would reach other logic.
+proc feeds_read_data_only {inst cone} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        foreach load [[$iterm getNet] getITerms] {
+            if {![$load isInputSignal]} continue
+            set name [[$load getInst] getName]
+            if {![dict exists $cone $name] && ![regexp {^u_csr\.s_axi_rdata\\?\[} $name]} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+
+set keys {}
+foreach move $moves {
+    dict set keys [lindex $move 1] 1
+    set inst [[lindex $move 0] getInst]
+    if {![feeds_read_data_only $inst $cone]} {
+        error "write_only_keys: [$inst getName] also drives logic outside the read data"
+    }
+}
+puts "write_only_keys: [llength $moves] cone inputs carry [dict size $keys] key bits"
+if {[dict size $keys] != 128} {
+    error "write_only_keys: [dict size $keys] key bits reach the read data, 128 expected"
+}
+
+# ------------------------------------------------------------------------------
+# Constant nets
+# ------------------------------------------------------------------------------
+# The block has no spare cells, so the inputs go to the nets of the tie cells
+# that are already placed: TIELO cells drive the constant response bits at the
+# north edge, TIEHI cells the macros' constant pins.
+
+set ties {0 {} 1 {}}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match TIELO* $master]} {
+        dict lappend ties 0 $inst
+    } elseif {[string match TIEHI* $master]} {
+        dict lappend ties 1 $inst
+    }
+}
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc nearest_tie {candidates inst} {
+    lassign [centre $inst] x y
+    set best NULL
+    set best_distance 0
+    foreach tie $candidates {
+        lassign [centre $tie] tx ty
+        set distance [expr {abs($tx - $x) + abs($ty - $y)}]
+        if {$best eq "NULL" || $distance < $best_distance} {
+            set best $tie
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+proc tie_net {tie} {
+    foreach iterm [$tie getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    error "write_only_keys: tie cell [$tie getName] has no output"
+}
+
+# ------------------------------------------------------------------------------
+# Rewiring
+# ------------------------------------------------------------------------------
+
+if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
+    source $::env(FASTROUTE_TCL)
+} else {
+    set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
+set touched {}
+set report [open $::env(REPORTS_DIR)/6_0_eco_moves.txt w]
+global_route -start_incremental
+foreach move [lsort -index 1 -dictionary $moves] {
+    lassign $move iterm key value
+    set inst [$iterm getInst]
+    set tie [nearest_tie [dict get $ties $value] $inst]
+    if {$tie eq "NULL"} {
+        error "write_only_keys: no tie cell gives $value"
+    }
+    set old [$iterm getNet]
+    set new [tie_net $tie]
+    dict set touched [$old getName] $old
+    dict set touched [$new getName] $new
+    $iterm disconnect
+    $iterm connect $new
+    puts $report [format "%-28s %-24s %-6s %-26s -> %s" $key [$inst getName] [[$iterm getMTerm] getName] [$old getName] [$new getName]]
+}
+close $report
+
+# Cells that lost every load stay in place. They are listed by name.
+set unloaded {}
+foreach name [dict keys $touched] {
+    set driver [driver_of [dict get $touched $name]]
+    if {$driver eq "NULL"} continue
+    set loads 0
+    foreach iterm [[$driver getNet] getITerms] {
+        if {[$iterm isInputSignal]} { incr loads }
+    }
+    if {$loads == 0 && [llength [[$driver getNet] getBTerms]] == 0} {
+        lappend unloaded [[$driver getInst] getName]
+    }
+}
+puts "write_only_keys: cells left without loads: [expr {[llength $unloaded] ? [join $unloaded {, }] : {none}}]"
+
+# Each touched net loses its wires and is routed again in full, so that no
+# stub is left at a pin that has moved.
+foreach name [dict keys $touched] {
+    set net [dict get $touched $name]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental
+puts "write_only_keys: [dict size $touched] nets routed again"
+
+# ------------------------------------------------------------------------------
+# Detailed routing
+# ------------------------------------------------------------------------------
+# No cell is added, moved or resized, so legalisation has nothing to do and
+# the fill cells stand. check_placement confirms it.
+
+check_placement -verbose
+detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/6_0_eco_maze.log \
+    -droute_end_iter 64 -verbose 1
+
+check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
+if {![design_is_routed]} {
+    error "write_only_keys: the design has unrouted nets"
+}
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
