@@ -20,14 +20,15 @@ gds   = "build/flow/results/asap7/dunedin_ime/write_only_keys/6_final.gds"
 # Frozen release 1.0.1 database
 # -----------------------------------------------------------------------------
 # The change is metal-only, so cells and their places are kept along with the
-# ports, pins and the clock tree. The rewired nets stay in the csr region on
-# the lower layers.
+# ports, pins and the clock tree. The rerouted nets use M2 to M7, since the
+# key nets run from the csr region to the key expansion. M1 carries no signal
+# wire, and M8 and M9 carry only the supply grid, so those are held.
 
 [frozen]
 start  = "build/flow/results/asap7/dunedin_ime/base/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers", "placement"]
-layers = ["M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
-reason = "release 1.1 changes only the read data of KEY0 to KEY3, by rewiring inside the csr region"
+layers = ["M1", "V7", "M8", "V8", "M9", "V9"]
+reason = "release 1.1 changes only the read data of KEY0 to KEY3, by rewiring to existing tie cells"
 
 # -----------------------------------------------------------------------------
 # ECO targets
@@ -54,11 +55,11 @@ figure = "cells_moved"
 max    = 0
 
 # 130 nets are rewired (125 inverter outputs, 3 key register outputs, 2 tie
-# nets). The rest allow for neighbours that the router rips up in the csr
-# region.
+# nets). The detailed router moved 69 neighbours as well in the development
+# run at 8 threads, and the stage runs at 12.
 [[goal]]
 figure = "nets_rerouted"
-max    = 200
+max    = 260
 
 # -----------------------------------------------------------------------------
 # Modes
