@@ -20,14 +20,14 @@ gds   = "build/flow/results/asap7/dunedin_ime/write_only_keys/6_final.gds"
 # Frozen release 1.0.1 database
 # -----------------------------------------------------------------------------
 # The change is metal-only, so cells and their places are kept along with the
-# ports, pins and the clock tree. The rerouted nets use M2 to M7, since the
-# key nets run from the csr region to the key expansion. M1 carries no signal
-# wire, and M8 and M9 carry only the supply grid, so those are held.
+# ports, pins and the clock tree. The rerouted nets use M1 to M7 (vias to the
+# pins on M1, wires on M2 to M7), since the key nets run from the csr region
+# to the key expansion. M8 and M9 carry only the supply grid and are held.
 
 [frozen]
 start  = "build/flow/results/asap7/dunedin_ime/base/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers", "placement"]
-layers = ["M1", "V7", "M8", "V8", "M9", "V9"]
+layers = ["V7", "M8", "V8", "M9", "V9"]
 reason = "release 1.1 changes only the read data of KEY0 to KEY3, by rewiring to existing tie cells"
 
 # -----------------------------------------------------------------------------
