@@ -43,13 +43,26 @@ proc worst {net delay} {
     return [format %.2f $slack]
 }
 
+# The list holds DEF names, in which a bracket is escaped. The timer's
+# patterns take a bracket as a class, so each one is matched by '?' and the
+# full name is compared.
+proc find_net {name} {
+    set plain [string map {"\\" ""} $name]
+    foreach net [get_nets -quiet [string map {"[" "?" "]" "?"} $plain]] {
+        if {[get_full_name $net] eq $plain} {
+            return $net
+        }
+    }
+    return ""
+}
+
 set list [open $::env(TIMING_NETS)]
 set out  [open $::env(TIMING_OUT) w]
 puts $out "# net\tsetup_ps\thold_ps ($mode $corner)"
 set missing 0
 while {[gets $list name] >= 0} {
     if {$name eq ""} continue
-    set net [get_nets -quiet [list $name]]
+    set net [find_net $name]
     if {$net eq ""} {
         puts $out "$name\tmissing\tmissing"
         incr missing
