@@ -887,15 +887,18 @@ loads, since every inverter and key register keeps its other loads. The
 change is metal-only for that reason.
 
 The block has no spare cells, so the constants are the tie cells that are
-already placed. The zeros go to the nearest TIELOx1, which drives the
-constant response bit ``s_axi_bresp[0]`` at the north edge above the
-configuration registers, and the ones to the nearest TIEHIx1, which ties a
-pin of the bank 0 macro high. The ECO script (``eco/write_only_keys.tcl``,
-run by ``make eco-route``) finds the cone, the key registers and the tie
-cells by query, stops if a moved input's cell drives anything outside the
-read data, destroys the wires of the 130 touched nets and routes them again
-(incremental global route, then detailed route on the routed block). The
-fill cells stand. ORFS's final report and GDS steps then run on the result.
+already placed. The zeros go to the two TIELOx1 cells, which drive the
+constant response bits ``s_axi_bresp[0]`` and ``s_axi_rresp[0]`` at the
+north edge, at most 80 on each, and the ones to the nearest TIEHIx1, which
+ties a pin of the bank 0 macro high. A tie net has no driver arc, so its far
+pins see the wire's slew alone: with all 125 zeros on one TIELOx1 the
+development run missed the 320 ps slew limit by 21 ps at FF. The ECO script
+(``eco/write_only_keys.tcl``, run by ``make eco-route``) finds the cone, the
+key registers and the tie cells by query, stops if a moved input's cell
+drives anything outside the read data, destroys the wires of the 131
+touched nets and routes them again (incremental global route, then detailed
+route on the routed block). The fill cells stand. ORFS's final report and
+GDS steps then run on the result.
 
 15.4 Checks of the ECO
 ----------------------

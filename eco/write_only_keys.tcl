@@ -156,19 +156,10 @@ proc centre {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-proc nearest_tie {candidates inst} {
+proc distance {tie inst} {
+    lassign [centre $tie] tx ty
     lassign [centre $inst] x y
-    set best NULL
-    set best_distance 0
-    foreach tie $candidates {
-        lassign [centre $tie] tx ty
-        set distance [expr {abs($tx - $x) + abs($ty - $y)}]
-        if {$best eq "NULL" || $distance < $best_distance} {
-            set best $tie
-            set best_distance $distance
-        }
-    }
-    return $best
+    return [expr {abs($tx - $x) + abs($ty - $y)}]
 }
 
 proc tie_net {tie} {
@@ -190,16 +181,72 @@ if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
     set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 }
+# A tie net has no driver arc, so its far pins see the wire's slew alone.
+# One TIELOx1 with all 125 zeros gave 341 ps there in the development run
+# (limit 320 ps). The inputs of each value are therefore shared out over the
+# nearest ties, at most 80 on each. Inputs whose nearest tie is much nearer
+# than the next are placed first, so the nearest tie takes its 80 and the
+# next one the rest. Placement estimates put the worst far-pin slew of an
+# 80 and 45 split at 118 and 109 ps, against 178 ps for one net.
+set loads_per_tie 80
+set assigned {}
+foreach value {0 1} {
+    set wanted [lsearch -all -inline -index 2 -exact $moves $value]
+    if {[llength $wanted] == 0} continue
+    set needed [expr {([llength $wanted] + $loads_per_tie - 1) / $loads_per_tie}]
+    if {[llength [dict get $ties $value]] < $needed} {
+        error "write_only_keys: [llength $wanted] inputs want $value, and too few tie cells give it"
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach move $wanted {
+        lassign [centre [[lindex $move 0] getInst]] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set centroid_x [expr {$sum_x / [llength $wanted]}]
+    set centroid_y [expr {$sum_y / [llength $wanted]}]
+    set ranked {}
+    foreach tie [dict get $ties $value] {
+        lassign [centre $tie] tx ty
+        lappend ranked [list $tie [expr {abs($tx - $centroid_x) + abs($ty - $centroid_y)}]]
+    }
+    set chosen [lmap entry [lrange [lsort -integer -index 1 $ranked] 0 [expr {$needed - 1}]] {lindex $entry 0}]
+    set capacity $loads_per_tie
+
+    set order {}
+    foreach move $wanted {
+        set inst [[lindex $move 0] getInst]
+        set distances [lsort -integer [lmap tie $chosen {distance $tie $inst}]]
+        set margin [expr {[llength $distances] > 1 ? [lindex $distances 1] - [lindex $distances 0] : 0}]
+        lappend order [list $move $margin]
+    }
+    set taken [dict create]
+    foreach tie $chosen { dict set taken $tie 0 }
+    foreach entry [lsort -integer -decreasing -index 1 $order] {
+        set move [lindex $entry 0]
+        set inst [[lindex $move 0] getInst]
+        set best NULL
+        foreach tie $chosen {
+            if {[dict get $taken $tie] >= $capacity} continue
+            if {$best eq "NULL" || [distance $tie $inst] < [distance $best $inst]} {
+                set best $tie
+            }
+        }
+        dict incr taken $best
+        lappend assigned [list {*}$move $best]
+    }
+    foreach tie $chosen {
+        puts "write_only_keys: [$tie getName] ([[$tie getMaster] getName]) takes [dict get $taken $tie] inputs"
+    }
+}
+
 set touched {}
 set report [open $::env(REPORTS_DIR)/6_0_eco_moves.txt w]
 global_route -start_incremental
-foreach move [lsort -index 1 -dictionary $moves] {
-    lassign $move iterm key value
+foreach move [lsort -index 1 -dictionary $assigned] {
+    lassign $move iterm key value tie
     set inst [$iterm getInst]
-    set tie [nearest_tie [dict get $ties $value] $inst]
-    if {$tie eq "NULL"} {
-        error "write_only_keys: no tie cell gives $value"
-    }
     set old [$iterm getNet]
     set new [tie_net $tie]
     dict set touched [$old getName] $old

@@ -54,7 +54,7 @@ max    = 0
 figure = "cells_moved"
 max    = 0
 
-# 130 nets are rewired (125 inverter outputs, 3 key register outputs, 2 tie
+# 131 nets are rewired (125 inverter outputs, 3 key register outputs, 3 tie
 # nets). The detailed router moved 69 neighbours as well in the development
 # run at 8 threads, and the stage runs at 12.
 [[goal]]
