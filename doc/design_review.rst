@@ -191,9 +191,10 @@ since the chunk-write history is still high in that cycle.
 ===================================
 
 The ECO plan of release 1.1 (Section 15 of the specification) was given,
-with the requirements, to a reviewer who had no part in it, before the
-patch was made. The findings are listed in the next table, each with the
-fix and the run or test that covers it.
+with the requirements, to a reviewer who had no part in it, after the RTL
+patch was written and before the ECO was run on a database. The reviewer
+reported five faults. They are listed in the next table, each with the fix
+and the run or test that covers it.
 
 .. table:: Findings of the ECO plan review
 
@@ -207,15 +208,16 @@ fix and the run or test that covers it.
         allowed to be added or resized, a miss could not              full reroute was kept. Every rerouted net is      of the ECO configuration
         be repaired.                                                  timed again after the ECO.
    2    The held metal layers were to be read from the      medium    The layers were set in the configuration before   [frozen] layers of the ECO      passes
-        routed result, so the frozen check could not                  the recorded run, from the development run of     configuration in run full-8
-        fail.                                                         the script, and the recorded run is checked
-                                                                      against them.
-   3    The constants are existing tie cells whose nets     medium    None within a metal-only change. The block has    integration notes, Section      open
-        reach the block's ports or a macro pin: one                   no spare cells, and its only constants are the    13; sign-off structure,
-        TIELOx1 gets 126 loads, the net of                            two TIELO cells of the constant response bits     electrical and LVS
-        ``s_axi_bresp[0]``, and a TIEHI of an SRAM pin                and one TIEHI a macro pin. The chip must leave
-        gets 3 more. A glitch coupled onto the port net at            ``s_axi_bresp[0]`` undriven, as any output, and
-        the chip reaches every KEYn input of the read                 the sharing is stated in the integration notes.
+        routed result, so the frozen check could not                  the recorded run, from development run eco-3,     configuration in run full-8;
+        fail.                                                         and the recorded run is checked against them.     in eco-3 it failed on M1
+                                                                      Only M8, M9 and the vias above M7 are held,
+                                                                      since the rerouted key nets use M1 to M7.
+   3    The constants are existing tie cells whose nets     medium    The zeros are shared over both TIELOx1 cells,     sign-off electrical (slew),     open
+        reach the block's ports or a macro pin: one                   at most 80 on each. Run eco-3 had put all 125 on  structure and LVS of the ECO
+        TIELOx1 gets 126 loads, the net of                            one and missed the 320 ps slew limit at its far   configuration; integration
+        ``s_axi_bresp[0]``, and a TIEHI of an SRAM pin                pins (341 ps at FF). No other constant exists in  notes, Section 13
+        gets 3 more. A glitch coupled onto the port net at            the block, so the port nets stay shared, which
+        the chip reaches every KEYn input of the read                 the integration notes state.
         multiplexer.
    4    Antenna repair after rerouting would add diodes     medium    The kit has no antenna rules (the sign-off        ``cells_added`` goal;           passes
         (a cell added) or leave violations.                           antenna check is not applicable), so no repair    ``check_antennas`` log of the

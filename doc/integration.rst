@@ -611,3 +611,33 @@ The following limitations apply to the views themselves:
 * Each mode SDC holds for this layout at its own corner (Section 11.2). In
   OpenSTA the ``shift`` files need the run-time libraries of Section 11.2, in
   which a clock gate with its test enable held passes the clock.
+
+13. Release 1.1
+===============
+
+Release 1.1 changes one function seen at the ports. KEY0 to KEY3 are
+write-only, so a read of offsets 0x010 to 0x01C on ``s_axi_`` completes with
+OKAY and ``s_axi_rdata`` of 0x00000000. Software that read the key back to
+check a write must check the keystream instead, for example by loading the
+key and reading one line of known ciphertext. Writes, strobes, the key load
+(Section 8) and the resets behave as in release 1.0.1.
+
+The change was made by rewiring alone on release 1.0.1's database, so the
+outline, pins, LEF, placement, clock tree, power grid and port budgets are
+those of release 1.0.1. The views of release 1.1 are written from the ECO
+database by the same ``make views``, and the chip must take all of them
+again. In run full-8 the LEF was byte for byte release 1.0.1's, every other
+view differed from it, and all 16 read back (Section 11.4): the models
+within 3.88 ps at SS and 4.49 ps at FF of the block on every port bit, the
+SDC views within 0.01 ps.
+
+The block carries no spare cells. A later metal-only change can use only
+what is placed: the two TIELOx1 cells of ``s_axi_bresp[0]`` and
+``s_axi_rresp[0]`` at the north edge, the TIEHIx1 cells beside the macros'
+constant pins, and the inputs and outputs of the logic as it stands. Since
+release 1.1, the nets of ``s_axi_bresp[0]`` and ``s_axi_rresp[0]`` also
+drive 80 and 45 inputs of the read-data multiplexer, and the TIEHIx1 of one
+pin of the bank 0 macro drives three. The chip must leave both outputs
+driven by the block alone, as any output, and should keep aggressor wires
+off them near the block's edge, since a glitch coupled onto them reaches the
+KEYn arms of the multiplexer.

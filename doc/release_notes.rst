@@ -1,13 +1,46 @@
 ..
    ===========================================================================
-   release_notes.rst            Contents of releases 1.0 and 1.0.1
+   release_notes.rst            Contents of releases 1.0 to 1.1
    ===========================================================================
 
 =============================
 Dunedin-IME Release Notes
 =============================
 
-1. Release 1.0.1
+1. Release 1.1
+==============
+
+Release 1.1 is not yet marked. Its ECO was built and signed off by run
+full-8, one plain ``make signoff`` from an untouched clean checkout of
+commit b94c795 with an empty HOME: the ECO configuration ended with SIGNOFF
+PASS, 28 checks passing. In the same invocation the sign-off of release
+1.0.1's rebuilt database ended in SIGNOFF FAIL, because the kernel killed
+its routing check's session for memory while both sign-off runs and the
+own checks shared the machine (runs/eco_write_only_keys.rst, Section 4).
+``make signoff`` now runs the two sign-off runs one after the other, and
+release 1.1 is marked when one such run passes both.
+
+What changed:
+
+* KEY0 to KEY3 are write-only. A read of any of them returns 0x00000000
+  with OKAY. In release 1.0.1 and earlier a read returned the written value
+  (Dunedin-IME Interface, Section 4.1).
+* The change is a metal-only ECO on release 1.0.1's final database: 128
+  inputs of the read-data multiplexer move from the key nets to existing tie
+  cells, and the 131 touched nets are routed again. No cell is added,
+  removed, moved or resized (specification, Section 15).
+* The RTL, model and testbench changes are patches in ``eco/``, applied by
+  ``make`` to a copy. ``make signoff`` builds and signs off both releases,
+  and its own checks and views are those of the ECO database.
+* The hand-off views are written from the ECO database by the same ``make
+  views`` (integration notes, Section 13).
+
+What did not change: the RTL, testbench, model, constraints and flow of
+release 1.0.1 in the repository, from which ``make`` still rebuilds its
+database byte for byte, the floorplan, placement, clock tree, power grid,
+ports and pins, and the limits.
+
+2. Release 1.0.1
 ================
 
 Release 1.0.1 of ``dunedin_ime`` is the block as built by run full-7, one
@@ -56,7 +89,7 @@ the sign-off command's 115 figures only the time of its RTL simulation
 differs. The timing models, the LEF and both netlists of the views are
 those of release 1.0, byte for byte.
 
-2. Release 1.0
+3. Release 1.0
 ==============
 
 Release 1.0 of ``dunedin_ime`` is the block as built by run full-6, one
@@ -71,7 +104,7 @@ same build ended with SIGNOFF PASS: 28 checks passed, the record check among
 them (its 24 items against ``runs/signoff.csv``), and lock, frozen, antenna,
 rebuilt, levels and faults were not applicable.
 
-3. Contents
+4. Contents
 ===========
 
 A release contains the sources and scripts of the repository at the
@@ -112,7 +145,7 @@ The documents of the release are the Dunedin-IME Specification, the
 Dunedin-IME Interface, the design review, the integration notes and the run
 records.
 
-4. Changes from run full-2 to release 1.0
+5. Changes from run full-2 to release 1.0
 =========================================
 
 * The slot table and the slot allocator's free vector run behind a seventh
@@ -136,10 +169,22 @@ records.
   design (``make gating-rule``), with two directed runs of the slot table's
   releases from an idle engine.
 
-5. Open items
+6. Open items
 =============
 
-No item of the sign-off command is open. Mutants 15 and 109 survive in the
-sign-off command's score (runs/function.rst), and the project's gating check
-catches 109. Hold at FF passes with +1.9 ps to spare on return-path
-registers fed from ``rr_data`` (integration notes, Section 12).
+No item of the sign-off command is open on release 1.0.1 (run full-7) or on
+the ECO (run full-8). In run full-8 the routing check of release 1.0.1's
+sign-off was killed by the kernel for memory, so that invocation did not
+sign off both releases (Section 1). Mutants 15 and 109 survive in the
+sign-off command's score of both configurations (runs/function.rst), and the
+project's gating check catches 109. Hold at FF passes with +1.9 ps (release 1.0.1) and +1.8 ps (ECO) to
+spare on return-path registers fed from ``rr_data`` (integration notes,
+Section 12).
+
+In release 1.1 the zeros of the ECO share the nets of the constant response
+bits ``s_axi_bresp[0]`` and ``s_axi_rresp[0]``, and the ones a TIEHIx1 of a
+macro pin, since the block has no spare cells (integration notes, Section
+13). Every net that the ECO touched was routed again in full, which changed
+wires on M2 to M7. A KEYn read during the expansion phase of a load is
+placed by cycle count in the testbench, since the ports do not show the
+phase (runs/eco_write_only_keys.rst, Section 6).

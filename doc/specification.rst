@@ -831,6 +831,12 @@ a minimum view of each timing model, and are read back on every port bit.
 The sign-off command ended with SIGNOFF PASS and every check of the project
 passed in the same invocation.
 
+Release 1.1 is the ECO of Section 15 on release 1.0.1's database. Run
+full-8, one plain ``make signoff`` from an untouched clean checkout of
+commit b94c795, built it and signed it off with its own configuration
+(SIGNOFF PASS), but the sign-off of release 1.0.1 in the same invocation
+ended in ERROR on its routing check, whose session the kernel killed for
+memory. Release 1.1 is marked when one ``make signoff`` passes both.
 
 15. Write-Only Key ECO
 ======================
@@ -905,9 +911,9 @@ GDS steps then run on the result.
 
 The ECO's sign-off configuration freezes release 1.0.1's final database:
 ports, pins, pin order, outline, the clock tree, the base layers and the
-placement, and the metal layers that the change does not use. Its goals
-bound the cells added, removed, resized and moved to 0 and the rerouted
-nets to 200. Equivalence compares the ECO's final netlist with the patched
+placement, and M8, M9 and the vias above M7, which the change does not use.
+Its goals bound the cells added, removed, resized and moved to 0 and the
+rerouted nets to 260. Equivalence compares the ECO's final netlist with the patched
 synthesis, and the RTL check compares it with the patched RTL.
 ``check-eco_paths`` times every net whose routing differs from the
 release, in both databases with each one's sign-off parasitics, in both

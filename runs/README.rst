@@ -46,6 +46,8 @@ standard-cell area without macros.
    eco-2       a4bdfc2  ECO          +5.4       0           +1.9       n/a       n/a  n/r         closure.rst
    full-6      a4bdfc2  sign-off     +5.4       0           +1.9       0         0    12,472      closure.rst
    full-7      267e2e5  sign-off     +5.4       0           +1.9       0         0    12,472      closure.rst
+   eco-3       6fa4c9a  ECO          +5.6       0           +1.8       n/a       0    12,472      eco_write_only_keys.rst
+   full-8      b94c795  sign-off     +5.6       0           +1.8       0         0    12,472      eco_write_only_keys.rst
    ==========  =======  ===========  =========  ==========  =========  ========  ===  ==========  =====================
 
 Runs cts-3 to cts-7 ran the clock-tree stage alone on full-2's placed
@@ -57,6 +59,10 @@ commit 38d6ad2, cts-8 with the slow-corner arrival alone and cts-9 with the
 own branches of commit e8bb160. Run eco-2 ran the ECO stage of commit
 a4bdfc2 and the final stage on a copy of full-5's routed database, then
 ``signoff run --only slack,clocks,electrical`` with its own output folder.
+Run eco-3 ran the release 1.1 ECO script, as committed in 6fa4c9a without
+its listing of unloaded cells, on a copy of full-7's final database at 8
+threads, with ORFS's final steps, then the sign-off command with the ECO
+configuration of df3f370 and its own output folder.
 "n/r" marks a figure that was not read.
 
 Runs full-1 and full-2 went from a clean checkout to GDS and through the
@@ -69,12 +75,19 @@ full-4 went from a clean checkout of 668c1ad through one ``make signoff``
 checkout was moved on to b5e06aa, two files of the views check, while its
 flow ran. Run full-7, release 1.0.1, went from an untouched clean checkout
 of 267e2e5 through one plain ``make signoff`` (Section 14) and rebuilt
-full-6's database byte for byte. Their figures are the command's
+full-6's database byte for byte. Run full-8 went from an untouched clean
+checkout of b94c795 through one plain ``make signoff``, rebuilt full-7's
+database byte for byte and made the release 1.1 ECO on it; its row gives the
+ECO configuration's figures (eco_write_only_keys.rst, where the release
+1.0.1 configuration's routing check, killed for memory, is recorded). Their
+figures are the command's
 own (extracted parasitics, each mode and corner in its own session). Their
 hold figure is the fast corner's, and their DRC count is of the judged rules.
 
 The function run (bench, coverage and mutants through sign-off) is recorded in
 function.rst. ``signoff.csv`` holds the main figures of the last full run, as written
 by ``signoff run signoff/dunedin_ime.toml --record``, for the command's record
-check. It holds run full-6's, which run full-7 repeated: its record check
-passed with nothing recorded anew.
+check. It holds run full-6's, which runs full-7 and full-8 repeated: their
+record checks passed with nothing recorded anew. The rows of
+``dunedin_ime_write_only_keys`` are the ECO configuration's first figures,
+written by run full-8.

@@ -22,37 +22,54 @@ write buffer cyan). Logic cells are grey. It is drawn by
 
 ## Status
 
-The block is signed off. Release 1.0.1 is marked at run full-7, one plain
-`make signoff` from an untouched clean checkout of commit 267e2e5 with an
-empty HOME: the flow with its ECO stage at the default of 12 threads, the
-sign-off command, the project's own checks and the hand-off views
-(runs/closure.rst, Section 14). The sign-off command ended with SIGNOFF
-PASS, 28 checks passing, the record check among them (every figure of
-`runs/signoff.csv` repeated, so nothing was recorded anew), and lock,
-frozen, antenna, rebuilt, levels and faults were not applicable. Every own
-check of the project passed in the same invocation, 16 of 16: scan shift,
-four-state reset and the views, each with its self-test, SLVT share,
-floorplan utilization, idle power, and clock arrival in both modes at SS,
-TT and FF.
-`signoff run signoff/dunedin_ime.toml --release` on the same build, with
-its own output folder, ended with SIGNOFF PASS: 28 checks passed, record
-24 of 24, and the same six not applicable. It started at 03:51, after the
-invocation's sign-off verdict and while its own checks ran.
+Release 1.0.1 (run full-7) is the signed-off release. Release 1.1, which
+makes KEY0 to KEY3 write-only by a metal-only ECO on release 1.0.1's
+database, is built and its ECO is signed off, but the release is not yet
+marked.
 
-Run full-7 rebuilt release 1.0's database: its routed, ECO and final
-databases, DEF and netlist are byte for byte those of run full-6, its SPEF
-differs only in its date line and its GDS only in its time stamps (the same
-201 cells and equal geometry in KLayout's comparison). Release 1.0.1
-changes the hand-off views and their read-back, not the block: the mode
-SDC views read alone at SS, TT and FF, each timing model has a minimum view
-of the earliest clock-to-output, and the read-back compares every port bit
-(doc/release_notes.rst).
+Run full-8 is one plain `make signoff` from an untouched clean checkout of
+commit b94c795 with an empty HOME, started at 07:21. It rebuilt release 1.0.1's
+database byte for byte (routed, ECO and final databases, DEF and netlist
+equal to run full-7's), made the ECO (runs/eco_write_only_keys.rst) and ran
+the two sign-off runs side by side, then the own checks and the views on the
+ECO database.
 
-The one command that rebuilds the release is `make signoff` from a clean
-checkout. In run full-7 on 15 cores it took 2 hours 42 minutes to the
-sign-off verdict and 3 hours 40 minutes in all, beside a `make ci` in its
-first 22 minutes, and a second `make ci` and the release run during its own
-checks, which they slowed.
+* The ECO configuration (`signoff/dunedin_ime_write_only_keys.toml`) ended
+  with SIGNOFF PASS: 28 checks passed, frozen, goals, equivalence with the
+  patched synthesis and the RTL check with the patched RTL among them, and
+  lock, antenna, rebuilt, levels, faults and record were not applicable.
+  Its first figures were recorded by that run, since `runs/signoff.csv`
+  held none for it (`make` adds `--record` only then).
+* Release 1.0.1's configuration ended with SIGNOFF FAIL: 27 checks passed,
+  its record check among them (24 of 24 against run full-7's figures), and
+  its routing check ended in ERROR, because the kernel killed the check's
+  OpenROAD session (12.9 GB) for memory while both sign-off runs and the
+  own checks shared the 47 GB machine. Run alone on the same build
+  afterwards, `signoff run signoff/dunedin_ime.toml --only routing`, with
+  its own output folder, passed 6 of 6 items with 0 violations. The Makefile
+  now runs the two sign-off runs one after the other (commit c10efd1), which
+  no full run has tried yet.
+* Own checks on the ECO database, in the same invocation: scan shift
+  through all eight chains and its self-test, four-state reset on the
+  patched RTL and the ECO netlist and its self-test, SLVT share (16.6%),
+  floorplan utilization, clock arrival in both modes at SS, TT and FF
+  (+36.9, +30.0, +30.0 ps of port-register margin) and the hand-off views
+  (16 of 16 read back, models within 3.88 ps at SS and 4.49 ps at FF, SDC
+  views within 0.01 ps) passed, and so did the views' self-test and idle
+  power (12.8%, 5.11 of 40.03 mW): 16 of 16.
+* `signoff run signoff/dunedin_ime_write_only_keys.toml --release` on the
+  same build, with its own output folder and an empty HOME, 10:52 to 11:17,
+  ended with SIGNOFF PASS: 29 checks passed, record 24 of 24 against the
+  figures that run full-8 had recorded, and lock, antenna, rebuilt, levels
+  and faults were not applicable. It ran beside the invocation's own
+  checks.
+
+The one command that builds both releases is `make signoff` from a clean
+checkout. Run full-8 reached its last step, `check-eco_paths`, after 4
+hours 3 minutes on 15 cores, beside a `make ci` in its first 35 minutes.
+That step had not ended when these records were written, and the same
+scripts were run on the same build outside make, where they passed
+(runs/eco_write_only_keys.rst, Section 5).
 
 ### RTL
 
@@ -72,42 +89,46 @@ at 54% utilization and 1.5:1, as the next table shows.
 
 ### Targets
 
-The figures below are from run full-7 (untouched clean checkout of commit
-267e2e5, one plain `make signoff`), whose RTL is that of commit 9e89d39, and
-equal those of run full-6 (release 1.0), whose database it rebuilt. Function
-figures are from the sign-off command's bench, coverage and mutant checks in
-that run.
+The figures below are from run full-8 (untouched clean checkout of commit
+b94c795, one plain `make signoff`), from the sign-off command on the ECO
+configuration of release 1.1 and the own checks on its database. Release
+1.0.1's figures (run full-7) stand beside them in runs/eco_write_only_keys.rst,
+Section 4. Function figures are from the command's bench, coverage and
+mutant checks on the patched RTL and testbench.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, SS, TT, FF (`func` and `shift`) | >= 0 | +5.4, +164.5, +222.9 ps | full-7 |
-| Hold, SS, TT, FF | >= 0 | +18.7, +11.2, +1.9 ps | full-7 |
-| Port-register skew | <= 47.2 ps | 36.7, 29.8, 29.9 ps at SS, TT, FF | full-7 |
-| Clock-pin slew | <= 60 ps | 37.9 ps | full-7 |
-| Data slew | <= 320 ps | 296.6 ps at SS | full-7 |
-| Port buffers | every port | every port | full-7 |
-| Static IR drop | <= 2% per rail | 1.42% VDD, 1.58% VSS | full-7 |
-| DRC, LVS, routing | clean | 0, pass, 0 router violations | full-7 |
-| Line interval x round units | <= 40 | 13.33 x 3 = 39.99 | full-7 |
-| Round units | 3 to 5 | 3 | full-7 |
-| Keystream late lines | 0 | 0 | full-7 |
-| Return latency | <= 5 cycles | 4 cycles in every run | full-7 |
-| Coverage, lines and branches | >= 90% | 100.0%, 99.5% | full-7 |
-| Mutants, all and control | >= 26 of 30, >= 14 of 20 | 29, 19 | full-7 |
-| SLVT share | <= 28% of cells | 16.6% | full-7 |
+| Setup, SS, TT, FF (`func` and `shift`) | >= 0 | +5.6, +169.5, +242.7 ps | full-8 |
+| Hold, SS, TT, FF | >= 0 | +19.2, +11.8, +1.8 ps (release 1.0.1: +1.9 at FF) | full-8 |
+| Port-register skew | <= 47.2 ps | 36.9, 30.0, 30.0 ps at SS, TT, FF | full-8 |
+| Clock-pin slew | <= 60 ps | 37.9 ps | full-8 |
+| Data slew | <= 320 ps | 296.6 ps at SS | full-8 |
+| Port buffers | every port | every port | full-8 |
+| Static IR drop | <= 2% per rail | 1.42% VDD, 1.58% VSS | full-8 |
+| DRC, LVS, routing | clean | 0, pass, 0 router violations | full-8 |
+| ECO cells added, removed, resized, moved | 0 each | 0, 0, 0, 0 | full-8 |
+| ECO nets rerouted | <= 260 | 188 (131 rewired, 57 neighbours) | full-8 |
+| ECO frozen: ports, pins, pin order, outline, clock tree, base layers, placement, M8, M9 | unchanged | unchanged | full-8 |
+| Line interval x round units | <= 40 | 13.33 x 3 = 39.99 | full-8 |
+| Round units | 3 to 5 | 3 | full-8 |
+| Keystream late lines | 0 | 0 | full-8 |
+| Return latency | <= 5 cycles | 4 cycles in every run | full-8 |
+| Coverage, lines and branches | >= 90% | 100.0%, 99.5% | full-8 |
+| Mutants, all and control | >= 26 of 30, >= 14 of 20 | 29, 19 | full-8 |
+| SLVT share | <= 28% of cells | 16.6% | full-8 |
+| Hand-off views read back | every view; every port bit of the models within 5 ps of the block at SS and FF; SDC views equal to the sign-off SDC | 16 of 16; models within 3.9 ps (SS) and 4.5 ps (FF) on 11,576 slacks a corner; SDC views within 0.01 ps | full-8 |
+| Idle power / sustained power | <= 15% of cell power | 12.8% (5.11 of 40.03 mW) | full-8 |
 | Starting utilization | 54% | 54.6% at floorplan | full-2 |
-| Planned size | about 100,000 placed cells (specification section 10.3) | 94,881 placed, 88,694 from synthesis | full-7 |
-| Idle power / sustained power | <= 15% of cell power | 12.8% (5.11 of 40.03 mW) | full-7 |
-| Sustained power | | 105.3 mW, 65.3 mW of it the macros | full-7 |
-| Hand-off views read back | every view; every port bit of the models within 5 ps of the block at SS and FF; SDC views equal to the sign-off SDC | 16 of 16; models within 3.9 ps (SS) and 4.5 ps (FF) on 11,576 slacks a corner; SDC views within 0.01 ps | full-7 |
+| Planned size | about 100,000 placed cells (specification section 10.3) | 94,881 placed, 88,674 from synthesis of the patched RTL | full-8 |
+| Sustained power | | 105.3 mW, 65.3 mW of it the macros | full-8 |
 
 The throughput of the block is one 64-byte line every 13.33 `core_clk`
 cycles at three round units, which at 1.06 GHz is 79.5 million lines or
 5.09 GB per second, shared between reads and writes. The workload that gives
-it also passes in gate-level simulation of run full-7's final netlist. The
-idle standard-cell power of run full-7 is 12.8% (5.11 of 40.03 mW) of the sustained
-workload's, from the command's power check on the workload's idle and
-sustained windows.
+it also passes in gate-level simulation of run full-8's ECO netlist. The
+idle standard-cell power of the ECO database is 12.8% (5.11 of 40.03 mW) of
+the sustained workload's, from the command's power check on the workload's
+idle and sustained windows.
 
 ## What is closed and what is open
 
@@ -119,17 +140,27 @@ for `func` and `shift` (`constraints/`), the flow from synthesis through the
 ECO stage to GDS and the hand-off views with their read-back check (`flow/`,
 `Makefile`), the integration notes, and the project's own checks
 (`checks/`): scan shift, four-state reset, SLVT share, floorplan
-utilization, idle power, clock arrival and the views. Every check of the
-sign-off command passes in run full-7, and `signoff/pending` is empty.
+utilization, idle power, clock arrival and the views. The release 1.1 ECO
+is closed as patches in `eco/`, its script and make stages (`eco/eco.mk`),
+its sign-off configuration and the comparison of the paths through the
+rerouted nets. Every check of the sign-off command passes on release 1.0.1
+in run full-7 and on the ECO in run full-8, and `signoff/pending` is empty.
 
-Open: mutant 15 (a bank's write clock inverted) survives in the sign-off
+Open: the zeros of the ECO share the nets of the constant response bits
+`s_axi_bresp[0]` and `s_axi_rresp[0]`, and the ones a TIEHI of a macro pin,
+since the block has no spare cells (design review, Section 4); the ECO
+routes each touched net again in full, so it changes M2 to M7 where
+trimming the moved branch alone would have held more layers; and a KEYn
+read during the expansion phase of a load is placed by cycle count, since
+the ports do not show the phase. Mutant 15 (a bank's write clock inverted) survives in the sign-off
 command's score, with the reason why no port can show it in
 runs/function.rst. Control mutant 109 also survives there, and the project's
 gating check catches it. The `core_reset` term of the slot gate's enable
 cannot be caught at the ports with a reset of legal length (design review,
 Section 3). Hold at FF passes with +1.9 ps to spare on return-path
 registers fed from `rr_data`, whose leaves the ECO stage swapped to SLVT
-(runs/closure.rst, Sections 12 and 13). Setup at SS passes with +5.4 ps. In the
+(runs/closure.rst, Sections 12 and 13); on the ECO database it is +1.8 ps
+on the same path. Setup at SS passes with +5.4 ps (+5.6 ps on the ECO). In the
 views, the models' clock-to-output on `scan_out[0]` is 4.5 ps short of the
 block's at FF, within the read-back's 5 ps but close to it, since its port
 buffer stands away from its pin; and OpenSTA reads the `shift` SDC views

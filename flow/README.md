@@ -16,7 +16,13 @@ Dunedin-IME is implemented as one flat block in ASAP7, from the RTL in `rtl/` to
 | `make route` | detailed routing and fill cells, then the ECO stage | `5_3_fillcell.odb`, `5_route.odb` |
 | `make eco` | threshold-voltage swaps on the routed database for the last setup and hold misses, data path first and then the capture leaf, with extracted parasitics | `5_route.odb`, `5_4_eco.log` |
 | `make final` | density fill, final report with extraction, net names clear of instance names, netlist, GDS | `6_final.odb`, `6_final.gds` |
-| `make signoff` | `make final`, then the sign-off command and the project's own checks, hand-off views included | `build/signoff/`, `build/checks/` |
+| `make signoff` | `make final` and the sign-off command on release 1.0.1, then the release 1.1 ECO (below) and its sign-off beside the project's own checks and the hand-off views on the ECO database, then `check-eco_paths` | `build/signoff/`, `build/checks_eco/` |
+| `make signoff-release` | `make final`, then the sign-off command and the project's own checks on release 1.0.1 alone | `build/signoff/`, `build/checks/` |
+| `make eco-source` | the patches of `eco/` applied to a copy of `rtl/`, `tb/`, `model/` and `tests/` | `build/eco/source/` |
+| `make eco-synth` | synthesis of the patched RTL, the ECO configuration's synthesis netlist | `write_only_keys/1_2_yosys.v` |
+| `make eco-route` | the ECO script on a copy of the final database: key inputs of the read-data multiplexer moved to tie nets, the touched nets routed again | `write_only_keys/6_1_fill.odb`, `6_0_eco_moves.txt` |
+| `make eco-final` | ORFS's final report, net names and GDS on the ECO variant | `write_only_keys/6_final.odb`, `6_final.gds` |
+| `make check-eco_paths` | worst setup and hold slack through every net whose routing the ECO changed, before and after, both modes at SS, TT and FF, with each database's sign-off parasitics | `build/checks_eco/eco_paths/table.txt` |
 | `make views` | GDS, LEF abstract, netlists, SPEF at three corners, each mode's SDC at SS, TT and FF with its port budgets resolved from the final database (`views_sdc.tcl`), Liberty models at SS and FF with their minimum views of the earliest clock-to-output (`views_model.tcl`, `views_min_model.py`) | `build/flow/views/` |
 | `make check-views` | every view read back; every port bit of each model and its minimum view against the block's own timing at SS and FF (5 ps), and every SDC view, read without the sign-off helper, against the sign-off SDC (0.1 ps) (`check-views-self-test` must fail on six bad views, each for its own reason) | `build/flow/views_check/` |
 | `make report-hold` | hold buffers by the pins they protect, shift links by tree position, on `REPORT_ODB` (default `6_final.odb`) | `report_hold.log` |
@@ -25,7 +31,7 @@ Dunedin-IME is implemented as one flat block in ASAP7, from the RTL in `rtl/` to
 | `make check-floorplan` | floorplan check on `CHECK_ODB` (default `3_place.odb`) | pass or a list of failures |
 | `make test-check-floorplan` | the floorplan check against a deliberately wrong settings file, which must fail with four messages | `check_floorplan_bad.log` |
 | `make ci-chains` | the chains of `3_3_place_gp.odb` traced from each `scan_in` to its `scan_out` by `checks/scan/scan_trace.py` | `build/flow/ci_chains/` |
-| `make ci` | model tests, sign-off function checks, `gating-rule`, `ci-place`, `ci-chains`, `test-check-floorplan` and the early check on `3_3_place_gp.odb` | |
+| `make ci` | model tests, sign-off function checks, the patched model's tests and the ECO configuration's lock, design and bench checks, `gating-rule`, `ci-place`, `ci-chains`, `test-check-floorplan` and the early check on `3_3_place_gp.odb` | |
 | `make early` | `signoff run signoff/dunedin_ime.toml --early` on `3_place.odb` | `build/signoff/` |
 
 Results are in `build/flow/results/asap7/dunedin_ime/base/`, with logs and reports in the matching `logs/` and `reports/` folders. A stage is redone when the content of its inputs changes, not their dates. Each stage keeps a digest of its inputs in `build/flow/stamps/`, and a stage whose digest changed starts clean and is run by ORFS's `do-` targets, which do not look back at earlier stages. The clock tree and later stages take their settings from `backend.mk`, so a change there restarts the flow at the clock tree. Reports, checks and `make early` take the databases as they stand and build them only when they are missing. `NUM_CORES` (default 12) sets the thread count. The release was built at 12, and placement, the clock tree and routing give another database at another count, so a plain `make signoff` rebuilds the release and a run at another count does not; the ECO stage runs on four threads whatever the count. and `RTL_FILES` and `WORK` can point the flow at another top for script tests.
@@ -184,3 +190,6 @@ The ECO stage reads ORFS's routed and filled `5_3_fillcell.odb`, extracts it wit
 
 The idle power comes from the command's own power check, run on `signoff/dunedin_ime_idle.toml`, which differs from the block's configuration only in the window of the workload that it reads. The SDC sets no limit on clock-path slew, so no slew check of the project's own is needed; the command judges the clock pins' slew itself.
 
+## Release 1.1 ECO
+
+Release 1.1 is an ECO on the final database of release 1.0.1, whose sources stay as they are (`eco/eco.mk`, specification Section 15). The ECO's results are in `build/flow/results/asap7/dunedin_ime/write_only_keys/`. `eco/write_only_keys.tcl` traces the fan-in of the `s_axi_rdata` registers, moves each multiplexer input that carries a key bit to a tie net of the value that the bit's net has with a zero key, destroys the wires of the touched nets, and routes them with the incremental global router and a detailed route of the routed block at a fixed 12 threads. Its detailed route sweeps the whole block in its first iterations however small the change: in run full-8 the stage took 31 minutes at 12 threads, 26 of them in the detailed route, at a peak of 34 GB, so nothing heavy runs beside it. The zeros are shared over the two TIELOx1 cells, at most 80 on each, because a tie net's far pins see the wire's slew alone. The ECO's sign-off configuration is `signoff/dunedin_ime_write_only_keys.toml`, which records its figures in its first full run, when `runs/signoff.csv` holds none for it.
