@@ -629,7 +629,9 @@ database by the same ``make views``, and the chip must take all of them
 again. In run full-8 the LEF was byte for byte release 1.0.1's, every other
 view differed from it, and all 16 read back (Section 11.4): the models
 within 3.88 ps at SS and 4.49 ps at FF of the block on every port bit, the
-SDC views within 0.01 ps.
+SDC views within 0.01 ps. Run full-9, which marks release 1.1, wrote the
+same views, equal to run full-8's except in the dates of the SPEF headers
+and of the GDS records, and all 16 read back with the same figures.
 
 The block carries no spare cells. A later metal-only change can use only
 what is placed: the two TIELOx1 cells of ``s_axi_bresp[0]`` and

@@ -10,15 +10,21 @@ Dunedin-IME Release Notes
 1. Release 1.1
 ==============
 
-Release 1.1 is not yet marked. Its ECO was built and signed off by run
-full-8, one plain ``make signoff`` from an untouched clean checkout of
-commit b94c795 with an empty HOME: the ECO configuration ended with SIGNOFF
-PASS, 28 checks passing. In the same invocation the sign-off of release
-1.0.1's rebuilt database ended in SIGNOFF FAIL, because the kernel killed
-its routing check's session for memory while both sign-off runs and the
-own checks shared the machine (runs/eco_write_only_keys.rst, Section 4).
-``make signoff`` now runs the two sign-off runs one after the other, and
-release 1.1 is marked when one such run passes both.
+Release 1.1 of ``dunedin_ime`` is the block as built by run full-9, one
+plain ``make signoff`` from an untouched clean checkout of commit e24037f
+with an empty HOME. That invocation rebuilt release 1.0.1's database byte
+for byte and signed it off: SIGNOFF PASS, 28 checks passed, record 24 of 24
+against ``runs/signoff.csv`` (run full-6's figures, which runs full-7 and
+full-8 repeated). It then made the ECO and signed it off with
+the ECO configuration: SIGNOFF PASS, 29 checks passed, frozen 12 of 12
+unchanged and record 24 of 24 against the first figures that run full-8
+recorded. Every own check passed on the ECO database in the same
+invocation, 15 of 15, the views' read-back and its self-test among them,
+and the comparison of the paths through the rerouted nets
+passed.
+``signoff run --release`` on the ECO configuration on the same build, with
+its own output folder, ended with SIGNOFF PASS: 29 checks passed, record 24
+of 24 (runs/eco_write_only_keys.rst, Section 4).
 
 What changed:
 
@@ -172,10 +178,11 @@ records.
 6. Open items
 =============
 
-No item of the sign-off command is open on release 1.0.1 (run full-7) or on
-the ECO (run full-8). In run full-8 the routing check of release 1.0.1's
-sign-off was killed by the kernel for memory, so that invocation did not
-sign off both releases (Section 1). Mutants 15 and 109 survive in the
+No item of the sign-off command is open on release 1.0.1 or on the ECO
+(run full-9, one invocation). In run full-8 the routing check of release
+1.0.1's sign-off was killed by the kernel for memory while both sign-off
+runs shared the machine; ``make signoff`` has run them one after the other
+since, and run full-9 passed both. Mutants 15 and 109 survive in the
 sign-off command's score of both configurations (runs/function.rst), and the
 project's gating check catches 109. Hold at FF passes with +1.9 ps (release 1.0.1) and +1.8 ps (ECO) to
 spare on return-path registers fed from ``rr_data`` (integration notes,

@@ -831,12 +831,14 @@ a minimum view of each timing model, and are read back on every port bit.
 The sign-off command ended with SIGNOFF PASS and every check of the project
 passed in the same invocation.
 
-Release 1.1 is the ECO of Section 15 on release 1.0.1's database. Run
-full-8, one plain ``make signoff`` from an untouched clean checkout of
-commit b94c795, built it and signed it off with its own configuration
-(SIGNOFF PASS), but the sign-off of release 1.0.1 in the same invocation
-ended in ERROR on its routing check, whose session the kernel killed for
-memory. Release 1.1 is marked when one ``make signoff`` passes both.
+Release 1.1 is the ECO of Section 15 on release 1.0.1's database, as
+built by run full-9, one plain ``make signoff`` from an untouched clean
+checkout of commit e24037f. That invocation rebuilt release 1.0.1's
+database byte for byte and signed it off (SIGNOFF PASS), made the ECO and
+signed it off with its own configuration (SIGNOFF PASS), and every check of
+the project passed on the ECO database in the same invocation, the views'
+read-back among them. Release 1.0.1 stays signed off and is rebuilt by the
+same command.
 
 15. Write-Only Key ECO
 ======================

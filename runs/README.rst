@@ -48,6 +48,7 @@ standard-cell area without macros.
    full-7      267e2e5  sign-off     +5.4       0           +1.9       0         0    12,472      closure.rst
    eco-3       6fa4c9a  ECO          +5.6       0           +1.8       n/a       0    12,472      eco_write_only_keys.rst
    full-8      b94c795  sign-off     +5.6       0           +1.8       0         0    12,472      eco_write_only_keys.rst
+   full-9      e24037f  sign-off     +5.6       0           +1.8       0         0    12,472      eco_write_only_keys.rst
    ==========  =======  ===========  =========  ==========  =========  ========  ===  ==========  =====================
 
 Runs cts-3 to cts-7 ran the clock-tree stage alone on full-2's placed
@@ -79,7 +80,12 @@ full-6's database byte for byte. Run full-8 went from an untouched clean
 checkout of b94c795 through one plain ``make signoff``, rebuilt full-7's
 database byte for byte and made the release 1.1 ECO on it; its row gives the
 ECO configuration's figures (eco_write_only_keys.rst, where the release
-1.0.1 configuration's routing check, killed for memory, is recorded). Their
+1.0.1 configuration's routing check, killed for memory, is recorded). Run
+full-9, release 1.1, went from an untouched clean checkout of e24037f
+through one plain ``make signoff``, which since c10efd1 runs the two
+sign-off runs one after the other; it rebuilt full-8's release 1.0.1 and
+ECO databases byte for byte, and both configurations passed. The rows of
+full-8 and full-9 give the ECO configuration's figures. Their
 figures are the command's
 own (extracted parasitics, each mode and corner in its own session). Their
 hold figure is the fast corner's, and their DRC count is of the judged rules.
@@ -87,7 +93,8 @@ hold figure is the fast corner's, and their DRC count is of the judged rules.
 The function run (bench, coverage and mutants through sign-off) is recorded in
 function.rst. ``signoff.csv`` holds the main figures of the last full run, as written
 by ``signoff run signoff/dunedin_ime.toml --record``, for the command's record
-check. It holds run full-6's, which runs full-7 and full-8 repeated: their
-record checks passed with nothing recorded anew. The rows of
-``dunedin_ime_write_only_keys`` are the ECO configuration's first figures,
-written by run full-8.
+check. It holds run full-6's, which runs full-7, full-8 and full-9
+repeated: their record checks passed with nothing recorded anew. The rows
+of ``dunedin_ime_write_only_keys`` are the ECO configuration's first
+figures, written by run full-8, which run full-9 repeated (record 24 of
+24).

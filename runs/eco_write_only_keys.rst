@@ -3,9 +3,9 @@
    eco_write_only_keys.rst      Release 1.1 ECO on the release 1.0.1 database
    ===========================================================================
 
-==================================================
-Run Record: Write-Only Key ECO (eco-3, full-8)
-==================================================
+=========================================================
+Run Record: Write-Only Key ECO (eco-3, full-8, full-9)
+=========================================================
 
 1. Change
 =========
@@ -121,7 +121,10 @@ configuration. The worst block slacks of eco-3 were +5.6 ps setup and
 
 In run full-8 the stage ran at 12 threads from 09:39 to 10:10, 26 minutes
 of it the detailed route (peak 34.3 GB), and the final report and GDS took
-another 9 minutes. The router's lines:
+another 9 minutes. In run full-9, with nothing else running, it took 22
+minutes (14:29 to 14:51), 18 of them in the detailed route (peak 34.1 GB),
+and the final report and GDS 6 minutes; its ECO database, final DEF and
+netlist are byte for byte run full-8's. The router's lines:
 
 .. code-block:: text
 
@@ -155,6 +158,69 @@ length was 679,257 um.
 
 4. Frozen Figures and Sign-Off
 ==============================
+
+Run full-9, release 1.1, is one plain ``make signoff`` from an untouched
+clean checkout of commit e24037f with an empty HOME, 12:02 to 15:46. Since
+commit c10efd1 the Makefile runs the two sign-off runs one after the other.
+Release 1.0.1's database (5_route, 6_final odb, DEF and netlist) and the
+ECO's final database, DEF and netlist are byte for byte those of run full-8,
+and every figure of the table below came out again as shown.
+
+.. code-block:: text
+
+   SIGNOFF PASS dunedin_ime: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dunedin_ime_write_only_keys: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+Release 1.0.1's sign-off ran from 14:10 to 14:29, its record check 24 of 24
+against ``runs/signoff.csv``. The ECO configuration's ran from 14:57 to
+15:12, beside the own checks; frozen 12 of 12 unchanged, goals 12 of 12
+(cells added, removed, resized and moved 0, nets rerouted 188), record 24
+of 24 against the figures that run full-8 recorded. The own checks on the
+ECO database passed 15 of 15 (14:57 to 15:34), and ``check-eco_paths``
+passed (Section 5). ``make``'s summary:
+
+.. code-block:: text
+
+   signoff dunedin_ime              PASS
+   signoff dunedin_ime_write_only_keys PASS
+   scan_shift                       PASS
+   scan_shift_self_test             PASS
+   reset_four_state                 PASS
+   reset_four_state_self_test       PASS
+   slvt_share                       PASS
+   floorplan_utilization            PASS
+   idle_power                       PASS
+   clock_arrival_func_slow          PASS
+   clock_arrival_func_typical       PASS
+   clock_arrival_func_fast          PASS
+   clock_arrival_shift_slow         PASS
+   clock_arrival_shift_typical      PASS
+   clock_arrival_shift_fast         PASS
+   handoff_views                    PASS
+   handoff_views_self_test          PASS
+   eco_paths                        PASS
+
+``signoff run signoff/dunedin_ime_write_only_keys.toml --release`` on the
+same build, with its own output folder and an empty HOME, 15:21 to 15:37,
+ended with SIGNOFF PASS: 29 checks passed, record 24 of 24, and lock,
+antenna, rebuilt, levels and faults were not applicable.
+
+The views of run full-9 equal run full-8's byte for byte except in their
+dates: the SPEF files differ only in their ``*DATE`` line, and the GDS only
+in the dates of its library and structure records (200 records of
+14,747,693, read by record type).
+
+The equivalence check of the ECO configuration proves the next state of
+12,363 of 12,363 registers against the patched synthesis, and compares
+clocks and resets on 12,349, against 12,363 in release 1.0.1's
+configuration. The patched synthesis holds 12,348 flops, 15 fewer than
+release 1.0.1's: it ties ``u_csr.s_axi_rdata`` bits 16, 17 and 19 to 31 to
+zero and removes them, since no register but KEY0 to KEY3 had data there
+(read from the two synthesis netlists). The ECO keeps those 15 registers
+and their multiplexer logic, now fed with zeros, as a metal-only change
+must; the check proves their next state equal to the patched synthesis.
+Why it compares clocks and resets on 12,349 registers rather than 12,348
+was not traced.
 
 Run full-8 is one plain ``make signoff`` from an untouched clean checkout of
 commit b94c795 with an empty HOME. It rebuilt release 1.0.1, made the ECO,
@@ -222,14 +288,15 @@ rebuilt, levels and faults were not applicable.
 5. Paths Through the Rerouted Nets
 ==================================
 
-``check-eco_paths`` times every net whose routing changed, 188 in run
-full-8, in release 1.0.1's database and in the ECO's, each with its own
-sign-off parasitics, in both modes at SS, TT and FF. In run full-8 the
-make step started at 11:24, after the own checks, and had not ended when
-this record was written. The same scripts (``eco/route_diff.py``,
+``check-eco_paths`` times every net whose routing changed, 188 in runs
+full-8 and full-9, in release 1.0.1's database and in the ECO's, each with
+its own sign-off parasitics, in both modes at SS, TT and FF. In run full-9
+the make step ran from 15:34 to 15:46, after the own checks, and passed with
+the lines below. In run full-8 the make step started at 11:24 and was cut
+off by the end of that session; the same scripts (``eco/route_diff.py``,
 ``eco/eco_timing.tcl``, ``eco/eco_paths.py``) were run on the same build
 and parasitics from 10:53 to 11:30 outside make, with their own output
-folder, and passed:
+folder, and gave the same lines:
 
 .. code-block:: text
 
@@ -252,8 +319,9 @@ configuration registers. Which change of the ECO moved it was not traced.
 6. Open Items
 =============
 
-* The zeros share the net of ``s_axi_bresp[0]`` (126 loads on one TIELOx1)
-  and the ones a TIEHIx1 of a bank 0 macro pin. No other constant exists in
+* The zeros share the nets of ``s_axi_bresp[0]`` and ``s_axi_rresp[0]``
+  (80 and 45 loads on the two TIELOx1 cells) and the ones a TIEHIx1 of a
+  bank 0 macro pin. No other constant exists in
   the block, so a metal-only change has no other choice (design review,
   Section 4, finding 3).
 * The rerouted inverter outputs change M6 and M7 as well as the lower
@@ -264,3 +332,11 @@ configuration registers. Which change of the ECO moved it was not traced.
   during a refused load or a load restarted by a second one.
 * Mutants 15 and 109 survive in the ECO configuration's score as in release
   1.0.1's.
+* The ECO keeps the 15 read-data registers of ``s_axi_rdata`` bits 16, 17
+  and 19 to 31, and their multiplexer logic, which now load zeros; the
+  patched synthesis removes them (Section 4). The equivalence check compares
+  clocks and resets on 12,349 registers, and why not 12,348 was not traced.
+* The own clock-arrival check on the ECO database writes its OpenROAD log
+  copy under the ``base`` variant's log folder, beside release 1.0.1's; the
+  check's record is its log in ``build/checks_eco/``, which names the ECO
+  database it read only through the Makefile's ``CHECK_ODB``.
