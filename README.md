@@ -200,8 +200,9 @@ run full-7. Since commit 6fa4c9a it also applies the ECO patches, runs the
 patched model's tests, and runs `signoff run
 signoff/dunedin_ime_write_only_keys.toml --only lock,design,bench` on the
 patched copy (`make eco-model-tests eco-function`). With those it took 35
-minutes at b94c795 beside run full-8, and 29 minutes at e24037f with
-nothing else running.
+minutes at b94c795 beside run full-8, 29 minutes (1,721 s) in the landing
+check of e24037f, and 18 minutes for `.ci/run` on a clean clone of 3ea14d3
+with an empty HOME and nothing else running.
 
 `make signoff` builds release 1.0.1 to GDS from a clean checkout, with its
 ECO stage, and signs it off; then it applies the release 1.1 patches, makes
