@@ -39,11 +39,17 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
 # The keystream banks and write buffers have a typical view only, so their
-# arcs carry 10% each way at every corner.
+# arcs carry 10% each way at every corner: clock-to-output 0.90 early and
+# 1.10 late (-cell_delay), and the setup and hold times of every input 1.10
+# (-cell_check: late for setup, early for hold; 55 ps each in place of 50).
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late  1.10 -cell_check [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late  1.10 -cell_check [get_lib_cells */fakeram7_64x256]
 
 # ------------------------------------------------------------------------------
 # Port environment
