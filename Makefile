@@ -31,7 +31,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 OPENROAD_RUN = $(ORFS) run RUN_LOG_NAME_STEM=$(1) RUN_SCRIPT=$(CURDIR)/flow/$(2)
 
-.PHONY: synth size floorplan place cts grt route final report-place report-hold gating-rule ci ci-place ci-chains check-floorplan test-check-floorplan early clean \
+.PHONY: synth size floorplan place cts grt route final report-place report-hold report-macro-inputs gating-rule ci ci-place ci-chains check-floorplan test-check-floorplan early clean \
         model-tests signoff-function early-place
 
 # ------------------------------------------------------------------------------
@@ -313,6 +313,31 @@ signoff-summary:
 	     printf '%-32s %s\n' $$name "$$result"; \
 	 done; \
 	 exit $$failed
+
+# ------------------------------------------------------------------------------
+# Macro inputs
+# ------------------------------------------------------------------------------
+# Setup and hold at the macro inputs with the sign-off parasitics, in both
+# modes at SS, TT and FF, with the SDC and with its macro check derate at 1.0.
+MACRO_REPORTS  := $(CURDIR)/build/reports/macro_inputs
+MACRO_PIN      ?= u_return_path.g_bank?0?.u_bank.u_macro/wen_in
+MACRO_RUNS     := $(foreach m,$(MODES),$(foreach c,SS TT FF,$(MACRO_REPORTS)/$(m)_$(c).txt))
+
+report-macro-inputs:
+	$(call need,$(FINAL_ODB),final)
+	$(call need,$(SIGNOFF_OUT)/$(SIGNOFF_NAME)/parasitics/FF.spef,signoff)
+	rm -rf $(MACRO_REPORTS)
+	$(MAKE) --no-print-directory -j3 $(MACRO_RUNS)
+	cat $(MACRO_RUNS) | grep -E '^(with_sdc|check_1.0|#)'
+
+$(MACRO_RUNS): $(MACRO_REPORTS)/%.txt:
+	@mkdir -p $(MACRO_REPORTS)
+	mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
+	REPORT_MODE=$$mode REPORT_CORNER=$$corner REPORT_SDC=$(CURDIR)/constraints/$$mode.sdc \
+	REPORT_ODB=$(FINAL_ODB) REPORT_SPEF=$(SIGNOFF_OUT)/$(SIGNOFF_NAME)/parasitics/$$corner.spef \
+	REPORT_PIN='$(MACRO_PIN)' REPORT_WORK=$(MACRO_REPORTS)/work REPORT_OUT=$@ \
+	    $(ORFS) NUM_CORES=1 run RUN_LOG_NAME_STEM=macro_inputs_$* RUN_SCRIPT=$(CURDIR)/flow/report_macro_inputs.tcl \
+	    > $(MACRO_REPORTS)/$*.log 2>&1 || { tail -n 5 $(MACRO_REPORTS)/$*.log; exit 1; }
 
 # ------------------------------------------------------------------------------
 # Hand-off views
