@@ -175,8 +175,9 @@ flight, empties the write buffer, sets the credit counter to zero and clears
 the key, so the key must be loaded again (Section 8). A configuration reset
 alone clears the registers, which disables the engine, and leaves the key and
 the traffic in flight as they are. The logic behind a reset is in reset from
-the cycle after the pin is first sampled low until the cycle after it is
-first sampled high, and no port accepts a transfer in that window.
+the cycle after the pin is first sampled low until, and not including, the
+cycle after it is first sampled high, and no port accepts a transfer in that
+window.
 
 6. Port Timing Budgets
 ======================
@@ -237,8 +238,10 @@ as follows:
 2. Write KEY0 to KEY3.
 3. Write COMMAND with KEY_LOAD (bit 0) set.
 4. Read STATUS until CMD_BUSY is clear, which takes at most 24 ``core_clk``
-   cycles.
-5. Check that KEY_LOAD_REFUSED is clear and KEY_VALID is set.
+   cycles, and check that KEY_LOAD_REFUSED is clear. CMD_BUSY clears once
+   the load is accepted or refused, before the key is expanded.
+5. Read STATUS until KEY_VALID is set, which takes at most 14 ``core_clk``
+   cycles from the ``cfg_clk`` edge that takes the COMMAND write.
 6. Set CONTROL.ENABLE. ``ri_ready`` and ``wq_ready`` may rise from then on.
 
 A load is accepted only while CONTROL.ENABLE is clear, ``ri_ready`` and
@@ -327,6 +330,12 @@ high, every flop takes its scan input, every clock gate is open, and both
 clock pins run at 100 MHz in phase. A full load of the longest chain takes
 1,741 shifts, 17.41 us at 100 MHz. The mode is timed with its own SDC
 (Section 11.1).
+
+A scan shift unloads the key. Chain 0 holds the 128 flops of KEY0 to KEY3,
+and the round-key store on chains 1 to 7 holds the key itself as round key
+0, which a ``cfg_clk`` reset leaves in place. Both leave at ``scan_out``
+when ``scan_en`` is high, so the chip must keep scan access out of reach in
+the field.
 
 11. Views
 =========
@@ -596,8 +605,9 @@ item pending. The margins that are small are these:
 The following limitations apply to the views themselves:
 
 * The macros have a typical view only. The block is signed off with their
-  arcs derated by 10% each way at every corner, but the models carry no
-  derate, so that margin is not in them.
+  clock-to-output derated by 10% each way and the setup and hold times of
+  their inputs by 10% (55 ps in place of 50 ps) at every corner, but the
+  models carry no derate, so that margin is not in them.
 * Each model gives the latest clock-to-output of each output, and its
   minimum view the earliest (Section 11.3). The minimum view moves each
   output's whole table by one offset, measured with no port load; at the
@@ -620,7 +630,8 @@ write-only, so a read of offsets 0x010 to 0x01C on ``s_axi_`` completes with
 OKAY and ``s_axi_rdata`` of 0x00000000. Software that read the key back to
 check a write must check the keystream instead, for example by loading the
 key and reading one line of known ciphertext. Writes, strobes, the key load
-(Section 8) and the resets behave as in release 1.0.1.
+(Section 8) and the resets behave as in release 1.0.1. The change closes the
+register bus only, and a scan shift still unloads the key (Section 10).
 
 The change was made by rewiring alone on release 1.0.1's database, so the
 outline, pins, LEF, placement, clock tree, power grid and port budgets are

@@ -196,7 +196,9 @@ its keystream, as computed by the reference model, as free to go either way.
 
 From an idle engine (STATUS.IDLE set), the keystream of beat 0 of a read
 issued in cycle t is complete for a beat on ``rr_`` in cycle t+16 or later,
-and a beat 0 in cycle t+15 or earlier is an early beat.
+and a beat 0 in cycle t+15 or earlier is an early beat. The keystream of
+beat 1 is complete for a beat in cycle t+25 or later with 3 round units, and
+t+18 or later with 4 or 5.
 
 2.3 Slot release
 ----------------
@@ -224,10 +226,12 @@ cycles, and two lines may follow back to back.
 is reset. Otherwise ``wq_ready`` is high only when the core logic is out of
 reset, KEY_VALID and CONTROL.ENABLE are set, and a free staging entry and a
 free buffer line exist. The staging clock opens one cycle after
-``wq_valid``, so ``wq_ready`` is also low in a cycle that follows a cycle in
-which ``wq_valid`` was low, once every accepted line has had its ``wq_done``
-pulse. A write to an idle engine is therefore accepted no earlier than the
-second cycle of ``wq_valid``.
+``wq_valid``, so ``wq_ready`` may be low in a cycle that follows a cycle in
+which ``wq_valid`` was low, and is low in such a cycle from the cycle after
+the ``wq_done`` pulse of every accepted line. A write to an idle engine is
+therefore accepted no earlier than the second cycle of ``wq_valid``. As on
+``ri_``, the scheduler may drop ``wq_valid`` or change the beat while
+``wq_ready`` is low.
 
 Each accepted line is encrypted with its own address and version and kept in
 the write buffer of 64 lines. Lines leave on ``wo_`` in the order in which
@@ -247,9 +251,10 @@ side holds at most 64 outstanding line credits (CREDIT_MAX), and the block's
 credit counter holds 0 to 64. A core reset sets it to zero, and the DIMM side
 then grants its full count again. A credit that would take the count past 64
 is dropped and sets STATUS.CREDIT_OVERFLOW, since it means that the DIMM side
-and the block disagree on the count. A complete line that waits only for a
-credit starts on ``wo_`` at the latest 4 cycles after the cycle in which the
-credit arrived.
+and the block disagree on the count. A core reset window that starts within
+3 cycles after a credit above 64 may leave CREDIT_OVERFLOW clear. A complete
+line that waits only for a credit starts on ``wo_`` at the latest 4 cycles
+after the cycle in which the credit arrived.
 
 2.6 AXI4-Lite
 -------------
@@ -259,8 +264,9 @@ transaction at a time on each of the write and read sides.
 
 * The slave waits for both ``s_axi_awvalid`` and ``s_axi_wvalid``, as AXI
   allows. In the ``cfg_clk`` cycle after one in which both are high, no write
-  response is waiting and the readies are low, it asserts ``s_axi_awready``
-  and ``s_axi_wready`` together for that cycle only, and the write is taken.
+  response is waiting (``s_axi_bvalid`` low) and the readies are low, it
+  asserts ``s_axi_awready`` and ``s_axi_wready`` together for that cycle
+  only, and the write is taken.
   The readies come from a register, because a path from a valid to a ready
   cannot meet the 1000 ps budgets on both sides of a 1886 ps cycle.
   ``s_axi_bvalid`` rises in the next cycle and stays high until
@@ -292,11 +298,11 @@ The keystream of every accepted read is complete within 64 cycles of its
 issue. ``ri_ready`` enforces this. It assumes that one write line can be
 served ahead of each read line that waits for the round units and ahead of
 the new one, whether or not any write is waiting, because writes can arrive
-after the read was accepted. With 3 round units, a read is accepted only
-while no earlier read line waits for the round units (at most one with 4
-units). A DIMM side
-that returns a read no earlier than 64 cycles after its issue never sees an
-early-beat error.
+after the read was accepted. A read line waits for the round units until its
+last block is dispatched. With 3 round units, a read is accepted only while
+no earlier read line waits (at most one with 4 units, at most two with 5). A
+DIMM side that returns a read no earlier than 64 cycles after its issue never
+sees an early-beat error.
 
 3.3 Reads and writes of one line
 --------------------------------
@@ -320,10 +326,13 @@ units and no round unit is busy. Otherwise the load is refused and
 STATUS.KEY_LOAD_REFUSED is set, and the old key stays in use. When the load is
 accepted, KEY_VALID is cleared, the key is expanded in 10 cycles starting
 one cycle after the acceptance (a load accepted while an earlier expansion
-runs restarts it with the new key), and KEY_VALID is set again. STATUS.CMD_BUSY is high from the write until the
-outcome is known, which takes at most 24 cycles. Keystream that was made
-before the load keeps the old key, so reads and writes accepted before the
-load complete with the old key.
+runs restarts it with the new key), and KEY_VALID is set again.
+STATUS.CMD_BUSY is high from the write until the load is accepted or
+refused, which takes at most 24 cycles, and is clear while the key is
+expanded. After a load that is accepted at once, a read of STATUS shows
+KEY_VALID from the ``cfg_clk`` edge 14 cycles after the one that takes the
+COMMAND write. Keystream that was made before the load keeps the old key,
+so reads and writes accepted before the load complete with the old key.
 
 3.5 Idle
 --------
@@ -345,8 +354,12 @@ Reserved bits read as zero and ignore writes.
 KEY0 to KEY3 are write-only, so that no agent on the register bus can read the
 key back. They stay mapped, so a read of any of them is answered with OKAY and
 the data 0x00000000. Byte strobes, the key load and the retention of the key
-through a core reset act on the written value, which only the keystream shows.
+through a core reset act on the written value, which no register read shows.
 Release 1.0.1 and earlier returned the written value on a read.
+
+``ri_ready`` and ``wq_ready`` follow a write of CONTROL.ENABLE within 4
+cycles of the ``cfg_clk`` edge that takes it (2 in this design), except that
+a line whose beat 0 was accepted still takes its beat 1.
 
 .. table:: Register map
 
@@ -392,12 +405,38 @@ writing 1.
    7    CORE_RESET        RO      the core logic is in reset
    ===  ================  ======  ===========================================================
 
+The fields that show the core logic reach the register port through
+registers. The next table gives the number of cycles from the ``core_clk``
+edge that samples the event to the ``cfg_clk`` edge from which a read shows
+the new value. The first figure holds when the event's edge is also a
+``cfg_clk`` edge, the second when it falls between two.
+
+.. table:: Cycles from an event to a read that shows it
+
+   =========================  ==================================================  ========
+   Field                      Event                                               Cycles
+   =========================  ==================================================  ========
+   KEY_VALID set              ``cfg_clk`` edge that takes an accepted key load    14
+   KEY_VALID clear            ``core_rst_n`` first sampled low                    2 / 3
+   IDLE clear                 beat on ``rr_`` or read accepted on ``ri_``         2 / 3
+   IDLE set                   last ``pt_`` beat of the engine's work              2 / 3
+   CORE_RESET set or clear    ``core_rst_n`` first sampled low or high            2 / 1
+   KEY_LOST set               ``core_rst_n`` first sampled low                    4 / 3
+   ERROR_COUNT                beat on ``rr_`` that leaves with ``pt_error``       6 / 5
+   SLOTS_USED                 read accepted on ``ri_``                            2 / 3
+   CREDITS                    ``cr_return`` sampled high                          2 / 3
+   =========================  ==================================================  ========
+
+A read taken in the first cycle of a core reset window can therefore show
+CORE_RESET and KEY_VALID both set.
+
 4.3 Commands
 ------------
 
 A write to COMMAND with bit 0 set is a key load (Section 3.4). A write with
 bit 1 set and bit 0 clear is a software release of slot SLOT. A write with
-neither bit set does nothing. The refusal rules below come first, so a
+neither bit set does nothing. Bytes of COMMAND that ``s_axi_wstrb`` leaves
+out are taken as zero. The refusal rules below come first, so a
 release of a slot that is not allocated is still refused while the engine is
 enabled. A command written while CMD_BUSY is high, or
 while the core logic is in reset, is refused: the refused bit of its kind is
@@ -405,7 +444,9 @@ set and nothing else happens.
 
 A software release frees a slot whose beat was lost. It is accepted only
 while CONTROL.ENABLE is clear, ``ri_ready`` is low, STATUS.IDLE is set and no
-beat is on ``rr_``. Otherwise it is refused and RELEASE_REFUSED is set.
+beat is on ``rr_``. A beat on ``rr_`` in any cycle from 3 cycles before to 1
+cycle after the ``cfg_clk`` edge that takes the COMMAND write refuses it.
+Otherwise it is refused and RELEASE_REFUSED is set.
 Software must disable the engine and wait out the longest return time of the
 DIMM side before it releases the slots that are still allocated. An accepted
 release of a slot that is not allocated has no effect.
@@ -418,8 +459,8 @@ release of a slot that is not allocated has no effect.
 
 Both resets are synchronous and active low, and each is registered once at
 its pin in its own clock. The logic behind a reset is in reset from the
-cycle after the pin is first sampled low until the cycle after the pin is
-first sampled high. That window is what the ports show. No port accepts a
+cycle after the pin is first sampled low until, and not including, the cycle
+after the pin is first sampled high. That window is what the ports show. No port accepts a
 transfer while the logic behind it is in reset, and every port accepts
 transfers again from the first cycle after the window. An AXI write that is
 presented in that first cycle is taken in the next one, by the rule of
@@ -487,6 +528,8 @@ two requests can meet on one address or resource.
    read of a line still in the write buffer         scheduler's fault, plaintext undefined (Section 3.3)
    write of a line with a read outstanding          scheduler's fault, plaintext of the read undefined
    return for a free slot                           error beat, not recorded, slot stays free
+   return in the cycle in which its slot is         error beat, not recorded, and from the next cycle the
+   granted                                          beat counts for the new read
    early beat (keystream incomplete)                error beat, recorded, slot freed after its keystream
    repeated beat                                    error beat, not recorded
    lost beat                                        slot stays allocated until a software release
@@ -497,6 +540,8 @@ two requests can meet on one address or resource.
    key load against traffic                         refused unless disabled and idle (Section 3.4)
    software release against traffic                 refused unless disabled and idle (Section 4.3)
    credit above CREDIT_MAX                          dropped, CREDIT_OVERFLOW set
+   read and write of one register taken in one      the read returns the value before the write
+   cycle
    read and write of one KEYn taken in one cycle    the read returns zero with OKAY, the write lands
    read of KEYn during a key load                   zero with OKAY, the load goes on with the written key
    read of KEYn in the first cycle after a reset    taken in that cycle (Section 5.1), zero with OKAY

@@ -120,32 +120,35 @@ written by cycle 62 after issue. The hold assumes that one write line is
 served ahead of each waiting read line and ahead of the new one, whether or
 not a write waits, because writes can arrive after the read is accepted.
 
+A read line waits in the issue queue until its last block is dispatched.
 With Q read lines waiting and U round units, the new line's last block is
 behind 8(Q+1) blocks in all, its own included. The units are all busy in the
-worst case, so the first frees within 10 cycles, and after that U blocks
-start every 10 cycles. The last block therefore finishes by
-10 * ceil(8(Q+1) / U) + 10 cycles, and about 4 more cycles cover the queue
-entry, the dispatch register and the bank write. A line is accepted when the
-sum is at most 62. The results are given in the next table.
+worst case, so the first frees within 10 cycles of the grant, and after that
+U blocks are dispatched every 10 cycles. The last block is therefore
+dispatched by cycle 10 * ceil(8(Q+1) / U), and its chunk is written 11
+cycles later. A line is accepted when that is at most cycle 62, which holds
+when 8(Q+1) <= 5U. The results are given in the next table.
 
 .. table:: Keystream completion of a new read line
 
-   =====  =====  ======  ==============================  =========
-   Units  Q      Blocks  Last chunk written (cycle)      Accepted
-   =====  =====  ======  ==============================  =========
-   3      0      8       44                              yes
-   3      1      16      74                              no
-   4      0      8       34                              yes
-   4      1      16      54                              yes
-   4      2      24      74                              no
-   5      0      8       34                              yes
-   5      1      16      54                              yes
-   5      2      24      64                              no
-   =====  =====  ======  ==============================  =========
+   =====  =====  ======  =========================  =========================  =========
+   Units  Q      Blocks  Last block dispatched      Last chunk written         Accepted
+   =====  =====  ======  =========================  =========================  =========
+   3      0      8       30                         41                         yes
+   3      1      16      60                         71                         no
+   4      0      8       20                         31                         yes
+   4      1      16      40                         51                         yes
+   4      2      24      60                         71                         no
+   5      0      8       20                         31                         yes
+   5      1      16      40                         51                         yes
+   5      2      24      50                         61                         yes
+   5      3      32      70                         81                         no
+   =====  =====  ======  =========================  =========================  =========
 
 A read is therefore accepted while no earlier read line waits at 3 units,
-and while at most one waits at 4 and 5 units. At most two read lines wait,
-so the issue queue has two entries.
+while at most one waits at 4 units and while at most two wait at 5 units.
+The issue queue holds the waiting lines and the new one, so it has one
+entry at 3 units, two at 4 and three at 5.
 
 3.3 Return path
 ---------------
@@ -202,7 +205,7 @@ The buffer holds 64 lines, which is also the line credit count agreed with
 the DIMM side (CREDIT_MAX). The credit counter must hold 0 to 64, which is
 65 values, so it has 7 bits. A credit is taken into the ``cr_return``
 register, then the counter, and can start a drain in the next cycle, which is
-within the 3 cycles allowed by the Dunedin-IME Interface, Section 2.5.
+within the 4 cycles allowed by the Dunedin-IME Interface, Section 2.5.
 
 3.5 Round units and dispatch
 ----------------------------
@@ -233,8 +236,11 @@ From release 1.1 the key registers are write-only. Their arms are left out
 of the read-data multiplexer of ``ime_csr``, so a read of KEY0 to KEY3 falls
 to the default arm and returns zero with OKAY. The registers still drive the
 key expansion, so writes, byte strobes, the load and the retention through a
-core reset are unchanged, and the key is seen only in the keystream. In the
-database the change is made by rewiring (Section 15).
+core reset are unchanged, and no read over ``s_axi_`` returns the key. Scan
+still reaches it. Chain 0 holds the 128 flops of KEY0 to KEY3, and the
+round-key store holds the key itself as round key 0 and keeps it through a
+``cfg_clk`` reset, so a shift with ``scan_en`` high unloads both at
+``scan_out``. In the database the change is made by rewiring (Section 15).
 
 4. Memories
 ===========
@@ -264,8 +270,11 @@ returns the old contents. The design never uses such data, because a chunk
 counts as complete only two cycles after its write. In the buffer model a
 write leaves the read output unchanged.
 
-The Liberty of both macros is typical-only. Timing through them is derated
-by 10%, and every timing and power figure that rests on them is an estimate.
+The Liberty of both macros is typical-only, so both mode SDCs derate them
+by 10% at every corner. Their clock-to-output is taken 10% short for hold
+and 10% long for setup, and the setup and hold times of every input 10%
+long (55 ps each in place of the Liberty's 50 ps). Every timing and power
+figure that rests on them is an estimate.
 
 5. Clocking
 ===========
@@ -329,7 +338,8 @@ starts early. Delay stages beside each leaf then bring it to its target at
 SS: each keystream bank 20 ps ahead of the register mean, each write buffer
 80 ps ahead of the mean arrival of the staging registers that feed it, and
 each port-register leaf 10 ps ahead of the mean. The banks and write buffers
-are early because every macro input has a 50 ps hold time. The ``cfg_clk``
+are early because every macro input has a 55 ps hold time with the derate of
+Section 4. The ``cfg_clk``
 tree is balanced to the ``core_clk`` tree with whole BUFx4 stages at its pin.
 
 The insertion delay of run full-6, from the clock pin to the registers'

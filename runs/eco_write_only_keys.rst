@@ -214,11 +214,14 @@ The equivalence check of the ECO configuration proves the next state of
 12,363 of 12,363 registers against the patched synthesis, and compares
 clocks and resets on 12,349, against 12,363 in release 1.0.1's
 configuration. The patched synthesis holds 12,348 flops, 15 fewer than
-release 1.0.1's: it ties ``u_csr.s_axi_rdata`` bits 16, 17 and 19 to 31 to
-zero and removes them, since no register but KEY0 to KEY3 had data there
-(read from the two synthesis netlists). The ECO keeps those 15 registers
-and their multiplexer logic, now fed with zeros, as a metal-only change
-must; the check proves their next state equal to the patched synthesis.
+release 1.0.1's. It ties ``u_csr.s_axi_rdata`` bits 16, 17, 19 to 25 and 27
+to 31 to zero and removes those 14 registers, since no register but KEY0 to
+KEY3 had data there, and it drives bit 26, which CAPABILITY.CREDIT_MAX (64,
+bits 27:20) sets, from the bit 18 register, which has the same function
+(BUFFER_LINES, 64, bits 19:12). The ECO keeps the 14 registers and their
+multiplexer logic, now fed with zeros, as a metal-only change must, and its
+bit 26 register still loads the CAPABILITY term. The check proves their next
+state equal to the patched synthesis.
 Why it compares clocks and resets on 12,349 registers rather than 12,348
 was not traced.
 
@@ -332,9 +335,10 @@ configuration registers. Which change of the ECO moved it was not traced.
   during a refused load or a load restarted by a second one.
 * Mutants 15 and 109 survive in the ECO configuration's score as in release
   1.0.1's.
-* The ECO keeps the 15 read-data registers of ``s_axi_rdata`` bits 16, 17
-  and 19 to 31, and their multiplexer logic, which now load zeros; the
-  patched synthesis removes them (Section 4). The equivalence check compares
+* The ECO keeps the 14 read-data registers of ``s_axi_rdata`` bits 16, 17,
+  19 to 25 and 27 to 31, and their multiplexer logic, which now load zeros,
+  and the bit 26 register, which loads the CAPABILITY term that the patched
+  synthesis takes from the bit 18 register (Section 4). The equivalence check compares
   clocks and resets on 12,349 registers, and why not 12,348 was not traced.
 * The own clock-arrival check on the ECO database writes its OpenROAD log
   copy under the ``base`` variant's log folder, beside release 1.0.1's; the

@@ -156,10 +156,16 @@ since the block has no spare cells (design review, Section 4); the ECO
 routes each touched net again in full, so it changes M2 to M7 where
 trimming the moved branch alone would have held more layers; and a KEYn
 read during the expansion phase of a load is placed by cycle count, since
-the ports do not show the phase. The ECO keeps the 15 read-data registers
-of `s_axi_rdata` bits 16, 17 and 19 to 31, which only KEYn used and which
-now load zeros; a synthesis of the patched RTL removes them
-(runs/eco_write_only_keys.rst, Section 4). Mutant 15 (a bank's write clock inverted) survives in the sign-off
+the ports do not show the phase. The ECO keeps the 14 read-data registers
+of `s_axi_rdata` bits 16, 17, 19 to 25 and 27 to 31, which only KEYn used
+and which now load zeros, and a synthesis of the patched RTL ties them to
+zero. The bit 26 register still loads the CAPABILITY term (CREDIT_MAX,
+64, sets it), where that synthesis drives bit 26 from the bit 18 register,
+which has the same function (runs/eco_write_only_keys.rst, Section 4).
+A simulation of the RTL accepted a software slot release with a beat on
+`rr_` 4 cycles before the COMMAND edge, while a read of STATUS still showed
+IDLE clear; the window of the Interface, Section 4.3, gives the outcome, and
+no test of the bench covers it. Mutant 15 (a bank's write clock inverted) survives in the sign-off
 command's score, with the reason why no port can show it in
 runs/function.rst. Control mutant 109 also survives there, and the project's
 gating check catches it. The `core_reset` term of the slot gate's enable
