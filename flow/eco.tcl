@@ -175,62 +175,68 @@ proc eco_swap {inst master} {
 # names its swaps and then makes them.
 set swaps_setup 0
 set swaps_hold  0
-for {set round 1} {$round <= 8} {incr round} {
 
-    # Hold at the fast corner: up to four cells on the path go one flavour
-    # slower where their pins have setup slack to give.
-    set planned [dict create]
-    set hold_paths [eco_path_pins [find_timing_paths -path_delay min -corner fast -group_path_count 100000 -endpoint_path_count 1 -slack_max $hold_margin]]
-    foreach pins $hold_paths {
-        set path_swaps 0
-        foreach entry [eco_path_cells $pins] {
-            lassign $entry inst pin
-            set name [get_full_name $inst]
-            if {[dict exists $planned $name]} continue
-            set next [eco_flavour [get_property $inst ref_name] $slower]
-            if {$next eq ""} continue
-            if {[get_property $pin slack_max] < 2 * $setup_margin + 10.0} continue
-            dict set planned $name [list $inst $next]
-            if {[incr path_swaps] >= 4} break
+proc eco_data_rounds {label} {
+    global corners setup_margin hold_margin faster slower slvt_cap spef_dir swaps_setup swaps_hold
+    for {set round 1} {$round <= 8} {incr round} {
+
+        # Hold at the fast corner: up to four cells on the path go one flavour
+        # slower where their pins have setup slack to give.
+        set planned [dict create]
+        set hold_paths [eco_path_pins [find_timing_paths -path_delay min -corner fast -group_path_count 100000 -endpoint_path_count 1 -slack_max $hold_margin]]
+        foreach pins $hold_paths {
+            set path_swaps 0
+            foreach entry [eco_path_cells $pins] {
+                lassign $entry inst pin
+                set name [get_full_name $inst]
+                if {[dict exists $planned $name]} continue
+                set next [eco_flavour [get_property $inst ref_name] $slower]
+                if {$next eq ""} continue
+                if {[get_property $pin slack_max] < 2 * $setup_margin + 10.0} continue
+                dict set planned $name [list $inst $next]
+                if {[incr path_swaps] >= 4} break
+            }
         }
-    }
-    set hold_planned [dict size $planned]
-    dict for {name swap} $planned {
-        if {[eco_swap {*}$swap]} { incr swaps_hold }
-    }
-
-    # Setup at the slow corner: the cells on the path go one flavour faster
-    # where their pins have hold slack to give, within the SLVT share.
-    lassign [eco_slvt_share] slvt logic
-    set planned [dict create]
-    set setup_paths [eco_path_pins [find_timing_paths -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1 -slack_max $setup_margin]]
-    foreach pins $setup_paths {
-        foreach entry [eco_path_cells $pins] {
-            lassign $entry inst pin
-            set name [get_full_name $inst]
-            if {[dict exists $planned $name]} continue
-            set next [eco_flavour [get_property $inst ref_name] $faster]
-            if {$next eq ""} continue
-            if {[string match *_SL $next] && $slvt >= $slvt_cap} continue
-            if {[get_property $pin slack_min] < 2 * $hold_margin + 5.0} continue
-            dict set planned $name [list $inst $next]
-            if {[string match *_SL $next]} { incr slvt }
+        set hold_planned [dict size $planned]
+        dict for {name swap} $planned {
+            if {[eco_swap {*}$swap]} { incr swaps_hold }
         }
-    }
-    set setup_planned [dict size $planned]
-    dict for {name swap} $planned {
-        if {[eco_swap {*}$swap]} { incr swaps_setup }
-    }
 
-    # An edit drops the annotation of the pins it touches, and the wires are
-    # unchanged, so the same parasitics are read again.
-    foreach corner $corners {
-        read_spef -corner $corner $spef_dir/5_4_eco_before.spef
-    }
+        # Setup at the slow corner: the cells on the path go one flavour faster
+        # where their pins have hold slack to give, within the SLVT share.
+        lassign [eco_slvt_share] slvt logic
+        set planned [dict create]
+        set setup_paths [eco_path_pins [find_timing_paths -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1 -slack_max $setup_margin]]
+        foreach pins $setup_paths {
+            foreach entry [eco_path_cells $pins] {
+                lassign $entry inst pin
+                set name [get_full_name $inst]
+                if {[dict exists $planned $name]} continue
+                set next [eco_flavour [get_property $inst ref_name] $faster]
+                if {$next eq ""} continue
+                if {[string match *_SL $next] && $slvt >= $slvt_cap} continue
+                if {[get_property $pin slack_min] < 2 * $hold_margin + 5.0} continue
+                dict set planned $name [list $inst $next]
+                if {[string match *_SL $next]} { incr slvt }
+            }
+        }
+        set setup_planned [dict size $planned]
+        dict for {name swap} $planned {
+            if {[eco_swap {*}$swap]} { incr swaps_setup }
+        }
 
-    puts "eco: round $round swapped $hold_planned cells for hold and $setup_planned for setup"
-    if {!$hold_planned && !$setup_planned} break
+        # An edit drops the annotation of the pins it touches, and the wires are
+        # unchanged, so the same parasitics are read again.
+        foreach corner $corners {
+            read_spef -corner $corner $spef_dir/5_4_eco_before.spef
+        }
+
+        puts "eco: $label round $round swapped $hold_planned cells for hold and $setup_planned for setup"
+        if {!$hold_planned && !$setup_planned} break
+    }
 }
+
+eco_data_rounds data
 puts "eco: swaps setup=$swaps_setup hold=$swaps_hold"
 
 # ------------------------------------------------------------------------------
@@ -309,6 +315,204 @@ for {set round 1} {$round <= 4} {incr round} {
     if {![dict size $planned]} break
 }
 puts "eco: swaps clock=$swaps_clock"
+
+# ------------------------------------------------------------------------------
+# Hold by the capture branch
+# ------------------------------------------------------------------------------
+# An endpoint whose leaf is SLVT already, or may not be swapped, is captured
+# earlier by the buffer that drives its leaf, a branch or a delay stage, and
+# a macro input by the buffer beside the macro's clock pin. In the first
+# pass of run full-10 return-path registers under the SLVT leaves of one
+# port branch still missed hold at FF from rr_data by up to 1.2 ps, the core
+# reset register under a delay stage by 0.2 ps, and a write-buffer data
+# input by 0.3 ps after its staging register's leaf had been swapped. Such a
+# buffer moves every register below it, so each swap is timed at once and
+# kept only if the hold shortfall below the margin at FF shrinks, the worst
+# hold slack at FF does not fall and the worst setup slack at SS stays at the
+# margin or where it was. A buffer is tried once.
+
+# Worst hold slack at FF, the hold shortfall below the margin summed over
+# the endpoints at FF, and the worst setup slack at SS
+proc eco_timing {} {
+    set shortfall 0.0
+    foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 100000 -endpoint_path_count 1 -slack_max $::hold_margin] {
+        set shortfall [expr {$shortfall + $::hold_margin - [get_property $path slack]}]
+    }
+    return [list [worst_slack -corner fast -min] $shortfall [worst_slack -corner slow -max]]
+}
+
+proc eco_reannotate {} {
+    foreach corner $::corners {
+        read_spef -corner $corner $::spef_dir/5_4_eco_before.spef
+    }
+}
+
+# The buffer above an endpoint's leaf, or the buffer that clocks a macro
+proc eco_branch_driver {end_pin} {
+    set cell [get_cells -of_objects $end_pin]
+    if {[string match fake* [get_property $cell ref_name]]} {
+        foreach clock_pin [get_pins -of_objects $cell -filter "direction == input"] {
+            if {[get_property $clock_pin lib_pin_name] ni {clk wclk}} continue
+            set driver [get_pins -quiet -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]
+            if {[llength $driver] == 1} { return [get_cells -of_objects $driver] }
+        }
+        return ""
+    }
+    set found [eco_leaf_driver $end_pin]
+    if {$found eq ""} { return "" }
+    set leaf_input [get_pins -quiet [get_full_name [lindex $found 0]]/A]
+    if {$leaf_input eq ""} { return "" }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $leaf_input] -filter "direction == output"]
+    if {[llength $driver] != 1} { return "" }
+    return [get_cells -of_objects $driver]
+}
+
+set swaps_branch 0
+set tried_branches [dict create]
+for {set round 1} {$round <= 4} {incr round} {
+    lassign [eco_slvt_share] slvt logic
+    set candidates {}
+    foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 100000 -endpoint_path_count 1 -slack_max $hold_margin] {
+        set branch [eco_branch_driver [get_property $path endpoint]]
+        if {$branch eq ""} continue
+        set name [get_full_name $branch]
+        if {![string match BUF* [get_property $branch ref_name]]} continue
+        if {[dict exists $tried_branches $name]} continue
+        dict set tried_branches $name 1
+        lappend candidates $branch
+    }
+    set kept 0
+    foreach branch $candidates {
+        set name [get_full_name $branch]
+        set master [get_property $branch ref_name]
+        set next [eco_flavour $master $faster]
+        if {$next eq "" || ([string match *_SL $next] && $slvt >= $slvt_cap)} continue
+        lassign [eco_timing] hold_ws shortfall setup_ws
+        set db_inst [sta::sta_to_db_inst $branch]
+        $db_inst swapMaster [[ord::get_db] findMaster $next]
+        eco_reannotate
+        lassign [eco_timing] new_hold_ws new_shortfall new_setup_ws
+        set verdict [expr {$new_shortfall < $shortfall && $new_hold_ws >= $hold_ws
+                           && $new_setup_ws >= min($setup_ws, $setup_margin)}]
+        puts [format "eco: branch %s to %s: hold worst %.1f -> %.1f, shortfall %.1f -> %.1f, setup worst %.1f -> %.1f, %s" \
+                  $name $next $hold_ws $new_hold_ws $shortfall $new_shortfall $setup_ws $new_setup_ws \
+                  [expr {$verdict ? "kept" : "undone"}]]
+        if {$verdict} {
+            dict set swapped [$db_inst getName] $next
+            incr swaps_branch
+            incr kept
+            if {[string match *_SL $next]} { incr slvt }
+        } else {
+            $db_inst swapMaster [[ord::get_db] findMaster $master]
+            eco_reannotate
+        }
+    }
+    puts "eco: branch round $round kept $kept of [llength $candidates] buffers"
+    if {!$kept} break
+}
+puts "eco: swaps branch=$swaps_branch"
+
+# ------------------------------------------------------------------------------
+# Port-register skew
+# ------------------------------------------------------------------------------
+# A register on a port path may stand 5% of its period from the clock's mean
+# arrival at SS, or 30 ps, whichever is larger. In the first pass of run
+# full-10 the plaintext registers on four gated return-path leaves stood up
+# to 48.5 ps after the core_clk mean against 47.15 ps. A port register later
+# than the bound less the margin has its leaf go one flavour faster, under
+# the leaf rule of the hold step. Arrivals are the sign-off helper's own, at
+# the slow corner.
+
+set skew_margin 3.0
+
+proc eco_port_registers {} {
+    set registers [dict create]
+    foreach port [get_ports *] {
+        set name [get_full_name $port]
+        if {$name in {core_clk cfg_clk}} continue
+        if {[get_property $port direction] eq "input"} {
+            set paths [find_timing_paths -from $port -path_delay max -group_path_count 100000 -endpoint_path_count 1]
+            set side endpoint
+        } else {
+            set paths [find_timing_paths -to $port -path_delay max -group_path_count 100000 -endpoint_path_count 1]
+            set side startpoint
+        }
+        foreach path $paths {
+            set pin [get_property $path $side]
+            if {[get_property $pin is_port]} continue
+            set inst [get_cells -of_objects $pin]
+            if {![regexp {^(DFF|SDF)} [get_property $inst ref_name]]} continue
+            dict set registers [get_full_name $inst] $inst
+        }
+    }
+    return $registers
+}
+
+# Offset of each port register's clock pin from its clock's mean at SS, ps
+proc eco_port_offsets {registers} {
+    set means [dict create]
+    foreach clock {core_clk cfg_clk} {
+        dict set means $clock [mean_clock_arrival $clock slow]
+    }
+    set offsets {}
+    dict for {name inst} $registers {
+        set pin [get_pins -quiet $name/CLK]
+        if {$pin eq ""} continue
+        set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        foreach clock {core_clk cfg_clk} {
+            if {![dict exists $rising $clock slow]} continue
+            set period [get_property [get_clocks $clock] period]
+            set bound [expr {max(0.05 * $period, 30.0)}]
+            set offset [expr {[sta::time_sta_ui [dict get $rising $clock slow]] - [dict get $means $clock]}]
+            lappend offsets [list $offset $bound $pin]
+        }
+    }
+    return $offsets
+}
+
+set port_registers [eco_port_registers]
+set swaps_skew 0
+for {set round 1} {$round <= 3} {incr round} {
+    lassign [eco_slvt_share] slvt logic
+    set planned [dict create]
+    set late 0
+    foreach entry [eco_port_offsets $port_registers] {
+        lassign $entry offset bound pin
+        if {$offset <= $bound - $skew_margin} continue
+        incr late
+        set found [eco_leaf_driver $pin]
+        if {$found eq ""} continue
+        lassign $found leaf net
+        set name [get_full_name $leaf]
+        if {[dict exists $planned $name] || [dict exists $tried_leaves $name]} continue
+        dict set tried_leaves $name 1
+        set next [eco_flavour [get_property $leaf ref_name] $faster]
+        if {$next eq "" || ([string match *_SL $next] && $slvt >= $slvt_cap) || ![eco_leaf_slack_ok $net]} continue
+        dict set planned $name [list $leaf $next]
+        if {[string match *_SL $next]} { incr slvt }
+    }
+    dict for {name swap} $planned {
+        if {[eco_swap {*}$swap]} {
+            incr swaps_skew
+            puts "eco: skew leaf $name to [lindex $swap 1]"
+        }
+    }
+    eco_reannotate
+    puts "eco: skew round $round found $late late port registers, swapped [dict size $planned] leaf buffers"
+    if {![dict size $planned]} break
+}
+set worst {0.0 0.0 ""}
+foreach entry [eco_port_offsets $port_registers] {
+    if {abs([lindex $entry 0]) > abs([lindex $worst 0])} { set worst $entry }
+}
+lassign $worst offset bound pin
+puts [format "eco: swaps skew=%d, %d port registers, farthest %+.1f ps of %.1f at %s" $swaps_skew \
+          [dict size $port_registers] $offset $bound [expr {$pin eq "" ? "-" : [get_full_name $pin]}]]
+
+# An earlier capture also launches earlier, so the data path is mended again
+# for the hold that the clock swaps took from the paths leaving those registers.
+eco_data_rounds after_clock
+puts "eco: swaps setup=$swaps_setup hold=$swaps_hold"
 
 # ------------------------------------------------------------------------------
 # Timing after
