@@ -263,9 +263,21 @@ proc eco_leaf_driver {end_pin} {
     return [list $leaf [get_nets -of_objects $clock_pin]]
 }
 
-proc eco_leaf_slack_ok {net} {
+# A buffer of the tree that drives nothing, placed by the tree builder to
+# balance the load of a leaf
+proc eco_dummy_load {cell} {
+    if {![string match BUF* [get_property $cell ref_name]]} { return 0 }
+    set output [get_pins -quiet [get_full_name $cell]/Y]
+    if {$output eq ""} { return 0 }
+    set net [get_nets -quiet -of_objects $output]
+    if {$net eq ""} { return 1 }
+    return [expr {![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]}]
+}
+
+proc eco_leaf_slack_ok {net {dummies 0}} {
     foreach load [get_pins -of_objects $net -filter "direction == input"] {
         set reg [get_cells -of_objects $load]
+        if {$dummies && [eco_dummy_load $reg]} continue
         if {![regexp {^(SDF|DFF)} [get_property $reg ref_name]]} { return 0 }
         foreach pin [get_pins -of_objects $reg] {
             if {[get_full_name $pin] eq [get_full_name $load]} continue
@@ -420,8 +432,9 @@ puts "eco: swaps branch=$swaps_branch"
 # full-10 the plaintext registers on four gated return-path leaves stood up
 # to 48.5 ps after the core_clk mean against 47.15 ps. A port register later
 # than the bound less the margin has its leaf go one flavour faster, under
-# the leaf rule of the hold step. Arrivals are the sign-off helper's own, at
-# the slow corner.
+# the leaf rule of the hold step, except that the tree builder's dummy loads
+# on the leaf are passed over (two of those four leaves carry one). Arrivals
+# are the sign-off helper's own, at the slow corner.
 
 set skew_margin 3.0
 
@@ -487,7 +500,7 @@ for {set round 1} {$round <= 3} {incr round} {
         if {[dict exists $planned $name] || [dict exists $tried_leaves $name]} continue
         dict set tried_leaves $name 1
         set next [eco_flavour [get_property $leaf ref_name] $faster]
-        if {$next eq "" || ([string match *_SL $next] && $slvt >= $slvt_cap) || ![eco_leaf_slack_ok $net]} continue
+        if {$next eq "" || ([string match *_SL $next] && $slvt >= $slvt_cap) || ![eco_leaf_slack_ok $net 1]} continue
         dict set planned $name [list $leaf $next]
         if {[string match *_SL $next]} { incr slvt }
     }

@@ -14,7 +14,7 @@ Dunedin-IME is implemented as one flat block in ASAP7, from the RTL in `rtl/` to
 | `make cts` | clock trees, macro clock pins, cfg_clk balance, port budgets from the tree, timing repair | `4_cts.odb` |
 | `make grt` | global routing with repair | `5_1_grt.odb` |
 | `make route` | detailed routing and fill cells, then the ECO stage | `5_3_fillcell.odb`, `5_route.odb` |
-| `make eco` | threshold-voltage swaps on the routed database for the last setup and hold misses, data path first and then the capture leaf, with extracted parasitics | `5_route.odb`, `5_4_eco.log` |
+| `make eco` | threshold-voltage swaps on the routed database for the last setup and hold misses and port-register skew: data path, capture leaf, capture branch or macro clock buffer, late port leaves, data path again, with extracted parasitics | `5_route.odb`, `5_4_eco.log` |
 | `make final` | density fill, final report with extraction, net names clear of instance names, netlist, GDS | `6_final.odb`, `6_final.gds` |
 | `make signoff` | `make final` and the sign-off command on release 1.0.1, then the release 1.1 ECO (below) and its sign-off beside the project's own checks and the hand-off views on the ECO database, then `check-eco_paths` | `build/signoff/`, `build/checks_eco/` |
 | `make signoff-release` | `make final`, then the sign-off command and the project's own checks on release 1.0.1 alone | `build/signoff/`, `build/checks/` |
@@ -26,6 +26,7 @@ Dunedin-IME is implemented as one flat block in ASAP7, from the RTL in `rtl/` to
 | `make views` | GDS, LEF abstract, netlists, SPEF at three corners, each mode's SDC at SS, TT and FF with its port budgets resolved from the final database (`views_sdc.tcl`), Liberty models at SS and FF with their minimum views of the earliest clock-to-output (`views_model.tcl`, `views_min_model.py`) | `build/flow/views/` |
 | `make check-views` | every view read back; every port bit of each model and its minimum view against the block's own timing at SS and FF (5 ps), and every SDC view, read without the sign-off helper, against the sign-off SDC (0.1 ps) (`check-views-self-test` must fail on six bad views, each for its own reason) | `build/flow/views_check/` |
 | `make report-hold` | hold buffers by the pins they protect, shift links by tree position, on `REPORT_ODB` (default `6_final.odb`) | `report_hold.log` |
+| `make report-macro-inputs` | worst setup and hold slack at the timed macro inputs in both modes at SS, TT and FF with the sign-off parasitics, with the SDC and with its macro check derate at 1.0, and the checks of one bank's `wen_in`; fails where the SDC's hold time there is not 1.10 times the Liberty's | `build/reports/macro_inputs/` |
 | `make gating-rule` | the clock-gating rule of the specification judged on the RTL by a bound monitor, and its self-test | `build/gating/` |
 | `make ci-place` | the flow through global placement, then the gates below | `3_3_place_gp.odb` |
 | `make check-floorplan` | floorplan check on `CHECK_ODB` (default `3_place.odb`) | pass or a list of failures |
@@ -169,7 +170,7 @@ After the final report, `final_names.tcl` gives every net that shares an instanc
 
 ## ECO
 
-The ECO stage reads ORFS's routed and filled `5_3_fillcell.odb`, extracts it with the platform's rules, reads the post-tree SDC, and swaps the threshold-voltage flavour of cells on the paths that miss setup or hold by less than 3 ps to spare: one flavour faster (RVT to LVT to SLVT) on setup paths where the pin has hold slack, one slower on hold paths where it has setup slack, and never above the 28% SLVT share. The kit's three flavours share one layout, so no cell moves and no wire changes. A detailed route after a moved or added cell reroutes every net on this OpenROAD, which takes as long as the route stage. A hold miss that is left after those rounds, on a path with no cell left to slow, is mended by capturing earlier: the leaf buffer that clocks the endpoint register goes one flavour faster, once, where it drives registers alone and every register on it has at least 16 ps of setup slack at its inputs and 11 ps of hold slack at its outputs (twice the margin plus 10 and plus 5 ps, as for the data-path swaps). Run full-5 missed hold at FF by 1.0 ps on five `rr_data` paths whose four buffers were all RVT already; on a copy of its routed database this step swapped 11 port leaves to SLVT and the stage's hold figure at FF went from -0.9 to +1.9 ps. The stage prints its figures before and after on lines that begin with `eco:`. Its extraction gave run full-2's sign-off slacks to 0.1 ps. Extraction rewrites the wires of the database it runs on, and run full-3's first GDS lost wire segments that way, so `eco.tcl` writes only the list of swaps (`5_4_eco_swaps.txt`), and `eco_apply.tcl` makes them on `5_3_fillcell.odb` as ORFS wrote it and writes `5_route.odb`, which `make final` takes.
+The ECO stage reads ORFS's routed and filled `5_3_fillcell.odb`, extracts it with the platform's rules, reads the post-tree SDC, and swaps the threshold-voltage flavour of cells on the paths that miss setup or hold by less than 3 ps to spare: one flavour faster (RVT to LVT to SLVT) on setup paths where the pin has hold slack, one slower on hold paths where it has setup slack, and never above the 28% SLVT share. The kit's three flavours share one layout, so no cell moves and no wire changes. A detailed route after a moved or added cell reroutes every net on this OpenROAD, which takes as long as the route stage. A hold miss that is left after those rounds, on a path with no cell left to slow, is mended by capturing earlier: the leaf buffer that clocks the endpoint register goes one flavour faster, once, where it drives registers alone and every register on it has at least 16 ps of setup slack at its inputs and 11 ps of hold slack at its outputs (twice the margin plus 10 and plus 5 ps, as for the data-path swaps). Run full-5 missed hold at FF by 1.0 ps on five `rr_data` paths whose four buffers were all RVT already; on a copy of its routed database this step swapped 11 port leaves to SLVT and the stage's hold figure at FF went from -0.9 to +1.9 ps. A miss that is still left goes one level up: the buffer that drives the endpoint's leaf (a branch buffer or a delay stage), or for a macro input the buffer beside the macro's clock pin, goes one flavour faster. Such a buffer moves every register below it, so each swap is timed at once and kept only if the hold shortfall below the margin at FF shrinks, the worst hold slack does not fall and the worst setup slack at SS stays at the margin or where it was. A register on a port path whose clock arrives at SS within 3 ps of the skew bound after the mean (5% of the period, at least 30 ps) then has its leaf go one flavour faster under the leaf rule, and the data-path rounds run once more, since an earlier leaf launches earlier. The first pass of run full-10 (with the macro check derate) needed these steps: it missed hold at FF by 1.2 ps and port-register skew at SS by 1.4 ps (runs/macro_check_derate.rst). The stage prints its figures before and after on lines that begin with `eco:`. Its extraction gave run full-2's sign-off slacks to 0.1 ps. Extraction rewrites the wires of the database it runs on, and run full-3's first GDS lost wire segments that way, so `eco.tcl` writes only the list of swaps (`5_4_eco_swaps.txt`), and `eco_apply.tcl` makes them on `5_3_fillcell.odb` as ORFS wrote it and writes `5_route.odb`, which `make final` takes.
 
 ## Sign-off
 
