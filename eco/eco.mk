@@ -73,17 +73,13 @@ eco-route: $(ECO_RESULTS)/6_1_fill.odb
 eco-final: $(ECO_RESULTS)/6_final.gds
 
 $(STAMPS)/eco_route.sha: $(RESULTS)/6_final.odb FORCE
-	$(call stamp,$@,$(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(RESULTS)/5_4_eco_swaps.txt \
-	    $(CURDIR)/eco/write_only_keys.tcl $(CURDIR)/eco/route_masters.tcl)
+	$(call stamp,$@,$(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(CURDIR)/eco/write_only_keys.tcl)
 
 $(ECO_RESULTS)/6_1_fill.odb: $(STAMPS)/eco_route.sha
 	mkdir -p $(ECO_RESULTS)
 	rm -f $@ $(ECO_RESULTS)/6_final.*
 	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_start.odb
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_start.sdc
-	ROUTE_MASTERS_ODB=$(RESULTS)/5_3_fillcell.odb ROUTE_MASTERS_SWAPS=$(RESULTS)/5_4_eco_swaps.txt \
-	ROUTE_MASTERS_OUT=$(ECO_RESULTS)/6_0_route_masters.txt \
-	    openroad -no_splash -exit -threads 1 $(CURDIR)/eco/route_masters.tcl
 	$(ECO_ORFS) run RUN_LOG_NAME_STEM=6_0_eco RUN_SCRIPT=$(CURDIR)/eco/write_only_keys.tcl
 	cp $(ECO_RESULTS)/6_0_start.sdc $(ECO_RESULTS)/6_1_fill.sdc
 

@@ -288,39 +288,11 @@ puts "write_only_keys: [dict size $touched] nets routed again"
 # ------------------------------------------------------------------------------
 # No cell is added, moved or resized, so legalisation has nothing to do and
 # the fill cells stand. check_placement confirms it.
-#
-# On the base database of run full-10b this route stopped in its first
-# iteration with DRT-1231 (an SE pin of a register that the ECO stage had
-# not swapped, without access point), where the flow's own route, made
-# before the ECO stage's threshold-voltage swaps, had ended clean. The
-# flavours share one layout, so the cells that the stage swapped take back
-# the masters that the flow's route saw (6_0_route_masters.txt, written by
-# route_masters.tcl from 5_3_fillcell.odb) for this route, and the swaps are
-# made again after it.
-
-proc eco_set_masters {column} {
-    set list [open $::env(RESULTS_DIR)/6_0_route_masters.txt]
-    set count 0
-    while {[gets $list line] >= 0} {
-        set fields [split $line " "]
-        set inst   [$::block findInst [lindex $fields 0]]
-        set master [[ord::get_db] findMaster [lindex $fields $column]]
-        if {$inst eq "NULL" || $master eq "NULL"} {
-            error "write_only_keys: cannot set [lindex $fields 0] to [lindex $fields $column]"
-        }
-        $inst swapMaster $master
-        incr count
-    }
-    close $list
-    return $count
-}
 
 check_placement -verbose
-puts "write_only_keys: [eco_set_masters 1] cells set to the masters of the flow's route"
 detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt \
     -output_maze $::env(RESULTS_DIR)/6_0_eco_maze.log \
     -droute_end_iter 64 -verbose 1
-puts "write_only_keys: [eco_set_masters 2] cells set back to the ECO stage's masters"
 
 check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
 if {![design_is_routed]} {
