@@ -5,9 +5,10 @@
 FLOW_HOME        ?= /opt/orfs/flow
 WORK             ?= $(CURDIR)/build/flow
 RTL_FILES        ?= $(sort $(wildcard $(CURDIR)/rtl/*.sv $(CURDIR)/rtl/*.v))
-# The release was built at 12 threads. Placement, the clock tree and routing
+# The releases were built at 12 threads. Placement, the clock tree and routing
 # give another database at another count, so 12 is the default, and a plain
-# make signoff rebuilds the release. The ECO stage runs on four whatever this is.
+# make signoff repeats a run of the same commit. The ECO stage runs on four
+# whatever this is.
 NUM_CORES        ?= 12
 SETTINGS         ?= $(CURDIR)/flow/floorplan_settings.tcl
 

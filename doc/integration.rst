@@ -24,7 +24,8 @@ The figures in these notes are from run full-6, the release run of release
 1.0, and from run full-7, the release run of release 1.0.1, which rebuilt
 run full-6's database byte for byte; every figure that comes from a run
 names it. The views of Section 11 are those of run full-7. The block is
-signed off in both runs, and Section 12 lists its limitations.
+signed off in both runs, with the macro checks at 50 ps, and Section 12
+lists its limitations.
 
 The main figures of the block are listed in the next table.
 
@@ -589,7 +590,9 @@ found.
 12. Limitations and Open Items
 ==============================
 
-The block is signed off. Run full-6 met setup and hold at every corner and
+The block is signed off under the constraints of its release, which timed
+the macro inputs' setup and hold at 50 ps (first item of the list on the
+views below). Run full-6 met setup and hold at every corner and
 mode (+5.4 ps setup at SS, +1.9 ps hold at FF), port-register skew
 (36.7 ps at SS), the slew, capacitance and static-drop limits and the
 idle-power limit, and its sign-off command ended with SIGNOFF PASS with no
@@ -604,10 +607,12 @@ item pending. The margins that are small are these:
 
 The following limitations apply to the views themselves:
 
-* The macros have a typical view only. The block is signed off with their
-  clock-to-output derated by 10% each way and the setup and hold times of
-  their inputs by 10% (55 ps in place of 50 ps) at every corner, but the
-  models carry no derate, so that margin is not in them.
+* The macros have a typical view only. Release 1.1 is signed off with their
+  clock-to-output derated by 10% each way at every corner, but with the
+  setup and hold times of their inputs at the Liberty's 50 ps, where the
+  specification (Section 4) asks for 55 ps. The slack of its macro inputs
+  with 55 ps is not known. The models carry no derate, so no macro margin
+  is in them.
 * Each model gives the latest clock-to-output of each output, and its
   minimum view the earliest (Section 11.3). The minimum view moves each
   output's whole table by one offset, measured with no port load; at the

@@ -42,8 +42,8 @@ What changed:
   views`` (integration notes, Section 13).
 
 What did not change: the RTL, testbench, model, constraints and flow of
-release 1.0.1 in the repository, from which ``make`` still rebuilds its
-database byte for byte, the floorplan, placement, clock tree, power grid,
+release 1.0.1 in the repository at e24037f, from which ``make`` rebuilds
+its database byte for byte, the floorplan, placement, clock tree, power grid,
 ports and pins, and the limits.
 
 2. Release 1.0.1
@@ -178,13 +178,24 @@ records.
 6. Open items
 =============
 
-No item of the sign-off command is open on release 1.0.1 or on the ECO
-(run full-9, one invocation). In run full-8 the routing check of release
-1.0.1's sign-off was killed by the kernel for memory while both sign-off
-runs shared the machine; ``make signoff`` has run them one after the other
-since, and run full-9 passed both. Mutants 15 and 109 survive in the
-sign-off command's score of both configurations (runs/function.rst), and the
-project's gating check catches 109. Hold at FF passes with +1.9 ps (release 1.0.1) and +1.8 ps (ECO) to
+Releases 1.0 to 1.1 were signed off with constraints that derated the
+macros' delay arcs alone, so the setup and hold checks of every macro input
+were timed with the Liberty's 50 ps where the specification (Section 4)
+asks for 10% more. Since commit 4e0e711 the mode SDCs derate those checks
+too (55 ps). With them the flow builds a new base database, which signs off
+(run full-10b), but the write-only key ECO of release 1.1 stops in its
+detailed route on it, so no release carries the derate yet and the slack of
+release 1.1's macro inputs with it is not known
+(runs/macro_check_derate.rst).
+
+No other item of the sign-off command is open on release 1.0.1 or on the
+ECO of release 1.1 (run full-9, one invocation). In run full-8 the routing
+check of release 1.0.1's sign-off was killed by the kernel for memory while
+both sign-off runs shared the machine; ``make signoff`` has run them one
+after the other since, and run full-9 passed both. Mutants 15 and 109
+survive in the sign-off command's score of both configurations
+(runs/function.rst), and the project's gating check catches 109. Hold at FF
+passes in release 1.1 with +1.9 ps (release 1.0.1) and +1.8 ps (ECO) to
 spare on return-path registers fed from ``rr_data`` (integration notes,
 Section 12).
 
@@ -194,4 +205,6 @@ macro pin, since the block has no spare cells (integration notes, Section
 13). Every net that the ECO touched was routed again in full, which changed
 wires on M2 to M7. A KEYn read during the expansion phase of a load is
 placed by cycle count in the testbench, since the ports do not show the
-phase (runs/eco_write_only_keys.rst, Section 6).
+phase (runs/eco_write_only_keys.rst, Section 6). A scan shift unloads the
+key registers and the round-key store (integration notes, Section 10).
+

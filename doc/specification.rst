@@ -847,17 +847,21 @@ checkout of commit e24037f. That invocation rebuilt release 1.0.1's
 database byte for byte and signed it off (SIGNOFF PASS), made the ECO and
 signed it off with its own configuration (SIGNOFF PASS), and every check of
 the project passed on the ECO database in the same invocation, the views'
-read-back among them. Release 1.0.1 stays signed off and is rebuilt by the
-same command.
+read-back among them. A checkout of e24037f rebuilds it.
+
+Releases 1.0 to 1.1 were timed with the setup and hold checks of the macros
+at the Liberty's 50 ps, since their SDCs derated the macros' delay arcs
+alone. With the derate of Section 4 the flow builds a new base database,
+which signs off (run full-10b), but the ECO of Section 15 stops in its
+detailed route on it, so no release carries the derate yet.
 
 15. Write-Only Key ECO
 ======================
 
 Release 1.1 makes KEY0 to KEY3 write-only (Section 3.6 and the Dunedin-IME
-Interface, Section 4.1). Release 1.0.1 is signed off, so its RTL,
-testbench, model, constraints and flow stay as they are, and ``make``
-still rebuilds its database. The change is made as an ECO on that
-database.
+Interface, Section 4.1). The RTL, testbench and model of release 1.0.1 stay
+as they are, and ``make`` builds the base database from them. The change is
+made as an ECO on that database, in release 1.1 on release 1.0.1's.
 
 15.1 Sources
 ------------
@@ -921,7 +925,8 @@ GDS steps then run on the result.
 15.4 Checks of the ECO
 ----------------------
 
-The ECO's sign-off configuration freezes release 1.0.1's final database:
+The ECO's sign-off configuration freezes the base final database of the
+same build:
 ports, pins, pin order, outline, the clock tree, the base layers and the
 placement, and M8, M9 and the vias above M7, which the change does not use.
 Its goals bound the cells added, removed, resized and moved to 0 and the

@@ -49,6 +49,10 @@ standard-cell area without macros.
    eco-3       6fa4c9a  ECO          +5.6       0           +1.8       n/a       0    12,472      eco_write_only_keys.rst
    full-8      b94c795  sign-off     +5.6       0           +1.8       0         0    12,472      eco_write_only_keys.rst
    full-9      e24037f  sign-off     +5.6       0           +1.8       0         0    12,472      eco_write_only_keys.rst
+   full-10a    4e0e711  sign-off     +6.4       0           -1.2       0         0    12,468      macro_check_derate.rst
+   eco-4       7cbf4d9  ECO          +6.4       0           +1.1       n/a       n/a  n/r         macro_check_derate.rst
+   full-10b    e9f03ca  sign-off     +6.4       0           +0.9       0         0    12,468      macro_check_derate.rst
+   eco-5       ec7ada4  ECO          n/r        n/r         n/r        n/a       n/a  n/r         macro_check_derate.rst
    ==========  =======  ===========  =========  ==========  =========  ========  ===  ==========  =====================
 
 Runs cts-3 to cts-7 ran the clock-tree stage alone on full-2's placed
@@ -85,7 +89,20 @@ full-9, release 1.1, went from an untouched clean checkout of e24037f
 through one plain ``make signoff``, which since c10efd1 runs the two
 sign-off runs one after the other; it rebuilt full-8's release 1.0.1 and
 ECO databases byte for byte, and both configurations passed. The rows of
-full-8 and full-9 give the ECO configuration's figures. Their
+full-8 and full-9 give the ECO configuration's figures. Run full-10a, with
+the macro check derate, went from an untouched clean checkout of 4e0e711
+through the sign-off of the base configuration, which failed on hold and
+port-register skew, and was stopped there. Run eco-4 ran the ECO stage of
+7cbf4d9 on full-10a's routed database in a copy of its build, and was
+stopped after the stage. Run full-10b is one ``make signoff
+SIGNOFF_FLAGS=--record ECO_SIGNOFF_FLAGS=--record`` from an untouched clean
+checkout of e9f03ca in a copy of full-10a's build, so that it redid the flow
+from the ECO stage on, whose script was the only flow input that differed.
+Its base configuration passed, and its write-only key ECO stopped in the
+detailed route (macro_check_derate.rst). Run eco-5 ran ``make
+eco-signoff`` from a clean checkout of ec7ada4 in a copy of full-10b's build
+and stopped at the same error. The rows of full-10a, eco-4 and full-10b give
+the base configuration's figures. Their
 figures are the command's
 own (extracted parasitics, each mode and corner in its own session). Their
 hold figure is the fast corner's, and their DRC count is of the judged rules.
@@ -93,8 +110,7 @@ hold figure is the fast corner's, and their DRC count is of the judged rules.
 The function run (bench, coverage and mutants through sign-off) is recorded in
 function.rst. ``signoff.csv`` holds the main figures of the last full run, as written
 by ``signoff run signoff/dunedin_ime.toml --record``, for the command's record
-check. It holds run full-6's, which runs full-7, full-8 and full-9
-repeated: their record checks passed with nothing recorded anew. The rows
-of ``dunedin_ime_write_only_keys`` are the ECO configuration's first
-figures, written by run full-8, which run full-9 repeated (record 24 of
-24).
+check. The rows of ``dunedin_ime`` are run full-10b's, written by its
+``--record`` run, and those of ``dunedin_ime_write_only_keys`` are the
+ECO configuration's first figures, written by run full-8, which run full-9
+repeated (record 24 of 24).

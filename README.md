@@ -11,67 +11,54 @@ data is decrypted in a four-cycle pipeline on its way to the host. Writes are
 encrypted on arrival into a 64-line buffer that drains to the DIMM side
 against line credits. The key is loaded over AXI4-Lite.
 
-![Routed layout, run full-6](doc/layout_routed.png)
+![Routed layout, run full-10b](doc/layout_routed.png)
 
-The picture shows the cells of the routed database of run full-6, which run
-full-7 rebuilt byte for byte and on which release 1.1's ECO (run full-9)
-moved, added or removed no cell, without its wires: the eight keystream banks north-east, the two write buffers on the
-south edge facing one channel, and flops coloured by unit (round units blue,
-key path purple, slot table orange, return path green, write ingress pink,
-write buffer cyan). Logic cells are grey. It is drawn by
+The picture shows the cells of the base database of run full-10b, without
+its wires: the eight keystream banks north-east, the two write buffers on
+the south edge facing one channel, and flops coloured by unit (round units
+blue, key path purple, slot table orange, return path green, write ingress
+pink, write buffer cyan). Logic cells are grey. It is drawn by
 `flow/layout_picture.py` from `flow/layout_dump.tcl`.
 
 ## Status
 
-Release 1.1 (run full-9) is the signed-off release. It makes KEY0 to KEY3
-write-only by a metal-only ECO on release 1.0.1's database (run full-7),
-which stays signed off and is rebuilt byte for byte by the same command.
+Release 1.1 (run full-9, commit e24037f) is the last release. It was signed
+off with constraints that derated the macros' delay arcs alone, so the setup
+and hold checks of every macro input were timed with the Liberty's 50 ps.
+The mode SDCs now derate those checks by 10% as well (55 ps, specification
+Section 4). The constraints are an input of synthesis, so `make signoff`
+builds a new base database from the RTL of release 1.0.1 and makes the
+write-only key ECO of release 1.1 on it (runs/macro_check_derate.rst).
 
-Run full-9 is one plain `make signoff` from an untouched clean checkout of
-commit e24037f with an empty HOME, started at 12:02. It rebuilt release
-1.0.1's database byte for byte (routed and final databases, final DEF and
-netlist equal to runs full-7 and full-8), signed it off, made the ECO
-(runs/eco_write_only_keys.rst), signed the ECO off, and ran the own checks,
-the views and the comparison of the paths through the rerouted nets on the
-ECO database. Its ECO database, DEF and netlist are byte for byte those of
-run full-8.
+With the corrected constraints the base database signs off, but the
+write-only key ECO does not complete on it, so no release carries the
+derate yet and `make signoff` fails:
 
-* Release 1.0.1's configuration (`signoff/dunedin_ime.toml`) ended with
-  SIGNOFF PASS: 28 checks passed, its record check among them (24 of 24
-  against the figures in `runs/signoff.csv`, so nothing was recorded anew),
-  and lock, frozen, antenna, rebuilt, levels and faults were not
-  applicable.
-* The ECO configuration (`signoff/dunedin_ime_write_only_keys.toml`) ended
-  with SIGNOFF PASS: 29 checks passed, frozen (12 of 12 unchanged), goals,
-  equivalence with the patched synthesis, the RTL check with the patched RTL
-  and the record check (24 of 24 against the first figures that run full-8
-  recorded) among them, and lock, antenna, rebuilt, levels and faults were
-  not applicable.
-* Own checks on the ECO database, in the same invocation, 15 of 15: scan
-  shift through all eight chains and its self-test, four-state reset on the
-  patched RTL and the ECO netlist and its self-test, SLVT share (16.6%),
-  floorplan utilization, idle power (12.8%, 5.11 of 40.03 mW), clock
-  arrival in both modes at SS, TT and FF (+36.9, +30.0, +30.0 ps of
-  port-register margin), the hand-off views (16 of 16 read back, models
-  within 3.88 ps at SS and 4.49 ps at FF, SDC views within 0.01 ps) and the
-  views' self-test. The comparison of the paths through the 188 rerouted
-  nets (`check-eco_paths`), the last step, passed: worst setup through them
-  +15.0 to +13.9 ps at SS, worst hold +19.1 to +19.6 ps at FF.
-* `signoff run signoff/dunedin_ime_write_only_keys.toml --release` on the
-  same build, with its own output folder and an empty HOME, 15:21 to 15:37,
-  ended with SIGNOFF PASS: 29 checks passed, record 24 of 24, and lock,
-  antenna, rebuilt, levels and faults not applicable. It ran beside the
-  invocation's own checks.
+* Run full-10a, an untouched clean checkout of 4e0e711 with an empty HOME,
+  built the new base database and failed its sign-off on hold at FF by
+  1.2 ps and on port-register skew at SS by 1.4 ps. The ECO stage gained
+  steps for both (commits 7cbf4d9 and e9f03ca).
+* Run full-10b, `make signoff SIGNOFF_FLAGS=--record
+  ECO_SIGNOFF_FLAGS=--record` from an untouched clean checkout of e9f03ca
+  with an empty HOME in a copy of full-10a's build folder, redid the flow
+  from the ECO stage on. The base configuration (`signoff/dunedin_ime.toml`)
+  ended with SIGNOFF PASS: 27 checks passed, and lock, frozen, antenna,
+  rebuilt, levels, faults and record (written, not compared) were not
+  applicable. Its macro inputs have +137.98 ps of setup at SS and +3.00 ps
+  of hold at FF with the derate (`make report-macro-inputs`).
+* The write-only key ECO on that database stopped in its detailed route
+  with `[ERROR DRT-1231] Pin u_return_path.r2_data_q\[0\]$_DFF_P_/SE does
+  not have access point`. The ECO configuration, the own checks, the views
+  and `check-eco_paths` therefore did not run, and the summary of `make
+  signoff` reports them as not run. Run eco-5 routed with the ECO stage's
+  swaps undone and stopped at the same error, so the cause is not the
+  swaps, and it was not found (runs/macro_check_derate.rst, Section 6).
 
-The one command that builds both releases is `make signoff` from a clean
-checkout. In run full-9 it took 3 hours 44 minutes on 15 cores, with nothing else
-running until its ECO sign-off had ended: the flow of release 1.0.1 to its
-final database 2 hours 6 minutes, the patched synthesis 2 minutes, release
-1.0.1's sign-off 18 minutes, the ECO stage 22 minutes and its final report
-and GDS 6 minutes, the ECO's sign-off 15 minutes beside the own checks (37
-minutes), and `check-eco_paths` 12 minutes. The two sign-off runs go one after the other,
-since side by side with the own checks the kernel killed a routing check
-for memory in run full-8 (runs/eco_write_only_keys.rst, Section 4).
+Release 1.1 and its figures are rebuilt by `make signoff` from a clean
+checkout of e24037f. Run full-10a took 1 hour 41 minutes to the final
+database, and run full-10b 26.5 minutes for the ECO stage, 21 minutes for
+the base sign-off and 10 minutes for the write-only key ECO until it
+stopped.
 
 ### RTL
 
@@ -91,47 +78,44 @@ at 54% utilization and 1.5:1, as the next table shows.
 
 ### Targets
 
-The figures below are from run full-9 (untouched clean checkout of commit
-e24037f, one plain `make signoff`), from the sign-off command on the ECO
-configuration of release 1.1 and the own checks on its database. Run full-8
-gave the same figures on the same databases. Release 1.0.1's figures in the
-same invocation stand beside them in runs/eco_write_only_keys.rst, Section
-4. Function figures are from the command's bench, coverage and
-mutant checks on the patched RTL and testbench.
+The figures below are from run full-10b (untouched clean checkout of commit
+e9f03ca, in a copy of run full-10a's build), from the sign-off command on
+the base configuration with the corrected constraints. The write-only key
+ECO did not complete on that database (Status), so the rows of the ECO, the
+own checks and the views have no figure of run full-10b. Release 1.1's
+figures, with the macro checks at 50 ps, are in runs/eco_write_only_keys.rst,
+Section 4. Function figures are from the command's bench, coverage and
+mutant checks on the RTL of release 1.0.1.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, SS, TT, FF (`func` and `shift`) | >= 0 | +5.6, +169.5, +242.7 ps | full-9 |
-| Hold, SS, TT, FF | >= 0 | +19.2, +11.8, +1.8 ps (release 1.0.1: +1.9 at FF) | full-9 |
-| Port-register skew | <= 47.2 ps | 36.9, 30.0, 30.0 ps at SS, TT, FF | full-9 |
-| Clock-pin slew | <= 60 ps | 37.9 ps | full-9 |
-| Data slew | <= 320 ps | 296.6 ps at SS | full-9 |
-| Port buffers | every port | every port | full-9 |
-| Static IR drop | <= 2% per rail | 1.42% VDD, 1.58% VSS | full-9 |
-| DRC, LVS, routing | clean | 0, pass, 0 router violations | full-9 |
-| ECO cells added, removed, resized, moved | 0 each | 0, 0, 0, 0 | full-9 |
-| ECO nets rerouted | <= 260 | 188 (131 rewired, 57 neighbours) | full-9 |
-| ECO frozen: ports, pins, pin order, outline, clock tree, base layers, placement, M8, M9 | unchanged | unchanged | full-9 |
-| Line interval x round units | <= 40 | 13.33 x 3 = 39.99 | full-9 |
-| Round units | 3 to 5 | 3 | full-9 |
-| Keystream late lines | 0 | 0 | full-9 |
-| Return latency | <= 5 cycles | 4 cycles in every run | full-9 |
-| Coverage, lines and branches | >= 90% | 100.0%, 99.5% | full-9 |
-| Mutants, all and control | >= 26 of 30, >= 14 of 20 | 29, 19 | full-9 |
-| SLVT share | <= 28% of cells | 16.6% | full-9 |
-| Hand-off views read back | every view; every port bit of the models within 5 ps of the block at SS and FF; SDC views equal to the sign-off SDC | 16 of 16; models within 3.9 ps (SS) and 4.5 ps (FF) on 11,576 slacks a corner; SDC views within 0.01 ps | full-9 |
-| Idle power / sustained power | <= 15% of cell power | 12.8% (5.11 of 40.03 mW) | full-9 |
+| Setup, SS, TT, FF (`func` and `shift`) | >= 0 | +6.4, +157.3, +223.2 ps | full-10b |
+| Hold, SS, TT, FF | >= 0 | +17.2, +11.4, +0.9 ps | full-10b |
+| Macro inputs with the 10% check derate, setup SS and hold FF | >= 0 | +137.98, +3.00 ps (+142.98, +8.00 without it) | full-10b |
+| Port-register skew | <= 47.15 ps | 41.0, 34.5, 31.6 ps at SS, TT, FF | full-10b |
+| Clock-pin slew | <= 60 ps | 23.7 ps | full-10b |
+| Data slew | <= 320 ps | 296.7 ps at SS | full-10b |
+| Port buffers | every port | every port | full-10b |
+| Static IR drop | <= 2% per rail | 1.48% VDD, 1.92% VSS | full-10b |
+| DRC, LVS, routing | clean | 0, pass, 0 router violations | full-10b |
+| ECO cells added, removed, resized, moved; nets rerouted; frozen items | 0 each; <= 260; unchanged | not built (detailed route stopped) | full-10b |
+| Line interval x round units | <= 40 | 13.33 x 3 = 39.99 | full-10b |
+| Round units | 3 to 5 | 3 | full-10b |
+| Keystream late lines | 0 | 0 | full-10b |
+| Return latency | <= 5 cycles | 4 cycles in every run | full-10b |
+| Coverage, lines and branches | >= 90% | 100.0%, 99.5% | full-10b |
+| Mutants, all and control | >= 26 of 30, >= 14 of 20 | 29, 19 | full-10b |
+| SLVT share | <= 28% of cells | 16.67% (the ECO stage's count; the own check did not run) | full-10b |
+| Hand-off views read back | every view within 5 ps | not run | full-10b |
+| Idle power / sustained power | <= 15% of cell power | not run | full-10b |
 | Starting utilization | 54% | 54.6% at floorplan | full-2 |
-| Planned size | about 100,000 placed cells (specification section 10.3) | 94,881 placed, 88,674 from synthesis of the patched RTL | full-9 |
-| Sustained power | | 105.3 mW, 65.3 mW of it the macros | full-9 |
+| Planned size | about 100,000 placed cells (specification section 10.3) | 94,838 placed, 88,694 from synthesis | full-10b |
+| Sustained power | | 105.2 mW, 65.3 mW of it the macros | full-10b |
 
 The throughput of the block is one 64-byte line every 13.33 `core_clk`
 cycles at three round units, which at 1.06 GHz is 79.5 million lines or
 5.09 GB per second, shared between reads and writes. The workload that gives
-it also passes in gate-level simulation of run full-9's ECO netlist. The
-idle standard-cell power of the ECO database is 12.8% (5.11 of 40.03 mW) of
-the sustained workload's, from the command's power check on the workload's
-idle and sustained windows.
+it also passes in gate-level simulation of run full-10b's base netlist.
 
 ## What is closed and what is open
 
@@ -143,12 +127,14 @@ for `func` and `shift` (`constraints/`), the flow from synthesis through the
 ECO stage to GDS and the hand-off views with their read-back check (`flow/`,
 `Makefile`), the integration notes, and the project's own checks
 (`checks/`): scan shift, four-state reset, SLVT share, floorplan
-utilization, idle power, clock arrival and the views. The release 1.1 ECO
-is closed as patches in `eco/`, its script and make stages (`eco/eco.mk`),
-its sign-off configuration and the comparison of the paths through the
-rerouted nets. Every check of the sign-off command passes on release 1.0.1
-and on the ECO in the same invocation of run full-9, and `signoff/pending`
-is empty.
+utilization, idle power, clock arrival and the views. The write-only key
+ECO of release 1.1 is closed on release 1.0.1's database (run full-9) as
+patches in `eco/`, its script and make stages (`eco/eco.mk`), its sign-off
+configuration and the comparison of the paths through the rerouted nets. The macro check derate is closed in both mode
+SDCs, with `make report-macro-inputs` for the slack at the macro inputs.
+The base configuration passes every check of the sign-off command in run
+full-10b, and `signoff/pending` is empty. The write-only key ECO on the
+base database built with the corrected constraints is open (Status).
 
 Open: the zeros of the ECO share the nets of the constant response bits
 `s_axi_bresp[0]` and `s_axi_rresp[0]`, and the ones a TIEHI of a macro pin,
@@ -170,15 +156,20 @@ command's score, with the reason why no port can show it in
 runs/function.rst. Control mutant 109 also survives there, and the project's
 gating check catches it. The `core_reset` term of the slot gate's enable
 cannot be caught at the ports with a reset of legal length (design review,
-Section 3). Hold at FF passes with +1.9 ps to spare on return-path
-registers fed from `rr_data`, whose leaves the ECO stage swapped to SLVT
-(runs/closure.rst, Sections 12 and 13); on the ECO database it is +1.8 ps
-on the same path. Setup at SS passes with +5.4 ps (+5.6 ps on the ECO). In the
-views, the models' clock-to-output on `scan_out[0]` is 4.5 ps short of the
-block's at FF, within the read-back's 5 ps but close to it, since its port
-buffer stands away from its pin; and OpenSTA reads the `shift` SDC views
-with gated registers timed only with the run-time libraries of the
-integration notes, Section 11.2.
+Section 3). On the base database of run full-10b, hold at FF passes with
++0.9 ps (`core_rst_n` to the core reset register), setup at SS with
++6.4 ps, port-register skew with 41.0 ps against 47.15 ps, and the static
+drop on VSS with 1.92% against 2%. Release 1.1 was signed off with the
+macro checks at 50 ps, and its macro-input slack with the derate is not
+known, since its database was not built again. In release 1.1's views, the
+models' clock-to-output on `scan_out[0]` is 4.5 ps short of the block's at
+FF, within the read-back's 5 ps but close to it. OpenSTA reads the `shift` SDC views with gated
+registers timed only with the run-time libraries of the integration notes,
+Section 11.2. The stages of run full-10b before the ECO stage were built
+by run full-10a from commit 4e0e711, whose inputs to those stages have the
+same content as e9f03ca's (the stamps of run full-10b found only the ECO
+stage's script changed), and no single `make signoff` from a clean checkout
+of e9f03ca was run.
 
 ## Tools
 
@@ -207,19 +198,21 @@ patched model's tests, and runs `signoff run
 signoff/dunedin_ime_write_only_keys.toml --only lock,design,bench` on the
 patched copy (`make eco-model-tests eco-function`). With those it took 35
 minutes at b94c795 beside run full-8, 29 minutes (1,721 s) in the landing
-check of e24037f, and 18 minutes for `.ci/run` on a clean clone of 3ea14d3
-with an empty HOME and nothing else running.
+check of e24037f, 18 minutes for `.ci/run` on a clean clone of 3ea14d3
+with an empty HOME and nothing else running, and 29 minutes (1,731 s) for
+`.ci/run` on a clean clone of 49ac979 with an empty HOME beside the
+detailed route of run full-10a.
 
-`make signoff` builds release 1.0.1 to GDS from a clean checkout, with its
-ECO stage, and signs it off; then it applies the release 1.1 patches, makes
-the write-only key ECO on that database and signs it off, and runs the
-project's own checks, the hand-off views and the comparison of the paths
-through the rerouted nets on the ECO database (flow/README.md, sections
-Sign-off and Release 1.1 ECO). It runs at 12 threads unless `NUM_CORES`
-says otherwise, and at another count it builds another database. It took 3
-hours 44 minutes in run full-9 (see Status) and runs outside CI. `make
-signoff-release` signs off release 1.0.1 alone with its own checks, as
-before release 1.1.
+`make signoff` builds the base database to GDS from a clean checkout, with
+its ECO stage, and signs it off; then it applies the write-only key patches,
+makes the ECO on that database and signs it off, and runs the project's own
+checks, the hand-off views and the comparison of the paths through the
+rerouted nets on the ECO database (flow/README.md, sections Sign-off and
+Release 1.1 ECO). It runs at 12 threads unless `NUM_CORES` says otherwise,
+and at another count it builds another database. It runs outside CI, and
+its time is given under Status. `make signoff-release` signs off the base
+configuration alone with its own checks. `make report-macro-inputs` reports
+the setup and hold slack at the macro inputs on a signed-off build.
 
 ## Layout of the repository
 

@@ -35,7 +35,7 @@ Dunedin-IME is implemented as one flat block in ASAP7, from the RTL in `rtl/` to
 | `make ci` | model tests, sign-off function checks, the patched model's tests and the ECO configuration's lock, design and bench checks, `gating-rule`, `ci-place`, `ci-chains`, `test-check-floorplan` and the early check on `3_3_place_gp.odb` | |
 | `make early` | `signoff run signoff/dunedin_ime.toml --early` on `3_place.odb` | `build/signoff/` |
 
-Results are in `build/flow/results/asap7/dunedin_ime/base/`, with logs and reports in the matching `logs/` and `reports/` folders. A stage is redone when the content of its inputs changes, not their dates. Each stage keeps a digest of its inputs in `build/flow/stamps/`, and a stage whose digest changed starts clean and is run by ORFS's `do-` targets, which do not look back at earlier stages. The clock tree and later stages take their settings from `backend.mk`, so a change there restarts the flow at the clock tree. Reports, checks and `make early` take the databases as they stand and build them only when they are missing. `NUM_CORES` (default 12) sets the thread count. The release was built at 12, and placement, the clock tree and routing give another database at another count, so a plain `make signoff` rebuilds the release and a run at another count does not; the ECO stage runs on four threads whatever the count. and `RTL_FILES` and `WORK` can point the flow at another top for script tests.
+Results are in `build/flow/results/asap7/dunedin_ime/base/`, with logs and reports in the matching `logs/` and `reports/` folders. A stage is redone when the content of its inputs changes, not their dates. Each stage keeps a digest of its inputs in `build/flow/stamps/`, and a stage whose digest changed starts clean and is run by ORFS's `do-` targets, which do not look back at earlier stages. The clock tree and later stages take their settings from `backend.mk`, so a change there restarts the flow at the clock tree. Reports, checks and `make early` take the databases as they stand and build them only when they are missing. `NUM_CORES` (default 12) sets the thread count. The release was built at 12, and placement, the clock tree and routing give another database at another count, so a plain `make signoff` repeats a run of the same commit and a run at another count does not; the ECO stage runs on four threads whatever the count. and `RTL_FILES` and `WORK` can point the flow at another top for script tests.
 
 ## Floorplan
 
