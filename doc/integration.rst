@@ -554,9 +554,9 @@ clock pins the check compares, at SS and at FF, the slacks of input setup
 and hold and of output maximum and minimum clock-to-output, each for a rise
 and a fall, 11,576 slacks a corner. Each must agree within 5 ps, and a path
 that only one side has fails. The check prints the worst difference by port
-group and the block's clock-to-output spread (Section 11.3). Input
-constraints agree exactly. The outputs differ by the wire of the port net
-between the port buffer and the pin, whose resistance the model leaves out:
+group and the block's clock-to-output spread (Section 11.3). The outputs
+differ by the wire of the port net between the port buffer and the pin,
+whose resistance the model leaves out:
 the largest is on ``scan_out[0]``, whose port net holds 17.3 fF and 2.4 kohm
 of wire in the SPEF, 4.5 ps at FF in run full-7; at SS the largest was
 3.9 ps, on ``wo_data[236]`` with its 10 fF load. On each such output bit the

@@ -53,6 +53,7 @@ standard-cell area without macros.
    eco-4       7cbf4d9  ECO          +6.4       0           +1.1       n/a       n/a  n/r         macro_check_derate.rst
    full-10b    e9f03ca  sign-off     +6.4       0           +0.9       0         0    12,468      macro_check_derate.rst
    eco-5       ec7ada4  ECO          n/r        n/r         n/r        n/a       n/a  n/r         macro_check_derate.rst
+   drt-1       aaa6d61  detail rte   n/r        n/r         n/r        n/a       n/r  n/r         macro_check_derate.rst
    ==========  =======  ===========  =========  ==========  =========  ========  ===  ==========  =====================
 
 Runs cts-3 to cts-7 ran the clock-tree stage alone on full-2's placed
@@ -101,7 +102,9 @@ from the ECO stage on, whose script was the only flow input that differed.
 Its base configuration passed, and its write-only key ECO stopped in the
 detailed route (macro_check_derate.rst). Run eco-5 ran ``make
 eco-signoff`` from a clean checkout of ec7ada4 in a copy of full-10b's build
-and stopped at the same error. The rows of full-10a, eco-4 and full-10b give
+and stopped at the same error. Run drt-1 ran the ECO's detailed route on a
+copy of full-10b's base final database with no change made, and stopped at
+the same error. The rows of full-10a, eco-4 and full-10b give
 the base configuration's figures. Their
 figures are the command's
 own (extracted parasitics, each mode and corner in its own session). Their

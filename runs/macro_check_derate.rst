@@ -255,7 +255,13 @@ copy of full-10b's build, 02:43 to 02:55) set the 778 cells that the ECO
 stage had swapped back to the masters that the flow's route saw, for the
 ECO's detailed route only, and the route stopped at the same point with the
 same line. The swaps are not the cause, and commit aaa6d61 reverts that
-change. The cause was not found. The detailed route of the flow itself, on the
+change. Run drt-1 then loaded a copy of full-10b's base final database in
+the ECO's session settings, made no change at all, and ran the same
+incremental global route and detailed route (12 threads, 02:57 to 03:12).
+It stopped at the same point with the same line, so the stop does not come
+from the key rewiring either: this OpenROAD cannot route the finished base
+database of full-10b again, while it did so for release 1.0.1's. Its script
+was a scratch file and is not kept. The cause was not found. The detailed route of the flow itself, on the
 database before fill and before the ECO stage's swaps, ended with no
 violation. Without an ECO database, the ECO configuration's sign-off, the
 own checks, the views and ``check-eco_paths`` did not run, and ``make

@@ -51,8 +51,10 @@ derate yet and `make signoff` fails:
   not have access point`. The ECO configuration, the own checks, the views
   and `check-eco_paths` therefore did not run, and the summary of `make
   signoff` reports them as not run. Run eco-5 routed with the ECO stage's
-  swaps undone and stopped at the same error, so the cause is not the
-  swaps, and it was not found (runs/macro_check_derate.rst, Section 6).
+  swaps undone, and run drt-1 routed the base database again with no change
+  at all, and both stopped at the same error. The cause is neither the
+  swaps nor the rewiring, and it was not found (runs/macro_check_derate.rst,
+  Section 6).
 
 Release 1.1 and its figures are rebuilt by `make signoff` from a clean
 checkout of e24037f. Run full-10a took 1 hour 41 minutes to the final
