@@ -210,8 +210,10 @@ its ECO stage, and signs it off; then it applies the write-only key patches,
 makes the ECO on that database and signs it off, and runs the project's own
 checks, the hand-off views and the comparison of the paths through the
 rerouted nets on the ECO database (flow/README.md, sections Sign-off and
-Release 1.1 ECO). It runs at 12 threads unless `NUM_CORES` says otherwise,
-and at another count it builds another database. It runs outside CI, and
+Release 1.1 ECO). On the base database built with the macro check derate
+the ECO's detailed route stops, so the command fails (Status). It runs at
+12 threads unless `NUM_CORES` says otherwise, and at another count it
+builds another database. It runs outside CI, and
 its time is given under Status. `make signoff-release` signs off the base
 configuration alone with its own checks. `make report-macro-inputs` reports
 the setup and hold slack at the macro inputs on a signed-off build.

@@ -193,4 +193,4 @@ The idle power comes from the command's own power check, run on `signoff/dunedin
 
 ## Release 1.1 ECO
 
-Release 1.1 is an ECO on the final database of release 1.0.1, whose sources stay as they are (`eco/eco.mk`, specification Section 15). The ECO's results are in `build/flow/results/asap7/dunedin_ime/write_only_keys/`. `eco/write_only_keys.tcl` traces the fan-in of the `s_axi_rdata` registers, moves each multiplexer input that carries a key bit to a tie net of the value that the bit's net has with a zero key, destroys the wires of the touched nets, and routes them with the incremental global router and a detailed route of the routed block at a fixed 12 threads. Its detailed route sweeps the whole block in its first iterations however small the change: in run full-8 the stage took 31 minutes at 12 threads, 26 of them in the detailed route, at a peak of 34 GB, and in run full-9 22 minutes, 18 of them in the detailed route, so nothing heavy runs beside it. The zeros are shared over the two TIELOx1 cells, at most 80 on each, because a tie net's far pins see the wire's slew alone. The ECO's sign-off configuration is `signoff/dunedin_ime_write_only_keys.toml`, which records its figures in its first full run, when `runs/signoff.csv` holds none for it.
+Release 1.1 is an ECO on the final database of release 1.0.1, whose sources stay as they are (`eco/eco.mk`, specification Section 15). `make eco-route` makes it on the base final database of the same build; on the one built with the macro check derate (run full-10b) its detailed route stops with DRT-1231, as a detailed route of that database with no change does (runs/macro_check_derate.rst, Section 6). The ECO's results are in `build/flow/results/asap7/dunedin_ime/write_only_keys/`. `eco/write_only_keys.tcl` traces the fan-in of the `s_axi_rdata` registers, moves each multiplexer input that carries a key bit to a tie net of the value that the bit's net has with a zero key, destroys the wires of the touched nets, and routes them with the incremental global router and a detailed route of the routed block at a fixed 12 threads. Its detailed route sweeps the whole block in its first iterations however small the change: in run full-8 the stage took 31 minutes at 12 threads, 26 of them in the detailed route, at a peak of 34 GB, and in run full-9 22 minutes, 18 of them in the detailed route, so nothing heavy runs beside it. The zeros are shared over the two TIELOx1 cells, at most 80 on each, because a tie net's far pins see the wire's slew alone. The ECO's sign-off configuration is `signoff/dunedin_ime_write_only_keys.toml`, which records its figures in its first full run, when `runs/signoff.csv` holds none for it.
