@@ -229,13 +229,13 @@ endef
 
 .PHONY: signoff signoff-release signoff-run own-checks signoff-summary $(addprefix check-,$(OWN_CHECKS))
 
-# Release 1.0.1 is rebuilt and signed off, then the ECO of release 1.1 is
+# The base database is built and signed off, then the ECO of release 1.1 is
 # made and signed off, and the own checks run on the ECO database
 # (eco/eco.mk). The machine has 47 GB. The ECO's detailed route peaks at
 # 34 GB, and one sign-off run's routing check at 13 GB, which the kernel
 # killed in run full-8 with both sign-off runs and the own checks side by
 # side. So each of these runs with nothing heavier beside it than the own
-# checks. signoff-release signs off release 1.0.1 alone with its own checks.
+# checks. signoff-release signs off the base database alone with its own checks.
 signoff: final eco-synth
 	-$(MAKE) --no-print-directory signoff-run
 	-$(MAKE) --no-print-directory eco-signoff

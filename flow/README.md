@@ -16,8 +16,8 @@ Dunedin-IME is implemented as one flat block in ASAP7, from the RTL in `rtl/` to
 | `make route` | detailed routing and fill cells, then the ECO stage | `5_3_fillcell.odb`, `5_route.odb` |
 | `make eco` | threshold-voltage swaps on the routed database for the last setup and hold misses and port-register skew: data path, capture leaf, capture branch or macro clock buffer, late port leaves, data path again, with extracted parasitics | `5_route.odb`, `5_4_eco.log` |
 | `make final` | density fill, final report with extraction, net names clear of instance names, netlist, GDS | `6_final.odb`, `6_final.gds` |
-| `make signoff` | `make final` and the sign-off command on release 1.0.1, then the release 1.1 ECO (below) and its sign-off beside the project's own checks and the hand-off views on the ECO database, then `check-eco_paths` | `build/signoff/`, `build/checks_eco/` |
-| `make signoff-release` | `make final`, then the sign-off command and the project's own checks on release 1.0.1 alone | `build/signoff/`, `build/checks/` |
+| `make signoff` | `make final` and the sign-off command on the base database, then the release 1.1 ECO (below) and its sign-off beside the project's own checks and the hand-off views on the ECO database, then `check-eco_paths` | `build/signoff/`, `build/checks_eco/` |
+| `make signoff-release` | `make final`, then the sign-off command and the project's own checks on the base database alone | `build/signoff/`, `build/checks/` |
 | `make eco-source` | the patches of `eco/` applied to a copy of `rtl/`, `tb/`, `model/` and `tests/` | `build/eco/source/` |
 | `make eco-synth` | synthesis of the patched RTL, the ECO configuration's synthesis netlist | `write_only_keys/1_2_yosys.v` |
 | `make eco-route` | the ECO script on a copy of the final database: key inputs of the read-data multiplexer moved to tie nets, the touched nets routed again | `write_only_keys/6_1_fill.odb`, `6_0_eco_moves.txt` |
