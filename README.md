@@ -203,7 +203,8 @@ minutes at b94c795 beside run full-8, 29 minutes (1,721 s) in the landing
 check of e24037f, 18 minutes for `.ci/run` on a clean clone of 3ea14d3
 with an empty HOME and nothing else running, and 29 minutes (1,731 s) for
 `.ci/run` on a clean clone of 49ac979 with an empty HOME beside the
-detailed route of run full-10a.
+detailed route of run full-10a, and 28 minutes (1,690 s) on a clean clone
+of 0496a47, beside run drt-1 for its first 16 minutes.
 
 `make signoff` builds the base database to GDS from a clean checkout, with
 its ECO stage, and signs it off; then it applies the write-only key patches,
