@@ -72,15 +72,37 @@ $(ECO_RESULTS)/1_2_yosys.v: $(ECO_SOURCE)/applied $(STAMPS)/eco_synth.sha
 eco-route: $(ECO_RESULTS)/6_1_fill.odb
 eco-final: $(ECO_RESULTS)/6_final.gds
 
+# A round that stops with DRT-1231 (a pin without an access point) names the
+# pin in its log. The pin is added to the clear list and the script runs again
+# from the start, so each round repeats the edit and destroys the wires of every
+# listed pin's net before the route. A round that fails for any other reason,
+# or the last round, stops the build. The list and each round's log stay in
+# the build for the run record.
+
+ECO_ROUTE_ROUNDS := 6
+ECO_LOGS         := $(WORK)/logs/asap7/dunedin_ime/$(ECO_VARIANT)
+ECO_CLEAR_PINS   := $(ECO_RESULTS)/6_0_eco_clear_pins.txt
+
 $(STAMPS)/eco_route.sha: $(RESULTS)/6_final.odb FORCE
-	$(call stamp,$@,$(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(CURDIR)/eco/write_only_keys.tcl)
+	$(call stamp,$@,$(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(CURDIR)/eco/write_only_keys.tcl $(CURDIR)/eco/eco.mk)
 
 $(ECO_RESULTS)/6_1_fill.odb: $(STAMPS)/eco_route.sha
-	mkdir -p $(ECO_RESULTS)
-	rm -f $@ $(ECO_RESULTS)/6_final.*
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
+	rm -f $@ $(ECO_RESULTS)/6_final.* $(ECO_LOGS)/6_0_eco*.log
 	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_start.odb
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_start.sdc
-	$(ECO_ORFS) run RUN_LOG_NAME_STEM=6_0_eco RUN_SCRIPT=$(CURDIR)/eco/write_only_keys.tcl
+	: > $(ECO_CLEAR_PINS)
+	round=1; while :; do \
+	    if ECO_CLEAR_PINS=$(ECO_CLEAR_PINS) $(ECO_ORFS) run RUN_LOG_NAME_STEM=6_0_eco_$$round \
+	           RUN_SCRIPT=$(CURDIR)/eco/write_only_keys.tcl; then break; fi; \
+	    pins=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $(ECO_LOGS)/6_0_eco_$$round.log); \
+	    if [ -z "$$pins" ] || [ $$round -ge $(ECO_ROUTE_ROUNDS) ]; then \
+	        echo "eco-route: round $$round failed without a pin to clear, or was the last"; exit 1; \
+	    fi; \
+	    printf '%s\n' "$$pins" >> $(ECO_CLEAR_PINS); \
+	    echo "eco-route: round $$round stopped at $$pins; clearing its net and routing again"; \
+	    round=$$((round + 1)); \
+	done
 	cp $(ECO_RESULTS)/6_0_start.sdc $(ECO_RESULTS)/6_1_fill.sdc
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb $(STAMPS)/final.sha

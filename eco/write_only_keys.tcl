@@ -280,8 +280,39 @@ foreach name [dict keys $touched] {
         odb::dbWire_destroy [$net getWire]
     }
 }
+
+# A detailed route of a routed database can stop with DRT-1231 (a pin without
+# an access point) on a net that the edit did not touch. The make recipe then
+# adds each such pin to the file named by ECO_CLEAR_PINS and runs this script
+# again from the start: the wires of those pins' nets are destroyed as well,
+# and the router routes them again from their guides.
+if {![info exists ::env(ECO_CLEAR_PINS)] || ![file readable $::env(ECO_CLEAR_PINS)]} {
+    error "write_only_keys: ECO_CLEAR_PINS does not name a readable file"
+}
+set cleared [dict create]
+set clear_file [open $::env(ECO_CLEAR_PINS)]
+set clear_pins [split [string trim [read $clear_file]] "\n"]
+close $clear_file
+foreach pin $clear_pins {
+    if {$pin eq ""} continue
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$slash < 1 || $inst eq "NULL"} {
+        error "write_only_keys: no instance for pin $pin"
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "write_only_keys: no net on pin $pin"
+    }
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    dict set cleared [$net getName] $pin
+    puts "write_only_keys: wires of [$net getName] destroyed for pin $pin"
+}
 global_route -end_incremental
-puts "write_only_keys: [dict size $touched] nets routed again"
+puts "write_only_keys: [dict size $touched] nets routed again, [dict size $cleared] more for pins without access"
 
 # ------------------------------------------------------------------------------
 # Detailed routing
