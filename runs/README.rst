@@ -114,6 +114,7 @@ The function run (bench, coverage and mutants through sign-off) is recorded in
 function.rst. ``signoff.csv`` holds the main figures of the last full run, as written
 by ``signoff run signoff/dunedin_ime.toml --record``, for the command's record
 check. The rows of ``dunedin_ime`` are run full-10b's, written by its
-``--record`` run, and those of ``dunedin_ime_write_only_keys`` are the
-ECO configuration's first figures, written by run full-8, which run full-9
-repeated (record 24 of 24).
+``--record`` run. It holds no rows of ``dunedin_ime_write_only_keys``: those
+of runs full-8 and full-9 were of the ECO on release 1.0.1's database, so the
+first full run of the ECO on the base database built with the macro check
+derate records them (``eco/eco.mk``).
