@@ -54,6 +54,7 @@ standard-cell area without macros.
    full-10b    e9f03ca  sign-off     +6.4       0           +0.9       0         0    12,468      macro_check_derate.rst
    eco-5       ec7ada4  ECO          n/r        n/r         n/r        n/a       n/a  n/r         macro_check_derate.rst
    drt-1       aaa6d61  detail rte   n/r        n/r         n/r        n/a       n/r  n/r         macro_check_derate.rst
+   full-11     845cca2  sign-off     +6.8       0           +0.6       0         0    12,468      macro_check_derate.rst
    ==========  =======  ===========  =========  ==========  =========  ========  ===  ==========  =====================
 
 Runs cts-3 to cts-7 ran the clock-tree stage alone on full-2's placed
@@ -104,8 +105,14 @@ detailed route (macro_check_derate.rst). Run eco-5 ran ``make
 eco-signoff`` from a clean checkout of ec7ada4 in a copy of full-10b's build
 and stopped at the same error. Run drt-1 ran the ECO's detailed route on a
 copy of full-10b's base final database with no change made, and stopped at
-the same error. The rows of full-10a, eco-4 and full-10b give
-the base configuration's figures. Their
+the same error. Run full-11, release 1.2, is one ``make signoff`` from an
+untouched clean checkout of 845cca2 in a copy of full-10b's build, whose
+stamps found every stage up to the base final database unchanged. It signed
+off the base database again, made the write-only key ECO in two route
+rounds (the first stopped at the same error, the second cleared that net
+and routed) and signed the ECO off. The rows of full-10a, eco-4 and full-10b
+give the base configuration's figures, and that of full-11 the ECO
+configuration's. Their
 figures are the command's
 own (extracted parasitics, each mode and corner in its own session). Their
 hold figure is the fast corner's, and their DRC count is of the judged rules.
@@ -114,7 +121,8 @@ The function run (bench, coverage and mutants through sign-off) is recorded in
 function.rst. ``signoff.csv`` holds the main figures of the last full run, as written
 by ``signoff run signoff/dunedin_ime.toml --record``, for the command's record
 check. The rows of ``dunedin_ime`` are run full-10b's, written by its
-``--record`` run. It holds no rows of ``dunedin_ime_write_only_keys``: those
-of runs full-8 and full-9 were of the ECO on release 1.0.1's database, so the
-first full run of the ECO on the base database built with the macro check
-derate records them (``eco/eco.mk``).
+``--record`` run, which run full-11 repeated (record 24 of 24). Those of
+``dunedin_ime_write_only_keys`` are run full-11's, written by its first full
+run of the ECO on the base database built with the macro check derate
+(``eco/eco.mk``), and ``signoff run --release`` on the same build compared
+them (record 24 of 24).

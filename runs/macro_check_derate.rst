@@ -1,11 +1,11 @@
 ..
    ===========================================================================
-   macro_check_derate.rst       Macro setup and hold checks derated, run full-10
+   macro_check_derate.rst       Macro setup and hold checks derated, runs full-10 and full-11
    ===========================================================================
 
-==============================================
-Run Record: Macro Check Derate (full-10)
-==============================================
+======================================================
+Run Record: Macro Check Derate (full-10 and full-11)
+======================================================
 
 1. Cause and Fix
 ================
@@ -140,12 +140,18 @@ next table (the ``shift`` mode gives the same hold figures).
                                      check 1.0    check 1.10   check 1.0     check 1.10
    ================================  ===========  ===========  ============  ============
    full-10a base (before eco-4)      +142.98      +137.98      +4.70         -0.30
-   full-10b base (release 1.2)       +142.98      +137.98      +8.00         +3.00
+   full-10b base                     +142.98      +137.98      +8.00         +3.00
+   full-11 ECO (release 1.2)         +142.36      +137.36      +8.47         +3.47
    ================================  ===========  ===========  ============  ============
 
 In full-10a the worst hold input was ``wd_in[215]`` of write buffer 0, and
-in full-10b it is ``wdata_in[43]`` of keystream bank 0. The worst setup
-input is ``wdata_in[50]`` of bank 6 in both. The report's check lines for
+in full-10b and full-11 it is ``wdata_in[43]`` of keystream bank 0. The
+full-11 row is ``make report-macro-inputs`` on the ECO database of run
+full-11 with that configuration's sign-off parasitics (Section 7), run from
+the project's root with ``CHECK_RESULTS``, ``SIGNOFF_OUT``, ``SIGNOFF_NAME``
+and ``MACRO_REPORTS`` pointed at that build; its ``wen_in`` lines read 55.00
+and 50.00 ps as below. The worst setup
+input is ``wdata_in[50]`` of bank 6 in all three. The report's check lines for
 ``wen_in`` of bank 0 in full-10b's base database, at SS for setup and at FF
 for hold, read:
 
@@ -274,26 +280,132 @@ signoff`` ended with
    (every own check) FAIL (not run)
    eco_paths                        FAIL (exit 2)
 
-7. Open Items
+7. Run full-11: Release 1.2
+===========================
+
+OpenROAD's detailed route of a routed block can stop in this way on nets
+that an ECO did not touch, and routes once those nets' wires are destroyed
+as well. Commit cbf6ff5 makes that a step of the make recipe (``eco/eco.mk``).
+Each round runs ``eco/write_only_keys.tcl`` from the start on a copy of the
+base final database; a round that stops with DRT-1231 adds the pin from its
+log to ``6_0_eco_clear_pins.txt``, and the next round destroys the wires of
+every listed pin's net beside the touched ones, so that the router takes
+them from their guides. Any other failure, or a sixth failing round, stops
+the build. The lookup of a listed pin was tried alone on full-10b's base
+database: it found ``scan_en_leaf_423_net`` (25 pins) for the pin of
+Section 6 and refused ``bogus.inst/SE`` with no instance. Commit 845cca2
+removed the ECO configuration's rows of release 1.1 from
+``runs/signoff.csv``, so that the first full run on the new base records
+them.
+
+Run full-11 is ``make signoff`` from an untouched clean checkout of 845cca2
+with an empty HOME, in a copy of run full-10b's build folder (03:57 to
+06:08). Its stamps found every stage up to the base final database
+unchanged in content. The base configuration ended, 03:57 to 04:16, with
+
+.. code-block:: text
+
+   SIGNOFF PASS dunedin_ime: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+with record 24 of 24 against run full-10b's figures. The ECO route then ran
+two rounds at 12 threads:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_return_path.r2_data_q\[0\]$_DFF_P_/SE does not have access point
+   eco-route: round 1 stopped at u_return_path.r2_data_q\[0\]$_DFF_P_/SE; clearing its net and routing again
+   write_only_keys: wires of scan_en_leaf_423_net destroyed for pin u_return_path.r2_data_q\[0\]$_DFF_P_/SE
+   write_only_keys: 131 nets routed again, 1 more for pins without access
+   [INFO DRT-0199]   Number of violations = 378.
+   [INFO DRT-0199]   Number of violations = 126.
+   [INFO DRT-0199]   Number of violations = 116.
+   [INFO DRT-0199]   Number of violations = 5.
+   [INFO DRT-0199]   Number of violations = 0.
+
+Round 1 took 13 minutes and stopped at 70% of the first iteration, as in
+Section 6. Round 2 took 29.5 minutes, 24 of them in the detailed route, at
+a peak of 34 GB, and its antenna check found no violation. The ECO's cone,
+ties and moves were those of Section 6. After ORFS's final report and GDS,
+the ECO configuration ended, 05:05 to 05:27, with
+
+.. code-block:: text
+
+   SIGNOFF PASS dunedin_ime_write_only_keys: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+where record was written, not compared. Its goals read 0 cells added,
+removed, resized and moved and 202 nets rerouted (at most 260), and frozen
+passed 12 of 12 items unchanged. The own checks on the ECO database, beside
+that sign-off, passed 15 of 15 (05:05 to 05:55): scan shift of 12,363 flops
+on 8 chains and its self-test, four-state reset and its self-test, SLVT
+16.7% of 94,838 cells, floorplan utilization, idle power 12.7% (5.07 of
+39.91 mW), clock arrival in both modes at SS, TT and FF (farthest
+``core_clk`` port register +41.7, +35.1 and +32.1 ps against 47.2 ps), the
+views' read-back (models within 3.81 ps at SS, on ``wo_data[237]``, and
+4.74 ps at FF, on ``scan_out[0]``, SDC views within 0.00 ps) and its
+self-test. ``check-eco_paths`` (05:55 to 06:08) timed the 202 nets
+whose routing differs from the base in both databases and passed:
+
+.. code-block:: text
+
+   202 nets, worst slack through them before -> after, in ps
+   func   SS   setup    +11.28 ->    +10.42  (largest loss -2.17)   hold  +42.04 ->  +41.69  (largest loss -24.45)
+   func   FF   setup   +397.19 ->   +396.38  (largest loss -1.52)   hold   +6.81 ->   +7.37  (largest loss -10.26)
+   ECO PATHS PASS
+
+The summary of ``make signoff`` printed PASS for both configurations and
+for each of the 16 own checks. ``signoff run --release`` on the ECO configuration
+on the same build, with its own output folder (05:33 to 05:55), ended with
+
+.. code-block:: text
+
+   SIGNOFF PASS dunedin_ime_write_only_keys: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+with record 24 of 24 against the figures just written. The ECO database
+against its base is given in the next table.
+
+.. table:: Base database (full-10b) and ECO database (full-11)
+
+   ===========================================  ========================  ========================
+   Figure                                       full-10b base             full-11 ECO (release 1.2)
+   ===========================================  ========================  ========================
+   Setup SS, TT, FF (ps)                        +6.4, +157.3, +223.2      +6.8, +157.5, +222.6
+   Hold SS, TT, FF (ps)                         +17.2, +11.4, +0.9        +17.7, +11.9, +0.6
+   Worst hold at FF                             ``core_rst_n`` to         ``core_rst_n`` to
+                                                ``core_reset``            ``core_reset``
+   Macro inputs, setup SS and hold FF (ps)      +137.98, +3.00            +137.36, +3.47
+   Port-register skew SS (ps, limit 47.15)      41.0                      41.7
+   IR drop VDD, VSS                             1.48%, 1.92%              1.48%, 1.92%
+   Data slew SS (ps, limit 320)                 296.7                     296.7
+   Placed cells, cell area (um2)                94,838, 12,468            94,838, 12,468
+   Wire length (um)                             678,760                   678,744
+   Power (mW), macros                           105.2, 65.3               105.2, 65.3
+   DRC, LVS, routing                            0, pass, 0                0, pass, 0
+   ===========================================  ========================  ========================
+
+The router changed neighbours of the touched nets too, which moved the port
+skew by 0.7 ps and hold at FF by 0.3 ps, all within the limits.
+
+8. Open Items
 =============
 
-* Release 1.1, the last release, was signed off with the macro checks at the
-  Liberty's 50 ps. Its database was not built again here, so the slack of
-  its macro inputs with the derate is not known.
-* The write-only key ECO stops in its detailed route on the new base
-  database (Section 6), so no database with write-only keys has been signed
-  off with the derate, and ``make signoff`` fails. The cause of the error
-  was not found.
-* Hold at FF on the base database is +0.9 ps (``core_rst_n`` to the core
-  reset register) and setup at SS +6.4 ps. Port-register skew at SS is
-  41.0 ps against 47.15 ps, and the static drop on VSS 1.92% against 2%.
-* The figures before the change are those of the new databases timed
-  without the check derate (Section 4), since release 1.1's database was not
-  rebuilt.
+* Releases 1.0 to 1.1 were signed off with the macro checks at the
+  Liberty's 50 ps. Their databases were not built again, so the slack of
+  their macro inputs with the derate is not known, and the figures before
+  the change in Section 4 are those of the new databases timed without the
+  check derate.
+* The router's stop at ``u_return_path.r2_data_q[0]/SE`` on the finished
+  base database is worked around by clearing that net, and its cause in the
+  router was not found.
+* Hold at FF on release 1.2's database is +0.6 ps (``core_rst_n`` to the
+  core reset register), setup at SS +6.8 ps and the hold of the macro
+  inputs at FF +3.47 ps. Port-register skew at SS is 41.7 ps against
+  47.15 ps, the static drop on VSS 1.92% against 2%, and the views' model of
+  ``scan_out[0]`` differs from the block by 4.74 ps at FF against 5 ps.
 * Run full-10b redid the flow from the ECO stage on in a copy of run
-  full-10a's build. No single ``make signoff`` from a clean checkout of
-  e9f03ca was run, though the stamps showed every input of the earlier
-  stages unchanged in content.
+  full-10a's build, and run full-11 reused full-10b's build for the stages up
+  to the base final database. No single ``make signoff`` from an empty build
+  folder was run at 845cca2, though the stamps showed every input of the
+  reused stages unchanged in content.
 * Analysis sessions read run full-10a's build folder while it ran, and one
   of them wrote a log into its log folder. The flow's elapsed-time summary
   printed one line about that log, which was deleted afterwards. No result
