@@ -229,7 +229,7 @@ endef
 
 .PHONY: signoff signoff-release signoff-run own-checks signoff-summary $(addprefix check-,$(OWN_CHECKS))
 
-# The base database is built and signed off, then the ECO of release 1.1 is
+# The base database is built and signed off, then the write-only key ECO is
 # made and signed off, and the own checks run on the ECO database
 # (eco/eco.mk). The machine has 47 GB. The ECO's detailed route peaks at
 # 34 GB, and one sign-off run's routing check at 13 GB, which the kernel

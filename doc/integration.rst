@@ -20,12 +20,13 @@ given in the Dunedin-IME Interface, and the design in the Dunedin-IME
 Specification. These notes give what the chip needs to place, supply, clock,
 reset, time and test the block.
 
-The figures in these notes are from run full-6, the release run of release
-1.0, and from run full-7, the release run of release 1.0.1, which rebuilt
-run full-6's database byte for byte; every figure that comes from a run
-names it. The views of Section 11 are those of run full-7. The block is
-signed off in both runs, with the macro checks at 50 ps, and Section 12
-lists its limitations.
+The figures in these notes are those of release 1.2, whose database is the
+write-only key ECO of Section 13 made on a base database built with the
+macro check derate of Section 12. Run full-11 signed off that base database
+and the ECO database in one invocation, and ran the project's own checks and
+wrote the views of Section 11 on the ECO database. Every figure that comes
+from a run names it. The block is signed off with the setup and hold times
+of the macro inputs at 55 ps, and Section 12 lists its limitations.
 
 The main figures of the block are listed in the next table.
 
@@ -36,7 +37,7 @@ The main figures of the block are listed in the next table.
    =========================  ===============================================
    Outline                    147.204 x 219.780 um (32,352.5 um2)
    Core                       145.044 x 217.620 um, 1.08 um inside the outline
-   Placed cells               94,881 and ten SRAM macros (run full-6)
+   Placed cells               94,838 and ten SRAM macros (run full-11)
    Signal pins                1,452 on the west, east and north edges
    Supply pins                VDD and VSS, seven M9 straps each
    Layers used                M1 to M7 for signals, M1 to M9 for the supply grid
@@ -68,8 +69,8 @@ end at the edge.
 The pins of each edge are spread over a fixed span in the order of the next
 table, buses from the most significant bit down. Consecutive pins alternate
 between the two layers of their edge. Positions are measured along the edge
-from the south-west corner of the outline, and are those of the placed
-database of run full-6.
+from the south-west corner of the outline, and are those of the release 1.2
+database of run full-11.
 
 .. table:: Pin plan
 
@@ -128,27 +129,29 @@ The port budgets of Section 6 count from the mean clock arrival at the
 block's own registers. The chip's tree must therefore clock the neighbours'
 registers at the same time as the block's registers, which means that it
 reaches the block's clock pins earlier by the block's insertion delay. The
-insertion delay measured on the final database of run full-6 is given in the
-next table, midway between early and late arrival at each register's clock
-pin. The ``shift`` mode gives the same figures.
+insertion delay measured on the release 1.2 database in run full-11 is given
+in the next table, midway between early and late arrival at each register's
+clock pin. The ``shift`` mode gives the same figures.
 
-.. table:: Insertion delay from the clock pin to the registers (run full-6)
+.. table:: Insertion delay from the clock pin to the registers (run full-11)
 
    ============  =========  ======  =====================  =====================  =====================
    Clock         Registers  Corner  Minimum (ps)           Mean (ps)              Maximum (ps)
    ============  =========  ======  =====================  =====================  =====================
-   ``core_clk``  12,181     SS      335.3                  361.5                  406.8
-   ``core_clk``  12,181     TT      244.7                  265.3                  303.3
-   ``core_clk``  12,181     FF      193.9                  211.5                  245.6
-   ``cfg_clk``   182        SS      391.2                  395.1                  400.3
-   ``cfg_clk``   182        TT      287.5                  291.2                  295.6
-   ``cfg_clk``   182        FF      226.0                  229.7                  233.7
+   ``core_clk``  12,181     SS      334.1                  362.3                  411.9
+   ``core_clk``  12,181     TT      243.3                  265.4                  307.4
+   ``core_clk``  12,181     FF      192.3                  211.3                  248.7
+   ``cfg_clk``   182        SS      389.3                  392.7                  396.9
+   ``cfg_clk``   182        TT      286.1                  289.2                  292.9
+   ``cfg_clk``   182        FF      225.0                  227.9                  231.4
    ============  =========  ======  =====================  =====================  =====================
 
-The mean is the figure to balance. The ``cfg_clk`` tree ends 34 ps later than
-the ``core_clk`` tree at SS, and 18 ps later at FF, because it is balanced to
+The mean is the figure to balance. The ``cfg_clk`` tree ends 30 ps later than
+the ``core_clk`` tree at SS, and 17 ps later at FF, because it is balanced to
 ``core_clk`` with whole buffer stages at its pin. The registers next to the
-ports are within 36.7 ps of the mean at SS, 29.8 ps at TT and 29.9 ps at FF.
+ports are within 41.7 ps of the mean at SS, 35.1 ps at TT and 32.1 ps at FF,
+against the bound of 47.15 ps. The farthest is ``u_return_path.pt_data[217]``
+at every corner.
 
 5. Resets
 =========
@@ -261,7 +264,7 @@ to 6.
 9.1 Supply pins
 ---------------
 
-The supply pins are the block's M9 straps, 1.6 um wide. In run full-6 they
+The supply pins are the block's M9 straps, 1.6 um wide. In run full-11 they
 run from y = 1.071 um to y = 219.180 um for VDD and to y = 218.709 um for
 VSS. The chip's bump grid must feed each strap along its length. Their
 positions are listed in the next table.
@@ -281,19 +284,19 @@ positions are listed in the next table.
 The static drop inside the block was analysed at 0.7 V with every M9 strap
 held at the supply along its whole length, so the chip's own drop to the
 straps comes on top of it. The limit for the block is 2% of each rail. The
-results of run full-6 are given in the next table.
+results of run full-11 are given in the next table.
 
-.. table:: Static drop inside the block (run full-6)
+.. table:: Static drop inside the block (run full-11)
 
-   =====  ====================  ===========  ====================================================
+   =====  ====================  ===========  ==========================================================
    Rail   Drop                  Limit        Worst place
-   =====  ====================  ===========  ====================================================
-   VDD    1.42% (9.9 mV)        2% (14 mV)   ``clkbuf_macro_tap``, west of keystream bank 3
-   VSS    1.58% (11.0 mV)       2% (14 mV)   ``clkbuf_port_tap``, west of keystream bank 3
-   =====  ====================  ===========  ====================================================
+   =====  ====================  ===========  ==========================================================
+   VDD    1.48% (10.3 mV)       2% (14 mV)   ``clkbuf_2_3_0_core_clk_regs``, west of keystream bank 2
+   VSS    1.92% (13.5 mV)       2% (14 mV)   ``clkbuf_macro_tap``, west of keystream bank 3
+   =====  ====================  ===========  ==========================================================
 
-The analysis takes the power of the sustained workload at TT, 105.3 mW in
-run full-6. The standard cells drew 40.0 mW of it, and 5.1 mW when idle
+The analysis takes the power of the sustained workload at TT, 105.2 mW in
+run full-11. The standard cells drew 39.9 mW of it, and 5.1 mW when idle
 with the key loaded. The macros drew 65.3 mW, which is the power of their
 Liberty with 1.2 mW added for each of the eight keystream banks
 (``fakeregfile_128x64``) and 1.5 mW for each of the two write-buffer SRAMs
@@ -306,10 +309,11 @@ rate. The macros are the kit's abstract views, so their share is an estimate.
 Every flop is a scan flop, and the flops are stitched into eight chains by
 placement. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Each chain's
 last flop drives its port through a buffer of its own, and each
-``scan_in`` port drives a buffer of its own. The chains of run full-6, as
-traced in its final netlist, are listed in the next table.
+``scan_in`` port drives a buffer of its own. The chains of run full-11, as
+traced in the netlist of the release 1.2 database, are listed in the next
+table.
 
-.. table:: Scan chains (run full-6)
+.. table:: Scan chains (run full-11)
 
    ======  ============  ==========
    Chain   Clock         Flops
@@ -323,7 +327,7 @@ The kit's scan flop (SDFH) has only an inverted output, so the data inverts at
 each flop of a chain. A bit read at ``scan_out[k]`` has been inverted once
 for each flop it has passed. Chain 7 has an odd number of flops, and a
 pattern shifted through it whole comes out inverted. A shift simulation of
-the final netlist of run full-6 (1,997 cycles at 10 ns) passed on all eight
+the same netlist in run full-11 (1,997 cycles at 10 ns) passed on all eight
 chains.
 
 In ``func`` mode ``scan_en`` must be held low. In ``shift`` mode it is held
@@ -401,34 +405,33 @@ gates' combinational arcs (``flow/icg_liberty.sh``); nothing else in them
 changes. A chip team that reads the ``shift`` SDC in OpenSTA needs the same
 copies; a timer that passes the clock through an enabled gate does not.
 
-The reference registers and their arrivals of run full-7 are given in the
+The reference registers and their arrivals of run full-11 are given in the
 next table, in ps with the derates of the SDC. The ``shift`` files take the
 same registers and arrivals as the ``func`` files of the same corner. In
 both modes and at each corner they are the registers that the sign-off
-command's own effective SDC of run full-7 names as reference pins (compared
+command's own effective SDC of run full-11 names as reference pins (compared
 once, outside the read-back, which compares each view with the sign-off SDC
 timed in a session of its own, Section 11.4).
 
-.. table:: Reference arrivals of the mode SDCs (run full-7)
+.. table:: Reference arrivals of the mode SDCs (run full-11)
 
    ======  ============  ================================================================  ======  =======  ======
    Corner  Clock         Reference register (its clock pin)                                Mean    Early    Late
    ======  ============  ================================================================  ======  =======  ======
-   SS      ``core_clk``  ``u_write_buffer.address_q[716]$_DFFE_PP_``                       361.5   335.9    387.0
-   SS      ``cfg_clk``   ``u_csr.key[42]$_SDFFE_PP0P_``                                    395.1   370.2    420.0
-   TT      ``core_clk``  ``u_write_buffer.address_q[844]$_DFFE_PP_``                       265.3   246.6    283.9
-   TT      ``cfg_clk``   ``u_csr.key[82]$_SDFFE_PP0P_``                                    291.2   273.2    309.2
-   FF      ``core_clk``  ``g_unit[1].u_round_unit.g_sub[4].u_sbox.data_out[0]$_DFF_P_``    211.5   197.4    225.5
-   FF      ``cfg_clk``   ``u_csr.key[106]$_SDFFE_PP0P_``                                   229.7   215.8    243.5
+   SS      ``core_clk``  ``u_write_ingress.store_address[17]$_DFFE_PP_``                   362.3   336.9    387.6
+   SS      ``cfg_clk``   ``u_csr.command_slot[5]$_DFFE_PP_``                               392.7   367.8    417.5
+   TT      ``core_clk``  ``u_key_store.round_keys[115]$_SDFF_PP0_``                        265.4   247.5    283.3
+   TT      ``cfg_clk``   ``u_csr.command_slot[3]$_DFFE_PP_``                               289.2   271.3    307.2
+   FF      ``core_clk``  ``u_write_buffer.address_q[2781]$_DFFE_PP_``                      211.3   197.1    225.6
+   FF      ``cfg_clk``   ``u_csr.s_axi_rdata[9]$_SDFFE_PP0P_``                             227.9   214.2    241.8
    ======  ============  ================================================================  ======  =======  ======
 
 11.3 Timing models
 ------------------
 
 The Liberty models are written by OpenROAD's ``write_timing_model`` from the
-final database of run full-7, each in a session of its own with one corner
-loaded.
-With two corners loaded, the fast model takes the slow corner's
+release 1.2 database in run full-11, each in a session of its own with one
+corner loaded. With two corners loaded, the fast model takes the slow corner's
 clock-to-output and hides hold misses at the top. Their conditions are
 given in the next table.
 
@@ -444,7 +447,7 @@ given in the next table.
    Clocks                  propagated through the block's tree
    Parasitics              the SPEF of the same corner
    Derates, uncertainty    none, the chip applies its own
-   Source                  final database of run full-7
+   Source                  release 1.2 database, run full-11
    ======================  =====================================================================
 
 ``write_timing_model`` counts the driving cell of the clock port into every
@@ -460,21 +463,21 @@ registered output a clock-to-output table against its load. The clock pins
 carry the tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs,
 as listed in the next table for a rising edge.
 
-.. table:: Clock-tree arcs of the models (run full-7)
+.. table:: Clock-tree arcs of the models (run full-11)
 
    ============  ======  ============  ============
    Clock         Model   Minimum (ps)  Maximum (ps)
    ============  ======  ============  ============
-   ``core_clk``  SS      312.3         393.7
-   ``core_clk``  FF      183.2         240.2
-   ``cfg_clk``   SS      379.4         398.0
-   ``cfg_clk``   FF      220.5         232.7
+   ``core_clk``  SS      309.8         399.5
+   ``core_clk``  FF      181.5         243.9
+   ``cfg_clk``   SS      377.6         394.7
+   ``cfg_clk``   FF      219.6         230.4
    ============  ======  ============  ============
 
 These arcs carry no derate and are the tool's own summary of the tree. The
-register figures of Section 4.2 are the ones to balance to. In run full-7,
-whose models equal run full-6's byte for byte, the models' minimum lay 23 ps below the registers' minimum at SS for
-``core_clk``, and their maximum 13 ps below the registers' maximum.
+register figures of Section 4.2 are the ones to balance to. In run full-11
+the models' minimum lay 24 ps below the registers' minimum at SS for
+``core_clk``, and their maximum 12 ps below the registers' maximum.
 
 Each model gives each output one ``rising_edge`` arc, the latest path at its
 corner. Hold at the chip is judged on the earliest clock-to-output, and on
@@ -499,36 +502,36 @@ the top against the earliest paths, which is optimistic.
 
 The spread of the block's own clock-to-output, latest minus earliest of one
 output bit, is given by output group in the next table, from the read-back
-of run full-7 with the SDC's output loads and without derate. Outputs with
+of run full-11 with the SDC's output loads and without derate. Outputs with
 a spread of 60 ps or more are driven through logic from several registers.
 
-.. table:: Clock-to-output spread by output group (run full-7)
+.. table:: Clock-to-output spread by output group (run full-11)
 
    ==================  ====  ================  ================  ========================
    Group               Bits  Spread SS (ps)    Spread FF (ps)    Earliest, latest FF (ps)
    ==================  ====  ================  ================  ========================
-   ``pt_beat``         1     16.0              8.4               317.7, 326.2
-   ``pt_data``         256   20.0              10.1              294.0, 382.1
-   ``pt_error``        1     16.1              8.6               326.3, 335.7
-   ``pt_slot``         7     33.3              17.7              315.3, 366.3
-   ``pt_valid``        1     167.7             104.5             318.6, 427.3
-   ``ri_ready``        1     211.4             129.9             312.0, 445.5
-   ``ri_slot``         7     31.7              14.5              316.8, 337.2
-   ``s_axi_arready``   1     169.5             83.3              298.5, 381.9
-   ``s_axi_awready``   1     153.2             79.0              308.5, 391.4
-   ``s_axi_bresp``     1     16.8              8.0               287.0, 295.1
-   ``s_axi_bvalid``    1     139.5             71.8              284.2, 359.0
-   ``s_axi_rdata``     32    17.2              7.9               283.3, 300.0
-   ``s_axi_rresp``     1     16.3              7.6               292.0, 299.7
-   ``s_axi_rvalid``    1     120.0             60.1              297.3, 360.1
-   ``s_axi_wready``    1     153.0             78.8              305.2, 387.8
-   ``scan_out``        8     18.8              9.8               278.0, 344.4
-   ``wo_addr``         46    18.8              9.7               252.0, 306.3
-   ``wo_data``         256   16.7              8.4               257.6, 351.4
-   ``wo_last``         1     21.1              10.4              316.8, 327.3
-   ``wo_valid``        1     138.7             97.6              314.3, 417.6
-   ``wq_done``         1     115.9             77.7              343.9, 430.4
-   ``wq_ready``        1     176.4             100.9             329.6, 438.4
+   ``pt_beat``         1     15.4              7.6               316.4, 324.2
+   ``pt_data``         256   18.8              9.7               297.2, 379.3
+   ``pt_error``        1     15.3              7.8               314.4, 322.9
+   ``pt_slot``         7     32.4              16.5              305.8, 377.1
+   ``pt_valid``        1     161.5             108.4             319.5, 432.4
+   ``ri_ready``        1     190.0             114.0             305.0, 421.1
+   ``ri_slot``         7     31.9              14.5              319.8, 347.4
+   ``s_axi_arready``   1     169.4             79.8              294.8, 374.6
+   ``s_axi_awready``   1     154.7             79.0              301.6, 384.1
+   ``s_axi_bresp``     1     16.9              8.0               282.3, 290.5
+   ``s_axi_bvalid``    1     141.1             71.7              283.1, 357.7
+   ``s_axi_rdata``     32    17.3              7.9               280.3, 306.9
+   ``s_axi_rresp``     1     16.8              7.9               285.4, 293.4
+   ``s_axi_rvalid``    1     125.7             62.4              293.9, 358.8
+   ``s_axi_wready``    1     154.6             78.9              299.7, 382.0
+   ``scan_out``        8     18.4              9.6               275.4, 342.6
+   ``wo_addr``         46    19.2              9.5               247.7, 303.2
+   ``wo_data``         256   17.1              8.5               257.9, 347.7
+   ``wo_last``         1     23.4              11.8              327.9, 340.9
+   ``wo_valid``        1     119.4             92.2              318.9, 415.6
+   ``wq_done``         1     114.0             83.0              363.0, 456.5
+   ``wq_ready``        1     173.5             110.2             314.8, 434.1
    ==================  ====  ================  ================  ========================
 
 The spread is the largest of the group's bits. ``s_axi_bresp[0]`` and
@@ -556,13 +559,13 @@ and a fall, 11,576 slacks a corner. Each must agree within 5 ps, and a path
 that only one side has fails. The check prints the worst difference by port
 group and the block's clock-to-output spread (Section 11.3). The outputs
 differ by the wire of the port net between the port buffer and the pin,
-whose resistance the model leaves out:
-the largest is on ``scan_out[0]``, whose port net holds 17.3 fF and 2.4 kohm
-of wire in the SPEF, 4.5 ps at FF in run full-7; at SS the largest was
-3.9 ps, on ``wo_data[236]`` with its 10 fF load. On each such output bit the
-model's latest and earliest clock-to-output fall short of the block's by the
-same amount, as a delay after the port buffer would. Inputs agreed to 0.01
-ps at both corners. The 5 ps still catch a driving cell
+whose resistance the model leaves out. In run full-11 the largest
+difference at FF was 4.74 ps, on ``scan_out[0]``, whose port net holds
+15.5 fF and 2.4 kohm of wire in the SPEF. At SS the largest was 3.81 ps, on
+``wo_data[237]`` with its 10 fF load. On each such output bit the model's
+latest and earliest clock-to-output fall short of the block's by the same
+amount, as a delay after the port buffer would. Inputs agreed within
+0.01 ps at both corners. The 5 ps still catch a driving cell
 counted into the model, a double-counted load, the other corner's delays or
 a minimum view that gives the latest path.
 
@@ -573,8 +576,8 @@ create the two clocks, propagate them and hold ``scan_en``. The block is
 then timed under it, and in a second session under the SDC of
 ``constraints/`` with the helper, in OpenROAD on the final database as the
 sign-off command reads it. The slacks of setup and hold at every port bit
-must agree within 0.1 ps. In run full-7 the worst difference was 0.01 ps,
-over 5,788 slacks at each corner in each mode.
+must agree within 0.1 ps. In run full-11 the worst difference was below
+0.01 ps (printed as 0.00 ps), over 5,788 slacks at each corner in each mode.
 
 ``run.sh --self-test`` builds six bad views beside the good ones: a truncated
 SS model, an abstract without ``ri_valid``, a truncated GDS, an FF model
@@ -582,72 +585,85 @@ whose ``ri_valid`` setup is moved by 30 ps, an FF minimum view that is the FF
 model itself (each output's latest clock-to-output in place of its
 earliest), and a ``func`` SDC at SS that still sources the helper. It passes
 only when the check fails on those views, each with its own result line and
-reason, and on no other. In run full-7 it refused all six: the minimum view
-of the latest paths with 2,458 minimum clock-to-output slacks beyond 5 ps
-(worst ``ri_ready``, 128.8 ps at FF), the SDC view with the helper not
-found.
+reason, and on no other. In run full-11 it refused all six. The minimum
+view of the latest paths failed with 2,456 minimum clock-to-output slacks
+beyond 5 ps (worst ``ri_ready``, 112.9 ps at FF), the moved model with 4
+setup slacks beyond 5 ps (worst ``ri_valid``, 30.0 ps) and the SDC view
+because the helper was not found beside the views.
 
 12. Limitations and Open Items
 ==============================
 
-The block is signed off under the constraints of its release, which timed
-the macro inputs' setup and hold at 50 ps (first item of the list on the
-views below). Run full-6 met setup and hold at every corner and
-mode (+5.4 ps setup at SS, +1.9 ps hold at FF), port-register skew
-(36.7 ps at SS), the slew, capacitance and static-drop limits and the
-idle-power limit, and its sign-off command ended with SIGNOFF PASS with no
-item pending. The margins that are small are these:
+The block is signed off under the mode SDCs of its release, which derate
+the setup and hold checks of both macro masters by 10%, so every macro input
+is timed with 55 ps in place of the Liberty's 50 ps, as the specification
+(Section 4) asks. Releases 1.0 to 1.1 were timed with 50 ps. In run full-11
+the release 1.2 database met setup and hold at every corner and mode (+6.8,
++157.5 and +222.6 ps of setup and +17.7, +11.9 and +0.6 ps of hold at SS,
+TT and FF), port-register skew, the slew, capacitance and static-drop
+limits and the idle-power limit, and its sign-off command ended with
+SIGNOFF PASS with 28 checks passed and no item pending. The margins that
+are small are these:
 
-* Hold at FF is +1.9 ps, on return-path registers that take ``rr_data``
-  through buffers that are all RVT already. The ECO stage swapped the leaf
-  buffers that clock them to SLVT, so they capture earlier. The chip must
-  keep the minimum delay of ``rr_data`` at 0 or more, as Section 6 states.
-* Setup at SS is +5.4 ps, from a round unit's result tag to the slot
-  table's write-back release register, inside the block.
+* Hold at FF is +0.6 ps, from ``core_rst_n`` to its pin register
+  (``core_reset``), in both modes. The chip must keep the minimum delay of
+  ``core_rst_n`` at 0 or more, as Section 6 states.
+* Setup at SS is +6.8 ps, from ``key_start`` to the S-box output register
+  ``u_key_expand.g_sub[3].u_sbox.data_out[7]`` of the key expansion, inside
+  the block.
+* Port-register skew at SS is 41.7 ps against the bound of 47.15 ps, at
+  ``u_return_path.pt_data[217]`` (Section 4.2).
+* The static drop on VSS is 1.92% (13.5 mV) against the limit of 2%, at
+  ``clkbuf_macro_tap`` (Section 9.2).
 
 The following limitations apply to the views themselves:
 
-* The macros have a typical view only. Release 1.1 is signed off with their
-  clock-to-output derated by 10% each way at every corner, but with the
-  setup and hold times of their inputs at the Liberty's 50 ps, where the
-  specification (Section 4) asks for 55 ps. The slack of its macro inputs
-  with 55 ps is not known. The models carry no derate, so no macro margin
-  is in them.
+* The macros have a typical view only. Both mode SDCs, and the SDC views
+  written from them (Section 11.2), derate their clock-to-output by 10% each
+  way at every corner and the setup and hold times of their inputs by 10%
+  (55 ps). On the release 1.2 database the worst macro input has +137.36 ps
+  of setup at SS (``wdata_in[50]`` of keystream bank 6) and +3.47 ps of hold
+  at FF (``wdata_in[43]`` of keystream bank 0), +142.36 and +8.47 ps with
+  the checks at 50 ps (runs/macro_check_derate.rst, Section 4). The models
+  carry no derate, so no macro margin is in them.
 * Each model gives the latest clock-to-output of each output, and its
   minimum view the earliest (Section 11.3). The minimum view moves each
   output's whole table by one offset, measured with no port load; at the
   SDC's loads it agreed with the block within the read-back's 5 ps on every
-  output bit in run full-7 (Section 11.4).
+  output bit in run full-11 (Section 11.4).
 * The models leave out the resistance of the port net's wire. It is largest
-  on ``scan_out[0]``, whose port buffer stands away from its pin (17.3 fF of
-  wire): 4.5 ps at FF in run full-7, within the read-back's 5 ps but close
-  to it.
+  on ``scan_out[0]``, whose port buffer stands away from its pin (15.5 fF of
+  wire). The model differs from the block there by 4.74 ps at FF in run
+  full-11, within the read-back's 5 ps but close to it.
 * The three SPEF files come from one RC corner.
 * Each mode SDC holds for this layout at its own corner (Section 11.2). In
   OpenSTA the ``shift`` files need the run-time libraries of Section 11.2, in
   which a clock gate with its test enable held passes the clock.
 
-13. Release 1.1
+13. Release 1.2
 ===============
 
-Release 1.1 changes one function seen at the ports. KEY0 to KEY3 are
-write-only, so a read of offsets 0x010 to 0x01C on ``s_axi_`` completes with
-OKAY and ``s_axi_rdata`` of 0x00000000. Software that read the key back to
-check a write must check the keystream instead, for example by loading the
-key and reading one line of known ciphertext. Writes, strobes, the key load
+Release 1.2 has the function of release 1.1 at its ports, which differs
+from release 1.0.1 in one respect. KEY0 to KEY3 are write-only, so a read of
+offsets 0x010 to 0x01C on ``s_axi_`` completes with OKAY and
+``s_axi_rdata`` of 0x00000000. Software that read the key back to check a
+write must check the keystream instead, for example by loading the key and
+reading one line of known ciphertext. Writes, strobes, the key load
 (Section 8) and the resets behave as in release 1.0.1. The change closes the
 register bus only, and a scan shift still unloads the key (Section 10).
 
-The change was made by rewiring alone on release 1.0.1's database, so the
-outline, pins, LEF, placement, clock tree, power grid and port budgets are
-those of release 1.0.1. The views of release 1.1 are written from the ECO
-database by the same ``make views``, and the chip must take all of them
-again. In run full-8 the LEF was byte for byte release 1.0.1's, every other
-view differed from it, and all 16 read back (Section 11.4): the models
-within 3.88 ps at SS and 4.49 ps at FF of the block on every port bit, the
-SDC views within 0.01 ps. Run full-9, which marks release 1.1, wrote the
-same views, equal to run full-8's except in the dates of the SPEF headers
-and of the GDS records, and all 16 read back with the same figures.
+Release 1.1 made the change by rewiring alone on release 1.0.1's database.
+Release 1.2 is the same ECO made on a base database built again from
+release 1.0.1's RTL with the mode SDCs of Section 12, so its placement,
+clock tree and routing differ from those of release 1.1, while the outline,
+pin positions, M9 straps and port budgets are the same. The ECO adds,
+removes, moves and resizes no cell. The sign-off of run full-11 found the
+ports, pins, outline, clock tree, placement and the layers from V7 up as in
+the base database, and 202 nets routed again (at most 260 allowed). The views
+of release 1.2 are written from the ECO database by the same ``make views``,
+and the chip must take all of them again. In run full-11 every view read
+back (Section 11.4), the models within 3.81 ps at SS and 4.74 ps at FF of
+the block on every port bit and the SDC views within 0.01 ps.
 
 The block carries no spare cells. A later metal-only change can use only
 what is placed: the two TIELOx1 cells of ``s_axi_bresp[0]`` and

@@ -1,13 +1,55 @@
 ..
    ===========================================================================
-   release_notes.rst            Contents of releases 1.0 to 1.1
+   release_notes.rst            Contents of releases 1.0 to 1.2
    ===========================================================================
 
 =============================
 Dunedin-IME Release Notes
 =============================
 
-1. Release 1.1
+1. Release 1.2
+==============
+
+Release 1.2 of ``dunedin_ime`` is the block as built by run full-11, one
+``make signoff`` from an untouched clean checkout of commit 845cca2 with an
+empty HOME, in a copy of run full-10b's build folder, whose stamps found
+every stage up to the base final database unchanged in content. That
+invocation signed off the base database built with the macro check derate:
+SIGNOFF PASS, 28 checks passed, record 24 of 24 against run full-10b's
+figures. It then made the write-only key ECO on that database and signed it
+off with the ECO configuration: SIGNOFF PASS, 28 checks passed, frozen 12 of
+12 unchanged, and the record written, since ``runs/signoff.csv`` held no
+figures of the ECO on this database. Every own check passed on the ECO
+database in the same invocation, 15 of 15, the views' read-back and its
+self-test among them, and the comparison of the paths through the rerouted
+nets passed. ``signoff run --release`` on the ECO configuration on the same
+build, with its own output folder, ended with SIGNOFF PASS: 29 checks
+passed, record 24 of 24 against the figures that run full-11 had just
+written (runs/macro_check_derate.rst, Section 7).
+
+What changed:
+
+* The setup and hold checks of every macro input are derated by 10% in both
+  mode SDCs and in the SDC views (55 ps in place of the Liberty's 50 ps,
+  specification, Section 4). Releases 1.0 to 1.1 were timed with 50 ps.
+  With the derate the worst macro input has +137.36 ps of setup at SS and
+  +3.47 ps of hold at FF (``make report-macro-inputs``).
+* The constraints are an input of synthesis, so the base database is built
+  anew from release 1.0.1's RTL: new placement, clock tree and routing on the
+  same floorplan, power grid and pin plan. The flow's ECO stage gained a
+  branch step and a port-register skew step for the last hold and skew
+  misses of that database.
+* The write-only key ECO of release 1.1 is made on the new base database.
+  Its detailed route clears the wires of a net at a pin that the router
+  reports without an access point and routes again (specification, Section
+  15).
+* Function at the ports is release 1.1's: KEY0 to KEY3 are write-only.
+
+What did not change: the RTL, testbench, model and ECO patches of release
+1.1, the floorplan, the power grid and pin scripts, the ports, and the
+limits.
+
+2. Release 1.1
 ==============
 
 Release 1.1 of ``dunedin_ime`` is the block as built by run full-9, one
@@ -46,7 +88,7 @@ release 1.0.1 in the repository at e24037f, from which ``make`` rebuilds
 its database byte for byte, the floorplan, placement, clock tree, power grid,
 ports and pins, and the limits.
 
-2. Release 1.0.1
+3. Release 1.0.1
 ================
 
 Release 1.0.1 of ``dunedin_ime`` is the block as built by run full-7, one
@@ -95,7 +137,7 @@ the sign-off command's 115 figures only the time of its RTL simulation
 differs. The timing models, the LEF and both netlists of the views are
 those of release 1.0, byte for byte.
 
-3. Release 1.0
+4. Release 1.0
 ==============
 
 Release 1.0 of ``dunedin_ime`` is the block as built by run full-6, one
@@ -110,7 +152,7 @@ same build ended with SIGNOFF PASS: 28 checks passed, the record check among
 them (its 24 items against ``runs/signoff.csv``), and lock, frozen, antenna,
 rebuilt, levels and faults were not applicable.
 
-4. Contents
+5. Contents
 ===========
 
 A release contains the sources and scripts of the repository at the
@@ -151,7 +193,7 @@ The documents of the release are the Dunedin-IME Specification, the
 Dunedin-IME Interface, the design review, the integration notes and the run
 records.
 
-5. Changes from run full-2 to release 1.0
+6. Changes from run full-2 to release 1.0
 =========================================
 
 * The slot table and the slot allocator's free vector run behind a seventh
@@ -175,31 +217,28 @@ records.
   design (``make gating-rule``), with two directed runs of the slot table's
   releases from an idle engine.
 
-6. Open items
+7. Open items
 =============
 
-Releases 1.0 to 1.1 were signed off with constraints that derated the
-macros' delay arcs alone, so the setup and hold checks of every macro input
-were timed with the Liberty's 50 ps where the specification (Section 4)
-asks for 10% more. Since commit 4e0e711 the mode SDCs derate those checks
-too (55 ps). With them the flow builds a new base database, which signs off
-(run full-10b), but the write-only key ECO of release 1.1 stops in its
-detailed route on it, so no release carries the derate yet and the slack of
-release 1.1's macro inputs with it is not known
-(runs/macro_check_derate.rst).
+Releases 1.0 to 1.1 were signed off with the setup and hold checks of every
+macro input at the Liberty's 50 ps, where the specification (Section 4)
+asks for 10% more. Their databases were not built again under the corrected
+constraints, so the slack of their macro inputs with 55 ps is not known.
+Release 1.2 carries the derate.
 
-No other item of the sign-off command is open on release 1.0.1 or on the
-ECO of release 1.1 (run full-9, one invocation). In run full-8 the routing
-check of release 1.0.1's sign-off was killed by the kernel for memory while
-both sign-off runs shared the machine; ``make signoff`` has run them one
-after the other since, and run full-9 passed both. Mutants 15 and 109
-survive in the sign-off command's score of both configurations
-(runs/function.rst), and the project's gating check catches 109. Hold at FF
-passes in release 1.1 with +1.9 ps (release 1.0.1) and +1.8 ps (ECO) to
-spare on return-path registers fed from ``rr_data`` (integration notes,
-Section 12).
+No item of the sign-off command is open on release 1.2 (run full-11, one
+invocation, both configurations). Mutants 15 and 109 survive in the sign-off
+command's score of both configurations (runs/function.rst), and the
+project's gating check catches 109. The margins that are small in release
+1.2 are hold at FF, +0.6 ps from ``core_rst_n`` to the core reset register,
+setup at SS, +6.8 ps, the hold of the macro inputs at FF, +3.47 ps,
+port-register skew at SS, 41.7 ps against 47.15 ps, and the static drop on
+VSS, 1.92% against 2% (integration notes, Section 12). Run full-11 reused
+run full-10b's build folder for the stages up to the base final database,
+and no single ``make signoff`` from an empty build folder has been run at
+845cca2.
 
-In release 1.1 the zeros of the ECO share the nets of the constant response
+In releases 1.1 and 1.2 the zeros of the ECO share the nets of the constant response
 bits ``s_axi_bresp[0]`` and ``s_axi_rresp[0]``, and the ones a TIEHIx1 of a
 macro pin, since the block has no spare cells (integration notes, Section
 13). Every net that the ECO touched was routed again in full, which changed

@@ -849,19 +849,26 @@ signed it off with its own configuration (SIGNOFF PASS), and every check of
 the project passed on the ECO database in the same invocation, the views'
 read-back among them. A checkout of e24037f rebuilds it.
 
+Release 1.2 is the ECO of Section 15 on a base database built and signed
+off with the macro check derate of Section 4, as built by run full-11,
+``make signoff`` from an untouched clean checkout of commit 845cca2 in a
+copy of run full-10b's build folder. That invocation signed off the base
+database (SIGNOFF PASS), made the ECO and signed it off with its own
+configuration (SIGNOFF PASS), and every check of the project passed on the
+ECO database in the same invocation, the views' read-back among them.
 Releases 1.0 to 1.1 were timed with the setup and hold checks of the macros
 at the Liberty's 50 ps, since their SDCs derated the macros' delay arcs
-alone. With the derate of Section 4 the flow builds a new base database,
-which signs off (run full-10b), but the ECO of Section 15 stops in its
-detailed route on it, so no release carries the derate yet.
+alone.
 
 15. Write-Only Key ECO
 ======================
 
-Release 1.1 makes KEY0 to KEY3 write-only (Section 3.6 and the Dunedin-IME
-Interface, Section 4.1). The RTL, testbench and model of release 1.0.1 stay
-as they are, and ``make`` builds the base database from them. The change is
-made as an ECO on that database, in release 1.1 on release 1.0.1's.
+Releases 1.1 and 1.2 make KEY0 to KEY3 write-only (Section 3.6 and the
+Dunedin-IME Interface, Section 4.1). The RTL, testbench and model of release
+1.0.1 stay as they are, and ``make`` builds the base database from them. The
+change is made as an ECO on that database, in release 1.1 on release
+1.0.1's and in release 1.2 on the base database built with the macro check
+derate.
 
 15.1 Sources
 ------------
@@ -878,7 +885,8 @@ netlist. The configuration includes the same limits file as release 1.0.1.
 -------------------
 
 The 32 ``s_axi_rdata`` registers of ``ime_csr`` are fed by a cone of 449
-cells in the release database. Its leaves are the 128 key registers, the
+cells in release 1.0.1's database and of 452 cells in release 1.2's base
+database. Its leaves are the 128 key registers, the
 other register values, ``s_axi_araddr``, ``s_axi_arvalid`` and the reset
 registers. A key bit enters the cone in one of two ways, which are listed in
 the next table.
@@ -921,6 +929,15 @@ drives anything outside the read data, destroys the wires of the 131
 touched nets and routes them again (incremental global route, then detailed
 route on the routed block). The fill cells stand. ORFS's final report and
 GDS steps then run on the result.
+
+On release 1.2's base database the detailed route stops in its first
+iteration with DRT-1231, no access point for the scan-enable pin of
+``u_return_path.r2_data_q[0]``, whose net the change does not touch, and a
+detailed route of that database with no change stops the same way. The make
+recipe therefore reads the pin from the log, and runs the script again with
+the wires of that pin's net destroyed as well, up to six rounds. In run
+full-11 the second round routed with no violation, and the ECO rerouted 202
+nets in all.
 
 15.4 Checks of the ECO
 ----------------------

@@ -1,5 +1,5 @@
 # ==============================================================================
-# eco.mk  Release 1.1 ECO on the release 1.0.1 database
+# eco.mk  Write-only key ECO on the base database
 # ==============================================================================
 
 ECO_VARIANT  := write_only_keys

@@ -16,7 +16,7 @@ Dunedin-IME is implemented as one flat block in ASAP7, from the RTL in `rtl/` to
 | `make route` | detailed routing and fill cells, then the ECO stage | `5_3_fillcell.odb`, `5_route.odb` |
 | `make eco` | threshold-voltage swaps on the routed database for the last setup and hold misses and port-register skew: data path, capture leaf, capture branch or macro clock buffer, late port leaves, data path again, with extracted parasitics | `5_route.odb`, `5_4_eco.log` |
 | `make final` | density fill, final report with extraction, net names clear of instance names, netlist, GDS | `6_final.odb`, `6_final.gds` |
-| `make signoff` | `make final` and the sign-off command on the base database, then the release 1.1 ECO (below) and its sign-off beside the project's own checks and the hand-off views on the ECO database, then `check-eco_paths` | `build/signoff/`, `build/checks_eco/` |
+| `make signoff` | `make final` and the sign-off command on the base database, then the write-only key ECO (below) and its sign-off beside the project's own checks and the hand-off views on the ECO database, then `check-eco_paths` | `build/signoff/`, `build/checks_eco/` |
 | `make signoff-release` | `make final`, then the sign-off command and the project's own checks on the base database alone | `build/signoff/`, `build/checks/` |
 | `make eco-source` | the patches of `eco/` applied to a copy of `rtl/`, `tb/`, `model/` and `tests/` | `build/eco/source/` |
 | `make eco-synth` | synthesis of the patched RTL, the ECO configuration's synthesis netlist | `write_only_keys/1_2_yosys.v` |
@@ -191,6 +191,6 @@ The ECO stage reads ORFS's routed and filled `5_3_fillcell.odb`, extracts it wit
 
 The idle power comes from the command's own power check, run on `signoff/dunedin_ime_idle.toml`, which differs from the block's configuration only in the window of the workload that it reads. The SDC sets no limit on clock-path slew, so no slew check of the project's own is needed; the command judges the clock pins' slew itself.
 
-## Release 1.1 ECO
+## Write-only key ECO
 
-Release 1.1 is an ECO on the final database of release 1.0.1, whose sources stay as they are (`eco/eco.mk`, specification Section 15). `make eco-route` makes it on the base final database of the same build; on the one built with the macro check derate (run full-10b) its detailed route stops with DRT-1231, as a detailed route of that database with no change does (runs/macro_check_derate.rst, Section 6). The ECO's results are in `build/flow/results/asap7/dunedin_ime/write_only_keys/`. `eco/write_only_keys.tcl` traces the fan-in of the `s_axi_rdata` registers, moves each multiplexer input that carries a key bit to a tie net of the value that the bit's net has with a zero key, destroys the wires of the touched nets, and routes them with the incremental global router and a detailed route of the routed block at a fixed 12 threads. Its detailed route sweeps the whole block in its first iterations however small the change: in run full-8 the stage took 31 minutes at 12 threads, 26 of them in the detailed route, at a peak of 34 GB, and in run full-9 22 minutes, 18 of them in the detailed route, so nothing heavy runs beside it. The zeros are shared over the two TIELOx1 cells, at most 80 on each, because a tie net's far pins see the wire's slew alone. The ECO's sign-off configuration is `signoff/dunedin_ime_write_only_keys.toml`, which records its figures in its first full run, when `runs/signoff.csv` holds none for it.
+The write-only key change (releases 1.1 and 1.2) is an ECO on the base final database, whose sources stay as they are (`eco/eco.mk`, specification Section 15): release 1.1 made it on release 1.0.1's database, release 1.2 on the base database built with the macro check derate. `make eco-route` makes it on the base final database of the same build. The ECO's results are in `build/flow/results/asap7/dunedin_ime/write_only_keys/`. `eco/write_only_keys.tcl` traces the fan-in of the `s_axi_rdata` registers, moves each multiplexer input that carries a key bit to a tie net of the value that the bit's net has with a zero key, destroys the wires of the touched nets, and routes them with the incremental global router and a detailed route of the routed block at a fixed 12 threads. Its detailed route sweeps the whole block in its first iterations however small the change, so nothing heavy runs beside it: in run full-9 the stage took 22 minutes, 18 of them in the detailed route, and in run full-11 43 minutes in two rounds, at a peak of 34 GB. On the base database of run full-10b the router stops in its first iteration with DRT-1231 (a pin without an access point) on a scan-enable net that the edit does not touch, and it does so too with no edit at all (runs/macro_check_derate.rst, Section 6). The make recipe then adds the pin named in the log to `6_0_eco_clear_pins.txt` and runs the script again from the start; each round destroys the wires of the listed pins' nets as well, and the router routes them again from their guides. A round that fails for another reason, or a sixth failing round, stops the build. In run full-11 the second round, with one net cleared, routed with no violation. The zeros are shared over the two TIELOx1 cells, at most 80 on each, because a tie net's far pins see the wire's slew alone. The ECO's sign-off configuration is `signoff/dunedin_ime_write_only_keys.toml`, which records its figures in its first full run, when `runs/signoff.csv` holds none for it.
