@@ -342,7 +342,8 @@ on 8 chains and its self-test, four-state reset and its self-test, SLVT
 ``core_clk`` port register +41.7, +35.1 and +32.1 ps against 47.2 ps), the
 views' read-back (models within 3.81 ps at SS, on ``wo_data[237]``, and
 4.74 ps at FF, on ``scan_out[0]``, SDC views within 0.00 ps) and its
-self-test. ``check-eco_paths`` (05:55 to 06:08) timed the 202 nets
+self-test. Each of the six SDC views written from the ECO database carries
+the four ``-cell_check`` lines of its mode SDC. ``check-eco_paths`` (05:55 to 06:08) timed the 202 nets
 whose routing differs from the base in both databases and passed:
 
 .. code-block:: text
