@@ -198,7 +198,9 @@ From an idle engine (STATUS.IDLE set), the keystream of beat 0 of a read
 issued in cycle t is complete for a beat on ``rr_`` in cycle t+16 or later,
 and a beat 0 in cycle t+15 or earlier is an early beat. The keystream of
 beat 1 is complete for a beat in cycle t+25 or later with 3 round units, and
-t+18 or later with 4 or 5.
+t+18 or later with 4 or 5. These figures do not hold when a write line's
+beat 0 is taken in the same cycle t and the write line is served first
+(Sections 3.1 and 6).
 
 2.3 Slot release
 ----------------
@@ -289,7 +291,10 @@ The engine has ``ROUND_UNITS`` round units (CAPABILITY.ROUND_UNITS, 3 to 5,
 3 in this build). Each finishes one AES block every 10 cycles and a line needs
 four, so the engine can finish one line, read or write, every 40 /
 ``ROUND_UNITS`` cycles (13.33 cycles with 3 units, 10 with 4). When read and write lines
-both wait for the round units, they are served line by line in turn.
+both wait for the round units, they are served line by line in turn. The
+first line goes to the other side than the last line served since the last
+core reset, however long the engine was idle since, and to the write side
+when no line was served since the core reset.
 
 3.2 Keystream deadline
 ----------------------
@@ -545,5 +550,11 @@ two requests can meet on one address or resource.
    read and write of one KEYn taken in one cycle    the read returns zero with OKAY, the write lands
    read of KEYn during a key load                   zero with OKAY, the load goes on with the written key
    read of KEYn in the first cycle after a reset    taken in that cycle (Section 5.1), zero with OKAY
-   read and write lines waiting for round units     served line by line in turn
+   read and write lines waiting for round units     served line by line in turn (Section 3.1)
+   read and a write line's beat 0 taken in one      the write line is served first unless the last line served
+   cycle t by an idle engine                        since the core reset was a write line (Section 3.1).
+                                                    Served after it, the read's beat 0 is complete for a
+                                                    beat in cycle t+27 or later and beat 1 in t+36 or later
+                                                    with 3 round units, t+26 and t+28 with 4, t+25 and t+27
+                                                    with 5. Served first, it keeps the figures of Section 2.2
    ===============================================  ============================================================

@@ -221,7 +221,8 @@ Dispatch sends each block to any free unit, tagged with its slot or staging
 entry and its chunk. It issues at most one block a cycle, so at most one
 block finishes each cycle, and the writeback to the banks or to the staging
 entries takes one block a cycle. When read and write lines both wait, they
-are served line by line in turn.
+are served line by line in turn, starting with the other side than the last
+line served since the core reset (the write side if there was none).
 
 3.6 Key path
 ------------
