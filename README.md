@@ -204,8 +204,9 @@ with an empty HOME and nothing else running, and 29 minutes (1,731 s) for
 detailed route of run full-10a, and 28 minutes (1,690 s) on a clean clone
 of 0496a47, beside run drt-1 for its first 16 minutes, and 29 minutes
 (1,726 s) on a clean clone of 845cca2, beside the ECO's final stage and
-sign-off in run full-11, and 23 minutes (1,390 s) on a clean clone of
-2a30c2f with nothing else running.
+sign-off in run full-11, 23 minutes (1,390 s) on a clean clone of
+2a30c2f with nothing else running, and 28 minutes (1,708 s) on a clean
+clone of ee193bd with nothing else running.
 
 `make signoff` builds the base database to GDS from a clean checkout, with
 its ECO stage, and signs it off; then it applies the write-only key patches,
